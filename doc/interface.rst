@@ -168,7 +168,7 @@ high; a write there changes nothing and a read returns zero.
 address       name            acc  content
 ============  ==============  ===  ====================================================
 0x0000        ``ID``          RO   0x4451_4D01
-0x0004        ``CONTROL``     RW   bit 0 ``ingress_enable`` (reset 1)
+0x0004        ``CONTROL``     RW   bit 0 ``ingress_enable`` (reset 0)
 0x0008        ``STATUS``      RO   bits 3:0 port ``p`` list empty, bit 8 BIST running, bit 9 BIST done
 0x000C        ``BIST_CTRL``   WO   write bit 0 as 1 to start BIST
 0x0010        ``BIST_FAIL``   RO   bit ``3p + m`` SRAM ``m`` of port ``p`` failed (link, skip, payload), bits 15:12 top SRAMs (configuration, bucket, admit, drop)
@@ -219,7 +219,10 @@ all memories. At its end the core logic is reset, as by ``rst_n``, except the
 BIST result, which stays readable in ``BIST_FAIL`` and ``STATUS`` and through
 ``BIST_STATUS``. The memories then hold test patterns, so software rewrites
 the flow configuration and buckets and clears the counters. A start while
-BIST runs is ignored.
+BIST runs is ignored. A core reset (``rst_n``) during BIST abandons the test
+at once. The SRAMs may then see their BIST enable fall in a cycle next to an
+access, which the datasheet forbids, so their contents are undefined after
+such a reset, as they are after power-up.
 
 TAP
 ---
@@ -235,7 +238,7 @@ instruction       code    data register
 ``SAMPLE``        0010    boundary scan (SAMPLE/PRELOAD)
 ``SCAN``          1000    bypass; sets test mode while it is current
 ``BIST_START``    1001    bypass; starts BIST at Run-Test/Idle
-``BIST_STATUS``   1010    18 bits: ``{done, running, fail[15:0]}``
+``BIST_STATUS``   1010    18 bits: ``{done, running, fail[15:0]}``, ``fail[0]`` first
 ``BYPASS``        1111    bypass; every unused code selects it
 ================  ======  ================================================
 
