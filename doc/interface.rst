@@ -162,14 +162,16 @@ Registers
 APB3 accesses are word accesses. ``apb_pready`` is low while the access
 crosses into the core domain and back, so every access takes several
 ``pclk`` cycles. An address outside the map completes with ``apb_pslverr``
-high; a write there changes nothing and a read returns zero.
+high; a write there changes nothing and a read returns zero. A write to a
+read-only register is ignored without an error. ``apb_paddr[1:0]`` is
+ignored.
 
 ============  ==============  ===  ====================================================
 address       name            acc  content
 ============  ==============  ===  ====================================================
 0x0000        ``ID``          RO   0x4451_4D01
 0x0004        ``CONTROL``     RW   bit 0 ``ingress_enable`` (reset 0)
-0x0008        ``STATUS``      RO   bits 3:0 port ``p`` list empty, bit 8 BIST running, bit 9 BIST done
+0x0008        ``STATUS``      RO   bits 3:0 port ``p`` idle (list, input buffer and drop path empty), bit 8 BIST running, bit 9 BIST done
 0x000C        ``BIST_CTRL``   WO   write bit 0 as 1 to start BIST
 0x0010        ``BIST_FAIL``   RO   bit ``3p + m`` SRAM ``m`` of port ``p`` failed (link, skip, payload), bits 15:12 top SRAMs (configuration, bucket, admit, drop)
 0x0014        ``TIME``        RO   the dispatcher's time of day
@@ -269,8 +271,9 @@ its own clock. What each does when asserted alone:
   controller. Lists become empty, and handles queued at that moment are not
   returned. ``in_ready``, ``deq_ready``, ``tod_ready``, ``eg_valid`` and
   ``drop_valid`` are low from the assertion until the core is out of reset.
-  An APB access that meets a core reset completes with ``apb_pslverr`` high
-  and changes nothing.
+  An APB access that meets a core reset completes with ``apb_pslverr`` high.
+  A write that had reached the core before the reset may or may not have
+  been made.
 
 ``presetn``
   resets the APB slave only. An access in flight is abandoned, and a write
@@ -353,8 +356,9 @@ alternates between its own drops and those from the east when both wait.
 
 The BIST command is ``{drain, clear, bist_en, men, wen, ren, check, data,
 addr[7:0]}``, from bit 15 down. With ``drain`` high the partition stops
-accepting requests, evicts its list to the drop chain and, once its list,
-input buffer and drop skid are empty, sets its idle bit. The status is
+accepting requests and evicts its list to the drop chain. Its idle bit is
+high whenever its list, input buffer, walk and drop skid are empty, drain or
+not. The status is
 ``{idle[3:0], fail[11:0]}``: bit ``12 + p`` is port ``p`` idle, and bit
 ``3p + m`` is the sticky fail of its SRAM ``m`` (link, skip, payload). Each
 partition ORs its own bits into the status from the east. ``clear`` clears

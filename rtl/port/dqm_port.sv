@@ -554,11 +554,11 @@ module dqm_port #(
     .bist_din  (bist_data[31:0])
   );
 
-  // BIST status hop: idle once the drained port holds nothing
+  // BIST status hop: idle when the port holds nothing
   logic        port_idle;
   logic [15:0] status_own;
 
-  assign port_idle = drain && !head_valid && (tail_count == 9'd0) && buffer_empty && insert_idle && tail_idle && renew_idle && nodes_idle && egress_idle && drop_empty;
+  assign port_idle = !head_valid && (tail_count == 9'd0) && buffer_empty && insert_idle && tail_idle && renew_idle && nodes_idle && egress_idle && drop_empty;
 
   always_comb begin
     status_own = 16'd0;
