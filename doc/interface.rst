@@ -134,9 +134,9 @@ eviction waits for the drop path, ``deq_ready[p]`` is low, so an expired
 descriptor is never handed to a MAC. A request accepted at an edge owns entry 0
 at that edge. Expiry looks at the new entry 0 from the next cycle on.
 
-Port ``p`` sees the time of day ``p + 2`` cycles after ``tod_time`` is taken
-at the pins. Expiry can therefore happen up to 5 cycles (32 ns) after the
-deadline at the pins.
+Port ``p`` decides expiry on the time of day ``p + 3`` cycles after
+``tod_time`` is taken at the pins. Expiry can therefore happen up to 6 cycles
+(38.4 ns) after the deadline at the pins.
 
 A list holds at most 256 descriptors. A descriptor admitted to a full list is
 dropped with its handle. Drops of all causes (policing, full list, expiry and

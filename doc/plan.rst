@@ -162,7 +162,7 @@ BIST       east and west  command, and status      none
 ========== ============== ======================== ==============================================
 
 The time chain starts at the top's input register on ``tod_time``. Port
-``p`` sees the time ``p + 2`` cycles after the pins, which is derived with
+``p`` decides expiry on the time ``p + 3`` cycles after the pins, which is derived with
 its consequence for expiry under Derived sizes and margins.
 
 A partition takes an enqueue whose ``port`` matches ``port_id`` into its
@@ -478,20 +478,23 @@ Time lag and expiry
 ~~~~~~~~~~~~~~~~~~~
 
 ``tod_time`` is registered at the pins (one cycle) and passes one hop register
-into each partition in turn, so port ``p`` sees the time ``p + 2`` cycles
-late. The dispatcher uses the time of its input register.
+into each partition in turn. A partition computes the expiry of its next
+entry 0 from its own hop register, not from its input pins, so that the
+compare starts at a flop, and the flag is registered once more. Port ``p``
+therefore decides expiry on the time ``p + 3`` cycles late. The dispatcher
+uses the time of its input register.
 
 ==== =========== ==========
 port lag         lag (ns)
 ==== =========== ==========
-0    2 cycles    12.8
-1    3 cycles    19.2
-2    4 cycles    25.6
-3    5 cycles    32.0
+0    3 cycles    19.2
+1    4 cycles    25.6
+2    5 cycles    32.0
+3    6 cycles    38.4
 ==== =========== ==========
 
 A port therefore sees an entry expire up to its lag after the deadline at the
-pins, 32 ns at most, and a MAC can still receive a descriptor whose deadline
+pins, 38.4 ns at most, and a MAC can still receive a descriptor whose deadline
 passed at the pins within that lag. The order within a port is unaffected,
 because it compares deadlines only with each other. The lag is far smaller
 than the 2^30 ns admission window.

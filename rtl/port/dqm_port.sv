@@ -180,7 +180,7 @@ module dqm_port #(
     .insert_node     (cache_insert_node),
     .insert_flow     (cache_insert_flow),
     .remove          (take_head),
-    .time_next       (time_next),
+    .time_next       (time_out),
     .head_valid      (head_valid),
     .head_node       (head_node),
     .head_flow       (head_flow),
