@@ -1,0 +1,58 @@
+# Top-level settings by stage
+
+set uses_partition 1
+
+# floorplan
+set utilization 0.62
+set sram_halo 20.0
+set sram_channel 40.0
+set row_cut_halo 0.0
+# Partition edges stay on the global router's 7.2 um cells, and the
+# partition's bottom also on the Metal3 tracks (0.42 um), hence steps of 50.4.
+set gcell_size 7.2
+set partition_channel 21.6
+set partition_y_step 50.4
+set corridor_height 46.0
+set strip_height 20.0
+set core_margin_x 4.80
+set core_margin_y 3.78
+set row_height 3.78
+set ingress_pin_pitch 0.96
+set sram_roles {
+  cfg    u_cfg_ram*
+  bucket u_bucket_ram*
+  admit  u_admit_ram*
+  drops  u_drops_ram*
+}
+set partition_pattern u_port*
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# power grid
+# Metal5 straps run along the rails, so each must lie over a rail of its own
+# net or it blocks the rail's vias up to TopMetal1. Rails of one net repeat
+# every two rows, and the VDD and VSS straps stand an odd number of rows apart.
+set rail_width 0.44
+set metal5_strap_width 4.0
+set metal5_strap_pitch [expr {14 * $row_height}]
+set metal5_strap_offset [expr {4 * $row_height}]
+set topmetal1_strap_width 10.0
+set topmetal1_strap_pitch 80.0
+set topmetal1_strap_offset 20.0
+set metal4_strap_width 2.0
+set metal4_strap_pitch 60.0
+set metal4_strap_offset 10.0
+set grid_pin_layers TopMetal1
+
+# scan
+set scan_clocks {clk pclk}
+set scan_chain_ports {0 1 2 3}
+set scan_pin_edge west
+set scan_band 20.0
+set scan_first_stage_patterns {*stage1*}
+
+# placement
+set place_density 0.70
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,113 @@
+# Placement: a first pass for the scan stitch, then timing-driven placement,
+# repair and legalization
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage pdn
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# Hop wires between partitions cross their channel straight, where no cell
+# can stand, so the repairs leave them alone.
+set hop_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set between_blocks 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set between_blocks 0
+      break
+    }
+  }
+  if {$between_blocks} {
+    set_dont_touch [get_nets [$net getName]]
+    incr hop_nets
+  }
+}
+puts "place: $hop_nets nets between blocks kept as wires"
+
+# Chains are stitched on a placement by wire length alone
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+
+global_placement -timing_driven -density $place_density
+
+# SRAM read data arrives late in the cycle (over 5.2 ns of the 6.4 ns at the
+# slow corner), so the flop that takes it is moved to the macro's pin, just
+# outside the halo, before the repairs buffer the wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row [[lindex [$block getRows] 0] getSite]
+set row_height [$row getHeight]
+set sram_flops 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach output [$sram getITerms] {
+    set net [$output getNet]
+    if {![string match A_DOUT* [[$output getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set pin [$output getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set flop_y [expr {[$box yMin] - round($sram_halo * $dbu) - $row_height}]
+    } else {
+      set flop_y [expr {[$box yMax] + round($sram_halo * $dbu)}]
+    }
+    # Timing-driven placement may already have buffered the wire: follow it
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets current]
+      foreach load [$current getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || $cell eq $sram} {
+          continue
+        }
+        set master_name [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master_name]} {
+          $cell setLocation $pin_x $flop_y
+          foreach term [$cell getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              lappend nets [$term getNet]
+            }
+          }
+        } elseif {[[$load getMTerm] getName] eq "D" && [$cell findITerm CLK] ne "NULL"} {
+          $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $flop_y
+          incr sram_flops
+        }
+      }
+    }
+  }
+}
+puts "place: $sram_flops SRAM read flops moved to their pins"
+detailed_placement
+estimate_parasitics -placement
+
+# Slew, load and fanout, which also gives scan_en its buffer tree
+repair_design
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_design_area
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+save_stage place 1
+
+# Congestion of a trial global route, for the report only
+source $flow_dir/$level/route_settings.tcl
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
