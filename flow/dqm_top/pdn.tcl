@@ -1,7 +1,7 @@
-# Top grid. TopMetal1 straps cover the west region only, where the chip grid
-# taps them. The corridor and the north strip have no TopMetal1 straps, so
-# their rails rise by Metal4 straps to the Metal5 straps, which run on from
-# the west region along the partitions' row.
+# Top grid. Upright TopMetal1 straps cover the west region only, where the
+# chip grid taps them. In the corridor and the north strip the rails rise by
+# Metal4 straps to the Metal5 straps, which run on from the west region along
+# the partitions' row under a pair of wide TopMetal1 feeders.
 
 set west_urx Inf
 foreach inst [[ord::get_db_block] getInsts] {
@@ -33,6 +33,208 @@ add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Corridor and north strip feeders
+# The corridor and the strip get a pair of wide horizontal TopMetal1 straps,
+# which pdngen does not draw since the layer runs upright. They start east of
+# the west region's upright straps and take their supply through the Metal5
+# straps beneath, joined to them by TopVia1 blocks. Each rail is 20 um wide
+# where the band has room; the strip has less, and each strap there keeps
+# clear of the partitions' TopMetal1 obstruction.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set feeder_layer [$tech findLayer TopMetal1]
+set below_layer [$tech findLayer Metal5]
+set cut_layer [$tech findLayer TopVia1]
+set feeder_spacing [$feeder_layer getSpacing]
+set feeder_width [expr {round(20.0 * $dbu)}]
+set via_block_pitch [expr {round(40.0 * $dbu)}]
+set via_columns 10
+set cut_size [$cut_layer getWidth]
+set cut_pitch [expr {2 * $cut_size}]
+set enclosure_below [expr {round(0.1 * $dbu)}]
+set enclosure_above [expr {round(0.61 * $dbu)}]
+
+set core [$block getCoreArea]
+set west_end [expr {[$core xMin] + round($west_width * $dbu)}]
+set partition_low Inf
+set partition_high -Inf
+foreach inst [$block getInsts] {
+  if {[string match $partition_pattern [$inst getName]]} {
+    set partition_low [expr {min($partition_low, [[$inst getBBox] yMin])}]
+    set partition_high [expr {max($partition_high, [[$inst getBBox] yMax])}]
+  }
+}
+
+# Supply shapes by net and layer, as {xMin yMin xMax yMax}
+proc supply_boxes {net_name layer} {
+  global block
+  set boxes {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The upright straps of the west region end where the feeders begin
+set feeder_start 0
+foreach net_name {VDD VSS} {
+  foreach box [supply_boxes $net_name $feeder_layer] {
+    if {[lindex $box 2] <= $west_end} {
+      set feeder_start [expr {max($feeder_start, [lindex $box 2] + $feeder_spacing)}]
+    }
+  }
+}
+set feeder_end [$core xMax]
+
+# Pieces of [from, to] left free by boxes that cross the y range
+proc free_pieces {from to low high boxes gap} {
+  set pieces [list [list $from $to]]
+  foreach box $boxes {
+    lassign $box box_llx box_lly box_urx box_ury
+    if {$box_ury + $gap <= $low || $box_lly - $gap >= $high} {
+      continue
+    }
+    set next {}
+    foreach piece $pieces {
+      lassign $piece piece_from piece_to
+      if {$box_urx + $gap <= $piece_from || $box_llx - $gap >= $piece_to} {
+        lappend next $piece
+        continue
+      }
+      if {$box_llx - $gap > $piece_from} {
+        lappend next [list $piece_from [expr {$box_llx - $gap}]]
+      }
+      if {$box_urx + $gap < $piece_to} {
+        lappend next [list [expr {$box_urx + $gap}] $piece_to]
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# Via arrays of the viagen56 rule, one master for each number of rows. The
+# cuts are counted as one via, so the minimum-cut rule of wide wires holds.
+proc feeder_via {rows} {
+  global block tech below_layer cut_layer feeder_layer cut_size via_columns enclosure_below enclosure_above
+  set name feeder_via_${rows}x${via_columns}
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set params [odb::dbViaParams]
+  $params setBottomLayer $below_layer
+  $params setCutLayer $cut_layer
+  $params setTopLayer $feeder_layer
+  $params setXCutSize $cut_size
+  $params setYCutSize $cut_size
+  $params setXCutSpacing $cut_size
+  $params setYCutSpacing $cut_size
+  $params setXBottomEnclosure $enclosure_below
+  $params setYBottomEnclosure $enclosure_below
+  $params setXTopEnclosure $enclosure_above
+  $params setYTopEnclosure $enclosure_above
+  $params setNumCutRows $rows
+  $params setNumCutCols $via_columns
+  set via [odb::dbVia_create $block $name]
+  $via setViaGenerateRule [$tech findViaGenerateRule viagen56]
+  $via setViaParams $params
+  return $via
+}
+
+proc add_feeders {band_low band_high} {
+  global block feeder_layer below_layer feeder_spacing feeder_width via_block_pitch
+  global cut_size cut_pitch via_columns enclosure_below enclosure_above feeder_start feeder_end
+
+  # Metal5 straps of each net that run through the band
+  set straps {}
+  foreach net_name {VDD VSS} {
+    set best {}
+    foreach box [supply_boxes $net_name $below_layer] {
+      lassign $box llx lly urx ury
+      if {$lly >= $band_low - $enclosure_above && $ury <= $band_high + $enclosure_above && $urx > $feeder_start \
+          && ($best eq "" || $urx - $llx > [lindex $best 2] - [lindex $best 0])} {
+        set best $box
+      }
+    }
+    if {$best eq ""} {
+      error "pdn: no Metal5 strap of $net_name between [microns $band_low] and [microns $band_high] um"
+    }
+    lappend straps [list $net_name $best]
+  }
+  set straps [lsort -integer -index {1 1} $straps]
+  lassign $straps lower upper
+  set lower_centre [expr {([lindex $lower 1 1] + [lindex $lower 1 3]) / 2}]
+  set upper_centre [expr {([lindex $upper 1 1] + [lindex $upper 1 3]) / 2}]
+
+  # Equal widths up to 20 um where each then covers its own strap's vias,
+  # else the split falls midway between the two straps
+  set margin [expr {$cut_size + $enclosure_above}]
+  set width [expr {min($feeder_width, ($band_high - $band_low - $feeder_spacing) / 2)}]
+  set lower_top [expr {$band_low + $width}]
+  set upper_bottom [expr {$band_high - $width}]
+  if {$lower_top < $lower_centre + $margin || $upper_bottom > $upper_centre - $margin} {
+    set split [expr {($lower_centre + $upper_centre) / 2}]
+    set lower_top [expr {$split - $feeder_spacing / 2}]
+    set upper_bottom [expr {$lower_top + $feeder_spacing}]
+  }
+  set ranges [list \
+    [list [lindex $lower 0] [lindex $lower 1] [expr {max($band_low, $lower_top - $feeder_width)}] $lower_top] \
+    [list [lindex $upper 0] [lindex $upper 1] $upper_bottom [expr {min($band_high, $upper_bottom + $feeder_width)}]]]
+
+  foreach range $ranges {
+    lassign $range net_name below low high
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set own_straps [supply_boxes $net_name $feeder_layer]
+    set net [$block findNet $net_name]
+    set wire [odb::dbSWire_create $net ROUTED]
+
+    # Cut rows that fit in both metals, centred between their limits
+    set cut_low [expr {max($low + $enclosure_above, [lindex $below 1] + $enclosure_below)}]
+    set cut_high [expr {min($high - $enclosure_above, [lindex $below 3] - $enclosure_below)}]
+    set rows [expr {min(4, ($cut_high - $cut_low + $cut_size) / $cut_pitch)}]
+    if {$rows < 1} {
+      error "pdn: no room for vias under the $net_name feeder at [microns $low] um"
+    }
+    set via [feeder_via $rows]
+    set via_y [expr {($cut_low + $cut_high) / 2}]
+    set via_half [expr {($via_columns * $cut_pitch - $cut_size) / 2 + $enclosure_above}]
+
+    set blocks 0
+    foreach piece [free_pieces $feeder_start $feeder_end $low $high [supply_boxes $other $feeder_layer] $feeder_spacing] {
+      lassign $piece from to
+      set via_from [expr {max($from, [lindex $below 0]) + $via_half}]
+      set via_to [expr {min($to, [lindex $below 2]) - $via_half}]
+
+      # A piece beyond the end of the Metal5 strap would stand alone
+      if {$via_to < $via_from} {
+        continue
+      }
+      odb::dbSBox_create $wire $feeder_layer $from $low $to $high STRIPE
+
+      # No block under an upright strap of the same net, which has its own vias
+      for {set x $via_from} {$x <= $via_to} {incr x $via_block_pitch} {
+        set span [list [expr {$x - $via_half}] [expr {$x + $via_half}]]
+        if {[free_pieces {*}$span $low $high $own_straps $feeder_spacing] ne [list $span]} {
+          continue
+        }
+        odb::dbSBox_create $wire $via $x $via_y STRIPE
+        incr blocks
+      }
+    }
+    puts [format "pdn: %s feeder from %.2f to %.2f um, y %.2f to %.2f um, %d via blocks of %d cuts" \
+      $net_name [microns $feeder_start] [microns $feeder_end] [microns $low] [microns $high] $blocks [expr {$rows * $via_columns}]]
+  }
+}
+
+add_feeders [$core yMin] [expr {$partition_low - $feeder_spacing}]
+add_feeders [expr {$partition_high + $feeder_spacing}] [$core yMax]
 
 # Taps of the chip grid, five a rail on the centerline: at the centre of the
 # west region and of each partition, on the TopMetal1 straps of each supply

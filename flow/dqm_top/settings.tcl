@@ -6,7 +6,9 @@ set uses_partition 1
 set utilization 0.62
 set sram_halo 20.0
 set sram_channel 40.0
-set row_cut_halo 0.0
+# Rows stop short of macros and partitions, so no Metal1 rail abuts an
+# obstruction.
+set row_cut_halo 0.96
 # Partition edges stay on the global router's 7.2 um cells, and the
 # partition's bottom also on the Metal3 tracks (0.42 um), hence steps of 50.4.
 set gcell_size 7.2

@@ -1,0 +1,20 @@
+# Top clock tree
+
+# IHP's Liberty allows a fanout of 8, clock nets included
+set cts_cluster_size 8
+set cts_buffer_distance 150.0
+# The hop wires between partitions take no hold buffers, so their hold rests
+# on the partitions' clock pins arriving together. At 0.2 ns a hop missed
+# hold by 0.04 ns at the fast corner.
+set cts_max_skew 0.1
+# 150 ps at typical is the sign-off limit; slow is met with room
+set cts_max_slew 0.15
+set cts_small_clock_buffer sg13g2_buf_8
+set hold_margin 0.1
+
+# Clock root cells, which the placer pulls towards their loads
+set clock_root_patterns {
+  u_clock_reset/u_root_mux/*
+  u_clock_reset/g_group*u_gate/*
+  u_clock_reset/u_shift_sequencer/*
+}
