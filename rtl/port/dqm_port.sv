@@ -299,14 +299,13 @@ module dqm_port #(
   // Tail, walker and the link and skip SRAMs
   logic        refill;
   logic        tail_idle;
-  logic        renew_read_request;
+  logic        renew_slot;
+  logic        renew_read;
   logic [7:0]  renew_read_address;
-  logic        renew_read_grant;
   logic        renew_data_valid;
-  logic        renew_write_request;
+  logic        renew_write;
   logic [7:0]  renew_write_address;
   logic [47:0] renew_write_data;
-  logic        renew_write_grant;
   logic        renew_idle;
   logic        link_men;
   logic        link_wen;
@@ -357,14 +356,13 @@ module dqm_port #(
     .pop_address         (pop_address),
     .pop_grant           (pop_grant),
     .pop_data_valid      (pop_data_valid),
-    .renew_read_request  (renew_read_request),
+    .renew_slot          (renew_slot),
+    .renew_read          (renew_read),
     .renew_read_address  (renew_read_address),
-    .renew_read_grant    (renew_read_grant),
     .renew_data_valid    (renew_data_valid),
-    .renew_write_request (renew_write_request),
+    .renew_write         (renew_write),
     .renew_write_address (renew_write_address),
     .renew_write_data    (renew_write_data),
-    .renew_write_grant   (renew_write_grant),
     .link_men            (link_men),
     .link_wen            (link_wen),
     .link_ren            (link_ren),
@@ -393,16 +391,15 @@ module dqm_port #(
     .tail_last       (tail_last),
     .refill          (refill),
     .refill_node     (front_node),
-    .read_request    (renew_read_request),
+    .slot            (renew_slot),
+    .read            (renew_read),
     .read_address    (renew_read_address),
-    .read_grant      (renew_read_grant),
     .read_data_valid (renew_data_valid),
     .read_next       (link_word[47:40]),
     .read_deadline   (link_word[31:0]),
-    .write_request   (renew_write_request),
+    .write           (renew_write),
     .write_address   (renew_write_address),
     .write_data      (renew_write_data),
-    .write_grant     (renew_write_grant),
     .idle            (renew_idle)
   );
 

@@ -2,6 +2,11 @@
 // slots. It reads each node's link word in turn, keeps the last 16 nodes in
 // a ring, and points the oldest one's skip word at the node just read. At
 // the tail's end the nodes left in the ring are pointed at the last node.
+//
+// When a node's word arrives in a free slot, the pass reads the next node
+// straight from the registered word and writes the skip word in the same
+// cycle, so it renews a node every two cycles between the walker's reads.
+// Without a slot it keeps the next node and the write in registers.
 module dqm_port_renew (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,17 +20,16 @@ module dqm_port_renew (
   input  logic        refill,
   input  logic [7:0]  refill_node,
 
-  output logic        read_request,
+  input  logic        slot,
+  output logic        read,
   output logic [7:0]  read_address,
-  input  logic        read_grant,
   input  logic        read_data_valid,
   input  logic [7:0]  read_next,
   input  logic [31:0] read_deadline,
 
-  output logic        write_request,
+  output logic        write,
   output logic [7:0]  write_address,
   output logic [47:0] write_data,
-  input  logic        write_grant,
 
   output logic        idle
 );
@@ -38,17 +42,48 @@ module dqm_port_renew (
     ABORT
   } state_t;
 
-  state_t     state;
-  logic [7:0] lead;
-  logic       lead_last;
+  state_t      state;
+  logic [7:0]  lead;
+  logic        lead_last;
   logic [31:0] last_deadline;
-  logic [7:0] ring [16];
-  logic [3:0] ring_head;
-  logic [4:0] ring_count;
+  logic [7:0]  ring [16];
+  logic [3:0]  ring_head;
+  logic [4:0]  ring_count;
+  logic        held_write;
+  logic [7:0]  held_address;
+  logic [47:0] held_data;
 
-  assign read_request = (state == READ) && !write_request;
-  assign read_address = lead;
-  assign idle = (state == IDLE) && !write_request;
+  // The pass stays off the SRAMs in a refill cycle, so the ring and a held
+  // write see the front leave before anything is issued against them
+  logic go;
+  logic arrived;
+
+  assign go = enable && slot && !refill;
+  assign arrived = (state == WAIT) && read_data_valid;
+
+  assign read = go && ((state == READ) || (arrived && !lead_last));
+  assign read_address = arrived ? read_next : lead;
+
+  // A held write goes first; otherwise the skip word of the oldest ring
+  // node, when a node arrives with the ring full or while flushing
+  always_comb begin
+    write = 1'b0;
+    write_address = held_address;
+    write_data = held_data;
+    if (held_write) begin
+      write = go;
+    end else if (arrived && ring_count == 5'd16) begin
+      write = go;
+      write_address = ring[ring_head];
+      write_data = {lead, 8'd16, read_deadline};
+    end else if (state == FLUSH && ring_count != 5'd0) begin
+      write = go;
+      write_address = ring[ring_head];
+      write_data = {lead, 3'd0, ring_count, last_deadline};
+    end
+  end
+
+  assign idle = (state == IDLE) && !held_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,9 +93,9 @@ module dqm_port_renew (
       last_deadline <= 32'd0;
       ring_head <= 4'd0;
       ring_count <= 5'd0;
-      write_request <= 1'b0;
-      write_address <= 8'd0;
-      write_data <= 48'd0;
+      held_write <= 1'b0;
+      held_address <= 8'd0;
+      held_data <= 48'd0;
       for (int i = 0; i < 16; i++) begin
         ring[i] <= 8'd0;
       end
@@ -69,23 +104,23 @@ module dqm_port_renew (
       logic [3:0] head;
       logic [4:0] count;
       logic       abort;
-      logic       write_pending;
+      logic       hold;
 
       next_state = state;
       head = ring_head;
       count = ring_count;
-      write_pending = write_request && !write_grant;
+      hold = held_write && !write;
 
-      // The front leaves the tail: drop it from the ring and from a
-      // pending write, and restart the pass if it was the lead
+      // The front leaves the tail: drop it from the ring and from a held
+      // write, and restart the pass if it was the lead
       abort = 1'b0;
       if (refill) begin
         if (count != 5'd0 && ring[head] == refill_node) begin
           head = head + 4'd1;
           count = count - 5'd1;
         end
-        if (write_pending && write_address == refill_node) begin
-          write_pending = 1'b0;
+        if (hold && held_address == refill_node) begin
+          hold = 1'b0;
         end
         if ((state == READ || state == WAIT || state == FLUSH) && lead == refill_node) begin
           abort = 1'b1;
@@ -93,8 +128,10 @@ module dqm_port_renew (
       end
 
       case (state)
+        // A pass never starts on a front that leaves in the same cycle,
+        // since it would then follow a freed node's next pointer
         IDLE: begin
-          if (enable && front_valid && tail_count >= 9'd2) begin
+          if (enable && front_valid && tail_count >= 9'd2 && !refill) begin
             lead <= front_node;
             head = 4'd0;
             count = 5'd0;
@@ -103,7 +140,7 @@ module dqm_port_renew (
         end
 
         READ: begin
-          if (read_grant) begin
+          if (read) begin
             lead_last <= (lead == tail_last);
             next_state = WAIT;
           end
@@ -112,9 +149,11 @@ module dqm_port_renew (
         WAIT: begin
           if (read_data_valid) begin
             if (count == 5'd16) begin
-              write_pending = 1'b1;
-              write_address <= ring[head];
-              write_data <= {lead, 8'd16, read_deadline};
+              if (!write) begin
+                hold = 1'b1;
+                held_address <= ring[head];
+                held_data <= {lead, 8'd16, read_deadline};
+              end
               head = head + 4'd1;
               count = count - 5'd1;
             end
@@ -125,22 +164,18 @@ module dqm_port_renew (
               ring[head + count[3:0]] <= lead;
               count = count + 5'd1;
               lead <= read_next;
-              next_state = READ;
+              lead_last <= (read_next == tail_last);
+              next_state = read ? WAIT : READ;
             end
           end
         end
 
         FLUSH: begin
-          if (!write_pending) begin
-            if (count != 5'd0) begin
-              write_pending = 1'b1;
-              write_address <= ring[head];
-              write_data <= {lead, 3'd0, count, last_deadline};
-              head = head + 4'd1;
-              count = count - 5'd1;
-            end else begin
-              next_state = IDLE;
-            end
+          if (write && !held_write) begin
+            head = head + 4'd1;
+            count = count - 5'd1;
+          end else if (count == 5'd0 && !hold) begin
+            next_state = IDLE;
           end
         end
 
@@ -151,11 +186,12 @@ module dqm_port_renew (
         end
       endcase
 
-      // A write set up against a removed lead is dropped with the pass
+      // A write held against a removed lead is dropped with the pass. A read
+      // still on its way is waited for, so a new pass never takes its word.
       if (abort || (!enable && state != IDLE)) begin
         count = 5'd0;
-        write_pending = 1'b0;
-        if (state == WAIT && !read_data_valid) begin
+        hold = 1'b0;
+        if (read || ((state == WAIT || state == ABORT) && !read_data_valid)) begin
           next_state = ABORT;
         end else begin
           next_state = IDLE;
@@ -165,7 +201,7 @@ module dqm_port_renew (
       state <= next_state;
       ring_head <= head;
       ring_count <= count;
-      write_request <= write_pending;
+      held_write <= hold;
     end
   end
 

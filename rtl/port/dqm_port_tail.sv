@@ -6,7 +6,8 @@
 // accesses are done, so no read that loads the front registers can be
 // overtaken by a write to the same word. The walker reads a node's link and
 // skip words together and picks the next node from the registered words in
-// the following cycle; the other accesses take the slots between its reads.
+// the following cycle. The boundary and free-list accesses take the slots
+// between its reads, and the renewal pass takes the slots they leave.
 module dqm_port_tail (
   input  logic        clk,
   input  logic        rst_n,
@@ -52,14 +53,13 @@ module dqm_port_tail (
   output logic        pop_data_valid,
 
   // Skip renewal
-  input  logic        renew_read_request,
+  output logic        renew_slot,
+  input  logic        renew_read,
   input  logic [7:0]  renew_read_address,
-  output logic        renew_read_grant,
   output logic        renew_data_valid,
-  input  logic        renew_write_request,
+  input  logic        renew_write,
   input  logic [7:0]  renew_write_address,
   input  logic [47:0] renew_write_data,
-  output logic        renew_write_grant,
 
   // Link and skip SRAM functional ports
   output logic        link_men,
@@ -204,17 +204,16 @@ module dqm_port_tail (
   //
   // SRAM budget per 105-cycle frame with a full list and every insert
   // walking to the tail's end: the walk reads in at most 39 cycles and
-  // leaves 66 link slots. Commit takes 2, refill 1, a freed node 1 and the
-  // spare node's pop 1, so about 60 slots a frame go to the renewal pass,
-  // one node each, which renews a 256-node tail every 4 to 5 frames.
+  // leaves 66 slots. Commit takes 2, refill 1, a freed node 1 and the spare
+  // node's pop 1. The renewal pass takes the slots left over, outside this
+  // scheduler, at one node every two cycles, so it renews a 240-node tail
+  // in about 500 cycles.
   logic slot_free;
   logic choose_write1;
   logic choose_write2;
   logic choose_refill;
   logic choose_push;
   logic choose_pop;
-  logic choose_renew_read;
-  logic choose_renew_write;
 
   assign slot_free = !(walk_active && !walk_read);
   assign choose_write1 = slot_free && write1_pending;
@@ -222,13 +221,9 @@ module dqm_port_tail (
   assign choose_refill = slot_free && !write1_pending && !write2_pending && refill_read_pending;
   assign choose_push = slot_free && !boundary_busy && push_request;
   assign choose_pop = slot_free && !boundary_busy && !push_request && pop_request;
-  assign choose_renew_read = slot_free && !boundary_busy && !push_request && !pop_request && renew_read_request;
-  assign choose_renew_write = slot_free && !write1_pending && renew_write_request;
 
   assign push_grant = choose_push;
   assign pop_grant = choose_pop;
-  assign renew_read_grant = choose_renew_read;
-  assign renew_write_grant = choose_renew_write;
 
   logic        port_link_men;
   logic        port_link_wen;
@@ -253,7 +248,7 @@ module dqm_port_tail (
       port_skip_din <= 48'd0;
       read_kind <= READ_NONE;
     end else begin
-      port_link_men <= choose_write1 || choose_write2 || choose_refill || choose_push || choose_pop || choose_renew_read;
+      port_link_men <= choose_write1 || choose_write2 || choose_refill || choose_push || choose_pop;
       port_link_wen <= choose_write1 || choose_write2 || choose_push;
       port_link_mask <= choose_write1 ? MASK_ALL : MASK_NEXT;
       if (choose_write1) begin
@@ -269,53 +264,57 @@ module dqm_port_tail (
         port_link_din <= {push_next, 40'd0};
       end else if (choose_pop) begin
         port_link_address <= pop_address;
-      end else if (choose_renew_read) begin
-        port_link_address <= renew_read_address;
       end
 
-      port_skip_men <= choose_write1 || choose_renew_write;
-      port_skip_wen <= choose_write1 || choose_renew_write;
+      port_skip_men <= choose_write1;
+      port_skip_wen <= choose_write1;
       if (choose_write1) begin
         port_skip_address <= write1_address;
         port_skip_din <= write1_skip;
-      end else if (choose_renew_write) begin
-        port_skip_address <= renew_write_address;
-        port_skip_din <= renew_write_data;
       end
 
       if (choose_refill) begin
         read_kind <= READ_REFILL;
       end else if (choose_pop) begin
         read_kind <= READ_POP;
-      end else if (choose_renew_read) begin
-        read_kind <= READ_RENEW;
       end else begin
         read_kind <= READ_NONE;
       end
     end
   end
 
-  // SRAM pins: the walker's address comes from the registered words through
-  // the step compare; everything else comes from the port registers
-  assign link_men = walk_read || port_link_men;
+  // The renewal pass gets a cycle that neither the walker nor the port
+  // registers use, and only while the boundary is quiet, so that it never
+  // reads a link word with a commit or refill write still due
+  assign renew_slot = !walk_read && !port_link_men && !port_skip_men && !boundary_busy;
+
+  // SRAM pins: the walker's and the renewal pass's addresses come from the
+  // registered words; everything else comes from the port registers
+  assign link_men = walk_read || port_link_men || renew_read;
   assign link_wen = port_link_wen;
-  assign link_ren = walk_read || (port_link_men && !port_link_wen);
-  assign link_address = walk_read ? walk_address : port_link_address;
+  assign link_ren = walk_read || (port_link_men && !port_link_wen) || renew_read;
+  assign link_address = walk_read ? walk_address : (port_link_men ? port_link_address : renew_read_address);
   assign link_din = port_link_din;
   assign link_mask = port_link_mask;
 
-  assign skip_men = walk_read || port_skip_men;
-  assign skip_wen = port_skip_wen;
+  assign skip_men = walk_read || port_skip_men || renew_write;
+  assign skip_wen = port_skip_wen || renew_write;
   assign skip_ren = walk_read;
-  assign skip_address = walk_read ? walk_address : port_skip_address;
-  assign skip_din = port_skip_din;
+  assign skip_address = walk_read ? walk_address : (port_skip_men ? port_skip_address : renew_write_address);
+  assign skip_din = port_skip_men ? port_skip_din : renew_write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_kind_sram <= READ_NONE;
       read_kind_word <= READ_NONE;
     end else begin
-      read_kind_sram <= (walk_read && walk_continue) ? READ_WALK : read_kind;
+      if (walk_read && walk_continue) begin
+        read_kind_sram <= READ_WALK;
+      end else if (renew_read) begin
+        read_kind_sram <= READ_RENEW;
+      end else begin
+        read_kind_sram <= read_kind;
+      end
       read_kind_word <= read_kind_sram;
     end
   end
@@ -512,5 +511,7 @@ module dqm_port_tail (
     refill |-> !((walk_active || commit_pending) && walk_previous == front_node));
   tail_walk_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
     walk_read |-> !port_link_men && !port_skip_men);
+  tail_renew_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    (renew_read || renew_write) |-> renew_slot);
 
 endmodule
