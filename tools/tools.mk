@@ -1,0 +1,21 @@
+# Tool commands for the Makefile: synthesis, the router, the simulator and equivalence
+
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Synthesis of $(LEVEL) into $(SYNTH_OUT); the script reads its settings from the environment
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# RTL lint of hand-written SystemVerilog, per level
+# $(1): top, $(2): include folders as -I options, $(3): files, $(4): black boxes, $(5): models of kit cells and macros
+SYNTH_LINT = $(SYNTH) lint --rules chip --top $(1) $(2) $(foreach box,$(4),--blackbox $(box)) $(foreach model,$(5),--ours $(model)) $(3)
+
+# Equivalence of a level's synthesized netlist with its RTL, in the folder $(1)
+# that the synthesis run prepared (job.yaml beside the folder in/)
+EQUIV_RUN = (cd $(1) && $(EQUIV_TOOL) --config job.yaml)
+
+# Delay-free Verilog models of the cells of a Liberty file: $(1) Liberty, $(2) output
+SYNTH_CELL_MODELS = $(SYNTH) -e "read_liberty $(1); write_cell_models $(2)"
