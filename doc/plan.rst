@@ -28,7 +28,9 @@ All sixteen memories are the kit's single-port ``RM_IHPSG13_1P_256x48_c2_bm_bist
 ``dqm_sram_256x32`` and ``dqm_sram_256x64``. The wrappers tie ``A_DLY`` high
 and bring the BIST port out. ``HEAD_DEPTH`` (16 to 48) is the only sizing
 parameter. It is set once after the first synthesis to bring ``dqm_port``
-nearest 22,000 cells. The top has none, so if it misses 24,000 cells we
+nearest 22,000 cells. The first synthesis of the current RTL gave 20,569 logic
+cells at 40, 21,780 at 44 and 22,139 at 45 (buffers and ties aside), so
+``HEAD_DEPTH`` is 45. The top has none, so if it misses 24,000 cells we
 correct the estimate and add nothing.
 
 Normal operation

@@ -3,7 +3,7 @@
 `define DQM_PORT_DEFS_SVH
 
 `ifndef DQM_HEAD_DEPTH
-`define DQM_HEAD_DEPTH 40
+`define DQM_HEAD_DEPTH 45
 `endif
 
 `endif

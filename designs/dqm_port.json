@@ -1,0 +1,101 @@
+{
+  "top": "dqm_port",
+  "files": [
+    "rtl/common/dqm_clock_mux.sv",
+    "rtl/common/dqm_reset_sync.sv",
+    "rtl/common/dqm_sram_256x32.sv",
+    "rtl/common/dqm_sram_256x48.sv",
+    "rtl/port/dqm_port_bist.sv",
+    "rtl/port/dqm_port_cache.sv",
+    "rtl/port/dqm_port_drop.sv",
+    "rtl/port/dqm_port_egress.sv",
+    "rtl/port/dqm_port_inbuf.sv",
+    "rtl/port/dqm_port_insert.sv",
+    "rtl/port/dqm_port_nodes.sv",
+    "rtl/port/dqm_port_renew.sv",
+    "rtl/port/dqm_port_tail.sv",
+    "rtl/port/dqm_port.sv"
+  ],
+  "inc": [
+    "rtl/port"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dqm_tb",
+    "files": [
+      "rtl/common/dqm_sync.sv",
+      "rtl/common/dqm_clock_gate.sv",
+      "rtl/common/dqm_sram_256x64.sv",
+      "rtl/top/dqm_apb_slave.sv",
+      "rtl/top/dqm_bist_ctrl.sv",
+      "rtl/top/dqm_boundary_input_cell.sv",
+      "rtl/top/dqm_boundary_output_cell.sv",
+      "rtl/top/dqm_boundary_scan.sv",
+      "rtl/top/dqm_clock_reset.sv",
+      "rtl/top/dqm_counter_memory.sv",
+      "rtl/top/dqm_counters.sv",
+      "rtl/top/dqm_dispatcher.sv",
+      "rtl/top/dqm_drop_merger.sv",
+      "rtl/top/dqm_rate_check.sv",
+      "rtl/top/dqm_regs.sv",
+      "rtl/top/dqm_shift_sequencer.sv",
+      "rtl/top/dqm_tap.sv",
+      "rtl/top/dqm_top.sv",
+      "tb/dqm_tb_pkg.sv",
+      "tb/dqm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=random",
+      "+test=apb",
+      "+test=tap",
+      "+test=bist",
+      "+test=reset",
+      "+test=boundary",
+      "+test=full",
+      "+test=time",
+      "+test=rmw",
+      "+test=burst"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/dqm_tb_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dqm_port.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pair",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
