@@ -1,0 +1,1267 @@
+// Runs of the dqm_top testbench, included into dqm_tb
+
+  // Common pieces
+
+  int port_flow[PORTS];
+
+  task automatic setup_port_flows(int first);
+    for (int p = 0; p < PORTS; p++) begin
+      port_flow[p] = first + p;
+      configure_flow(port_flow[p], 1, p, 8191, 65535);
+    end
+  endtask
+
+  task automatic finish_traffic(longint limit = 60000);
+    drain(limit);
+    apb_expect(REG_STATUS, 32'h00F, 32'h10F);
+    check_all_counters();
+  endtask
+
+  // Drop queued descriptors, but keep the one on in_data until it is taken
+  function automatic void trim_ingress();
+    while (in_q.size() > (in_valid ? 1 : 0)) void'(in_q.pop_back());
+  endfunction
+
+  // Sorted deadlines of a port's live descriptors, as the model holds them
+  function automatic void port_keys(int port, ref int unsigned keys[$]);
+    keys.delete();
+    foreach (model.live_q[port][i]) keys.push_back(model.table_[model.live_q[port][i]].deadline);
+    keys.sort() with (item - tod_time);
+  endfunction
+
+  task automatic wait_listed(int count, longint limit = 200000);
+    longint start;
+    start = cyc;
+    for (int p = 0; p < PORTS; p++)
+      while (model.port_live(p) < count) begin
+        @(posedge clk);
+        if (cyc - start > limit) begin
+          fail($sformatf("port %0d holds %0d descriptors, expected %0d", p, model.port_live(p), count));
+          return;
+        end
+      end
+  endtask
+
+  // Paced or back-to-back pairs: each accepted request is answered by one
+  // enqueue whose deadline is later than every queued one.
+  longint pair_sent[PORTS];
+  int unsigned pair_key[PORTS];
+  bit pair_run = 0;
+
+  task automatic pair_feeder();
+    while (pair_run) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++)
+        if (deq_accepts[p] > pair_sent[p]) begin
+          pair_sent[p]++;
+          pair_key[p] += 1000;
+          void'(send(port_flow[p], pair_key[p], 64));
+        end
+    end
+  endtask
+
+  // Mean cycles per completed pair over a window, largest over the ports
+  task automatic measure_pairs(longint window, output int worst, output longint fewest, input bit [PORTS-1:0] ports = '1);
+    longint deq_start[PORTS];
+    longint in_start[PORTS];
+    longint full_start[PORTS];
+    longint start;
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      deq_start[p] = deq_accepts[p];
+      in_start[p] = ingress_port_count[p];
+      full_start[p] = model.port_full_drops[p];
+    end
+    start = cyc;
+    fewest = window;
+    wait_cycles(window);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        longint deqs;
+        longint enqs;
+        longint pairs;
+        int mean;
+        deqs = deq_accepts[p] - deq_start[p];
+        enqs = ingress_port_count[p] - in_start[p] - (model.port_full_drops[p] - full_start[p]);
+        pairs = deqs < enqs ? deqs : enqs;
+        if (pairs < fewest) fewest = pairs;
+        mean = pairs > 0 ? int'((cyc - start + pairs - 1) / pairs) : 999999;
+        $display("port %0d: %0d dequeues, %0d enqueues in %0d cycles, %0d cycles per pair, %0d queued", p, deqs, enqs, cyc - start, mean, model.port_live(p));
+        if (mean > worst) worst = mean;
+      end
+  endtask
+
+  // Random traffic generator for background load
+  bit traffic_run = 0;
+  int traffic_flows[$];
+  int traffic_gap = 8;
+
+  task automatic traffic_source();
+    while (traffic_run) begin
+      @(posedge clk);
+      if (in_q.size() < 2 && chance(100 / traffic_gap)) begin
+        int flow;
+        flow = traffic_flows[$urandom % traffic_flows.size()];
+        void'(send(flow, tod_time + 32'(20000 + $urandom % 80000), 64 + int'($urandom % 1400)));
+      end
+    end
+  endtask
+
+  // 1. Full load at minimum frames, for power
+
+  task automatic test_workload();
+    int worst;
+    longint fewest;
+    watchdog_ns = 600000.0;
+    bench_start();
+    setup_port_flows(16);
+    fill_ports(port_flow, 256, tod_time + 32'd600_000_000, 1000);
+    wait_listed(256);
+    for (int p = 0; p < PORTS; p++) begin
+      pair_key[p] = tod_time + 32'd600_000_000;
+      pair_sent[p] = deq_accepts[p];
+      deq_mode[p] = DEQ_PACED;
+      deq_period[p] = 105;
+      deq_next[p] = cyc + 26 * p;
+    end
+    deq_min_live = '{default: LIST_MAX - 1};
+    pair_run = 1;
+    fork
+      pair_feeder();
+    join_none
+    wait_cycles(1000);
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    measure_pairs(6300, worst, fewest);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    if (fewest < 59) fail($sformatf("workload: a port completed %0d pairs in 6300 cycles, 60 offered", fewest));
+    pair_run = 0;
+    deq_min_live = '{default: 0};
+    finish_traffic();
+  endtask
+
+  // 2. Throughput with full lists and every insert walking to the tail's end
+
+  task automatic test_throughput();
+    int worst;
+    longint fewest;
+    watchdog_ns = 800000.0;
+    bench_start();
+    setup_port_flows(16);
+    fill_ports(port_flow, 256, tod_time + 32'd600_000_000, 1000);
+    wait_listed(256);
+    wait_cycles(500);
+    for (int p = 0; p < PORTS; p++) begin
+      pair_key[p] = tod_time + 32'd600_000_000;
+      pair_sent[p] = deq_accepts[p];
+    end
+    set_deq(DEQ_ALWAYS);
+    // a MAC asks only while its list is full, so every insert walks a full list
+    deq_min_live = '{default: LIST_MAX - 1};
+    pair_run = 1;
+    fork
+      pair_feeder();
+    join_none
+    wait_cycles(2000);
+    measure_pairs(12000, worst, fewest);
+    $display("FIGURE cycles_per_pair %0d", worst);
+    if (worst > 105) fail($sformatf("throughput: %0d cycles per pair, limit 105", worst));
+    if (model.full_drops != 0) fail($sformatf("throughput: %0d full-list drops", model.full_drops));
+    pair_run = 0;
+    deq_min_live = '{default: 0};
+    finish_traffic();
+  endtask
+
+  // 3. Random traffic with expiry, policing and stalls
+
+  task automatic test_random();
+    int flows[$];
+    int disabled_flow;
+    int budget_flow;
+    int slow_flow;
+    int count;
+    watchdog_ns = 900000.0;
+    // start close to the wrap of the time of day, so that it wraps mid-run
+    tod_set(64'h1_0000_0000 - 64'd90_000);
+    bench_start();
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        int flow;
+        flow = 32 + 8 * i + p + int'($urandom % 4) * 64;
+        configure_flow(flow, 1, p, 8191, 65535);
+        flows.push_back(flow);
+      end
+    disabled_flow = 7;
+    budget_flow = 9;
+    slow_flow = 10;
+    configure_flow(disabled_flow, 0, 1, 8191, 65535);
+    configure_flow(budget_flow, 1, 2, 0, 65535, 40000 * 1024);
+    configure_flow(slow_flow, 1, 3, 60, 4000);
+    flows.push_back(disabled_flow);
+    flows.push_back(budget_flow);
+    flows.push_back(slow_flow);
+
+    for (int p = 0; p < PORTS; p++) begin
+      deq_mode[p] = DEQ_RANDOM;
+      deq_percent[p] = 10;
+      eg_ready_percent[p] = 70;
+    end
+    drop_ready_percent = 60;
+    count = 0;
+    while (count < 3000) begin
+      @(posedge clk);
+      if (cyc % 2000 == 0)
+        for (int p = 0; p < PORTS; p++) deq_percent[p] = 1 + int'($urandom % 12);
+      drop_hold_low = (cyc % 3000) > 2700;
+      if (in_q.size() < 2 && chance(25)) begin
+        int flow;
+        int unsigned deadline;
+        int kind;
+        flow = flows[$urandom % flows.size()];
+        kind = int'($urandom % 100);
+        if (kind < 68) deadline = tod_time + 32'(10000 + $urandom % 70000);
+        else if (kind < 76) deadline = tod_time + 32'(3000 + $urandom % 3000);
+        else if (kind < 84) deadline = tod_time + 32'(1 << 30) - 32'(100000 + $urandom % 900000);
+        else if (kind < 92) deadline = tod_time - 32'(20000 + $urandom % 900000);
+        else deadline = tod_time + 32'(1 << 30) + 32'(20000 + $urandom % 900000);
+        void'(send(flow, deadline, 64 + int'($urandom % 1455)));
+        // a tie with the same deadline on another flow of the same port
+        if (chance(10)) begin
+          int other;
+          other = flows[$urandom % 12];
+          if (model.flow_port(other) == model.flow_port(flow)) void'(send(other, deadline, 64));
+        end
+        count++;
+      end
+    end
+    finish_traffic(80000);
+  endtask
+
+  // 4. Registers and memory windows, with traffic running
+
+  task automatic test_apb();
+    logic [31:0] words[16];
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    longint start;
+    longint taken;
+    int unsigned time_low;
+    int unsigned time_high;
+    logic [13:0] unmapped[6] = '{14'h0018, 14'h03FC, 14'h1C00, 14'h2000, 14'h2400, 14'h3FFC};
+    watchdog_ns = 600000.0;
+    bench_start();
+    setup_port_flows(200);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_flows.push_back(port_flow[p]);
+      deq_mode[p] = DEQ_RANDOM;
+      deq_percent[p] = 20;
+    end
+    traffic_run = 1;
+    fork
+      traffic_source();
+    join_none
+
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_BIST_FAIL, 32'h0, 32'h0000_FFFF);
+    apb_expect(REG_STATUS, 32'h0, 32'h300);
+
+    // CONTROL stops ingress
+    apb_write(REG_CONTROL, 32'h0);
+    apb_expect(REG_CONTROL, 32'h0, 32'h1);
+    wait_cycles(40);
+    taken = model.ingress_total;
+    wait_cycles(300);
+    if (model.ingress_total != taken) fail("descriptors taken while CONTROL.ingress_enable was 0");
+    apb_write(REG_CONTROL, 32'h1);
+    apb_expect(REG_CONTROL, 32'h1, 32'h1);
+    wait_cycles(100);
+    if (model.ingress_total == taken) fail("ingress did not resume after CONTROL.ingress_enable was set");
+
+    // TIME
+    time_low = tod_time;
+    apb_read(REG_TIME, data);
+    time_high = tod_time;
+    if (time_after(time_low - 32'd200, data) || time_after(data, time_high))
+      fail($sformatf("TIME reads 0x%08h, outside 0x%08h to 0x%08h", data, time_low, time_high));
+
+    // FLOW_CFG on idle flows
+    for (int i = 0; i < 16; i++) begin
+      words[i] = $urandom;
+      apb_write(WIN_FLOW_CFG + 14'(4 * (100 + 9 * i)), words[i]);
+    end
+    for (int i = 0; i < 16; i++) apb_expect(WIN_FLOW_CFG + 14'(4 * (100 + 9 * i)), words[i]);
+
+    // BUCKET: rate 0 so that a scrub leaves tokens alone
+    for (int i = 0; i < 8; i++) begin
+      int flow;
+      flow = 101 + 9 * i;
+      apb_write(WIN_FLOW_CFG + 14'(4 * flow), flow_word(0, i % 4, 0, 65535));
+      words[i] = $urandom % (65535 * 1024);
+      words[i + 8] = tod_time - ($urandom % 1000);
+      apb_write(WIN_BUCKET + 14'(8 * flow), words[i]);
+      apb_write(WIN_BUCKET + 14'(8 * flow + 4), words[i + 8]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      int flow;
+      flow = 101 + 9 * i;
+      apb_expect(WIN_BUCKET + 14'(8 * flow), words[i]);
+      apb_read(WIN_BUCKET + 14'(8 * flow + 4), data);
+      if (data != words[i + 8] && (time_after(words[i + 8], data) || time_after(data, tod_time)))
+        fail($sformatf("flow %0d: bucket last reads 0x%08h, written 0x%08h", flow, data, words[i + 8]));
+    end
+
+    // ADMIT and DROPS on idle flows
+    for (int i = 0; i < 5; i++) begin
+      int flow;
+      flow = 102 + 9 * i;
+      words[3 * i] = $urandom;
+      words[3 * i + 1] = $urandom;
+      words[3 * i + 2] = $urandom;
+      apb_write(WIN_ADMIT + 14'(8 * flow), words[3 * i]);
+      apb_write(WIN_ADMIT + 14'(8 * flow + 4), words[3 * i + 1]);
+      apb_write(WIN_DROPS + 14'(4 * flow), words[3 * i + 2]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      int flow;
+      flow = 102 + 9 * i;
+      apb_expect(WIN_ADMIT + 14'(8 * flow), words[3 * i]);
+      apb_expect(WIN_ADMIT + 14'(8 * flow + 4), words[3 * i + 1]);
+      apb_expect(WIN_DROPS + 14'(4 * flow), words[3 * i + 2]);
+    end
+
+    // unmapped addresses: error, no effect, reads zero
+    apb_write(WIN_FLOW_CFG, 32'h1234_5678);
+    apb_write(WIN_DROPS, 32'h0000_0055);
+    foreach (unmapped[i]) begin
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF, rdata, slverr, completed);
+      if (!completed || !slverr) fail($sformatf("write to unmapped 0x%04h: pslverr %0d", unmapped[i], slverr));
+      apb_access(0, unmapped[i], 32'h0, rdata, slverr, completed);
+      if (!completed || !slverr || rdata != 0)
+        fail($sformatf("read of unmapped 0x%04h: pslverr %0d, data 0x%08h", unmapped[i], slverr, rdata));
+    end
+    apb_expect(WIN_FLOW_CFG, 32'h1234_5678);
+    apb_expect(WIN_DROPS, 32'h0000_0055);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_CONTROL, 32'h1, 32'h1);
+
+    traffic_run = 0;
+    wait_cycles(10);
+    finish_traffic();
+    $display("APB longest access: %0d pclk wait cycles", apb_wait_max);
+  endtask
+
+  // 5. TAP
+
+  // Boundary-scan view of the functional pins, in a fixed order of the bench
+  localparam int BSR_INPUTS = 164;
+  localparam int BSR_OUTPUTS = 189;
+
+  function automatic logic [BSR_OUTPUTS-1:0] pin_outputs();
+    return {in_ready, drop_valid, drop_handle, tod_ready, deq_ready, eg_valid, eg_data,
+            apb_prdata, apb_pready, apb_pslverr};
+  endfunction
+
+  task automatic drive_pin_inputs(logic [BSR_INPUTS-1:0] value);
+    {in_valid, in_data, drop_ready, tod_valid, tod_time, deq_valid, eg_ready,
+     apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata} = value;
+  endtask
+
+  // Input bit k carries bit 'round' of k + 1. Output cells capture a core held
+  // in reset, which is constant, so their codes are 0 or 511 and never match.
+  function automatic logic [BSR_INPUTS-1:0] input_code(int round);
+    logic [BSR_INPUTS-1:0] value;
+    for (int k = 0; k < BSR_INPUTS; k++) begin
+      int code;
+      code = k + 1;
+      value[k] = code[round];
+    end
+    return value;
+  endfunction
+
+  task automatic test_tap();
+    logic [511:0] data_out;
+    logic [511:0] pattern;
+    logic [3:0] captured;
+    logic bit_out;
+    logic [7:0] ir_stream;
+    int length;
+    int input_position[BSR_INPUTS];
+    int output_position[BSR_OUTPUTS];
+    int owner[BSR_LENGTH];
+    logic [511:0] rounds[9];
+    logic [BSR_OUTPUTS-1:0] pins[9];
+    logic [BSR_INPUTS-1:0] drive;
+    watchdog_ns = 2.0e6;
+    bench_start();
+    tap_step(0);
+
+    // IDCODE is selected after reset
+    tap_dr('0, 32, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after reset reads 0x%08h", data_out[31:0]));
+
+    // IR length and capture
+    tap_step(1);
+    tap_step(1);
+    tap_step(0);
+    tap_step(0);
+    for (int i = 0; i < 8; i++) begin
+      tap_cycle(i == 7, 1, bit_out);
+      ir_stream[i] = bit_out;
+    end
+    tap_step(1);
+    tap_step(0);
+    if (ir_stream !== 8'b1111_0001) fail($sformatf("IR shift gives %b, expected capture 0001 and length 4", ir_stream));
+
+    // BYPASS and unused codes
+    tap_dr_length(length);
+    if (length != 1) fail($sformatf("BYPASS register is %0d bits", length));
+    pattern = 512'hA5;
+    tap_dr(pattern, 8, data_out);
+    if (data_out[7:0] !== 8'h4A) fail($sformatf("BYPASS shifts %b for %b", data_out[7:0], pattern[7:0]));
+    for (int i = 0; i < 5; i++) begin
+      logic [3:0] codes[5] = '{4'b0011, 4'b0101, 4'b0111, 4'b1011, 4'b1110};
+      tap_load(codes[i]);
+      tap_dr_length(length);
+      if (length != 1) fail($sformatf("unused code %b selects %0d bits", codes[i], length));
+    end
+
+    tap_load(IR_IDCODE);
+    tap_dr_length(length);
+    if (length != 32) fail($sformatf("IDCODE register is %0d bits", length));
+    tap_dr('0, 32, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads 0x%08h", data_out[31:0]));
+
+    tap_load(IR_BIST_STATUS);
+    tap_dr_length(length);
+    if (length != BIST_STATUS_LENGTH) fail($sformatf("BIST_STATUS register is %0d bits", length));
+    tap_dr('0, BIST_STATUS_LENGTH, data_out);
+    if (data_out[17:0] !== 18'h0) fail($sformatf("BIST_STATUS reads 0x%05h before any BIST", data_out[17:0]));
+
+    tap_load(IR_SAMPLE);
+    tap_dr_length(length, BSR_LENGTH + 10);
+    if (length != BSR_LENGTH) fail($sformatf("boundary-scan register is %0d bits", length));
+
+    // Find each pin's cell, with the core and the APB slave held in reset
+    // the core clock is stopped meanwhile to keep the run short
+    monitor_on = 0;
+    drivers_on = 0;
+    rst_n = 0;
+    rst_n_settled = 0;
+    presetn = 0;
+    model.core_reset();
+    wait_cycles(4);
+    clk_on = 0;
+    for (int round = 0; round < 9; round++) begin
+      drive_pin_inputs(input_code(round));
+      tap_dr('0, BSR_LENGTH, rounds[round]);
+    end
+    foreach (owner[i]) owner[i] = -1;
+    for (int k = 0; k < BSR_INPUTS; k++) begin
+      int code;
+      code = k + 1;
+      input_position[k] = -1;
+      for (int i = 0; i < BSR_LENGTH; i++) begin
+        bit match;
+        match = 1;
+        for (int round = 0; round < 9; round++)
+          if (rounds[round][i] !== code[round]) match = 0;
+        if (match) begin
+          if (input_position[k] >= 0) fail($sformatf("input pin bit %0d captured in two cells", k));
+          input_position[k] = i;
+        end
+      end
+      if (input_position[k] < 0) fail($sformatf("input pin bit %0d is captured by no boundary cell", k));
+      else owner[input_position[k]] = k;
+    end
+
+    // EXTEST: each position drives its own number onto the output pins
+    tap_load(IR_EXTEST);
+    for (int round = 0; round < 9; round++) begin
+      for (int i = 0; i < BSR_LENGTH; i++) begin
+        int code;
+        code = i + 1;
+        pattern[i] = code[round];
+      end
+      tap_dr(pattern, BSR_LENGTH, data_out);
+      #1.0;
+      pins[round] = pin_outputs();
+    end
+    for (int m = 0; m < BSR_OUTPUTS; m++) begin
+      int code;
+      code = 0;
+      for (int round = 0; round < 9; round++) code[round] = pins[round][m];
+      output_position[m] = code - 1;
+      if (code < 1 || code > BSR_LENGTH) fail($sformatf("output pin bit %0d follows no boundary cell (code %0d)", m, code));
+      else if (owner[code - 1] >= 0) fail($sformatf("output pin bit %0d shares cell %0d", m, code - 1));
+      else owner[code - 1] = BSR_INPUTS + m;
+    end
+    foreach (owner[i]) if (owner[i] < 0) fail($sformatf("boundary cell %0d serves no pin", i));
+
+    // EXTEST with random data: outputs follow the cells, inputs are captured
+    repeat (3) begin
+      for (int i = 0; i < 512; i++) pattern[i] = $urandom % 2;
+      for (int k = 0; k < BSR_INPUTS; k++) drive[k] = $urandom % 2;
+      drive_pin_inputs(drive);
+      tap_dr(pattern, BSR_LENGTH, data_out);
+      #1.0;
+      for (int k = 0; k < BSR_INPUTS; k++)
+        if (input_position[k] >= 0 && data_out[input_position[k]] !== drive[k])
+          fail($sformatf("EXTEST: input pin bit %0d captured %b, driven %b", k, data_out[input_position[k]], drive[k]));
+      for (int m = 0; m < BSR_OUTPUTS; m++)
+        if (output_position[m] >= 0 && output_position[m] < BSR_LENGTH && pins[0][m] !== 1'bx) begin
+          logic [BSR_OUTPUTS-1:0] now_pins;
+          now_pins = pin_outputs();
+          if (now_pins[m] !== pattern[output_position[m]])
+            fail($sformatf("EXTEST: output pin bit %0d is %b, cell %0d holds %b", m, now_pins[m], output_position[m], pattern[output_position[m]]));
+        end
+    end
+    $display("boundary scan: %0d input and %0d output cells located", BSR_INPUTS, BSR_OUTPUTS);
+
+    // Test-Logic-Reset gives the pins back to the core
+    tap_reset();
+    #1.0;
+    if (in_ready !== 0 || deq_ready !== 0 || eg_valid !== 0 || drop_valid !== 0 || tod_ready !== 0)
+      fail("core outputs not low in core reset after EXTEST ended");
+    drive_pin_inputs('0);
+    apb_idle();
+    clk_on = 1;
+    drivers_on = 1;
+    presetn = 1;
+    #100.0;
+    monitor_on = 1;
+    core_reset_end();
+
+    // SCAN: test mode must leave the TAP working
+    test_clk_on = 1;
+    outputs_checked = 0;
+    tap_load(IR_SCAN);
+    tap_dr_length(length);
+    if (length != 1) fail($sformatf("SCAN selects %0d bits, expected bypass", length));
+    tap_ir(IR_IDCODE, captured);
+    if (captured !== 4'b0001) fail($sformatf("TAP: IR captured %b in test mode", captured));
+    tap_dr('0, 32, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after SCAN reads 0x%08h", data_out[31:0]));
+    tap_load(IR_SCAN);
+    wait_cycles(20);
+    trst_n = 0;
+    #200.0;
+    trst_n = 1;
+    tap_after_trst();
+    tap_dr('0, 32, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n reads 0x%08h", data_out[31:0]));
+    test_clk_on = 0;
+
+    // the core ran on test_clk in test mode, so reset it and check it works
+    core_reset_begin();
+    presetn = 0;
+    #200.0;
+    presetn = 1;
+    outputs_checked = 1;
+    core_reset_end();
+    apb_write(REG_CONTROL, 32'h1);
+    setup_port_flows(40);
+    for (int i = 0; i < 40; i++) void'(send(port_flow[i % 4], tod_time + 32'd100000 + 32'(i * 10), 64));
+    finish_traffic();
+  endtask
+
+  // 6. BIST from APB and from the TAP, started in mid-traffic
+
+  task automatic bist_wait_done(bit from_tap);
+    logic [31:0] status;
+    logic [511:0] data_out;
+    longint start;
+    start = cyc;
+    forever begin
+      if (from_tap) begin
+        tap_dr('0, BIST_STATUS_LENGTH, data_out);
+        status = {22'h0, data_out[17], data_out[16], data_out[15:0]};
+        if (status[17]) begin
+          if (status[16]) fail("BIST_STATUS: done and running together");
+          if (status[15:0] != 0) fail($sformatf("BIST_STATUS: fail bits 0x%04h", status[15:0]));
+          break;
+        end
+      end else begin
+        apb_read(REG_STATUS, status);
+        if (status[9]) begin
+          if (status[8]) fail("STATUS: BIST done and running together");
+          break;
+        end
+      end
+      if (cyc - start > 400000) begin
+        fail("BIST did not finish");
+        break;
+      end
+      wait_cycles(200);
+    end
+    $display("BIST done %0d cycles after the start", cyc - start);
+    for (int h = 0; h < 65536; h++)
+      if (model.table_[h].fate == FATE_LIVE && model.table_[h].ingress_cycle < bist_start_cycle + 1000)
+        fail($sformatf("handle %0d (port %0d) taken at cycle %0d was not returned by the BIST drain",
+                       h, model.table_[h].port, model.table_[h].ingress_cycle));
+  endtask
+
+  longint bist_start_cycle;
+
+  // No descriptor may wait on in_data when BIST ends, because the
+  // configuration then holds test patterns until software rewrites it.
+  task automatic bist_quiet_ingress();
+    traffic_run = 0;
+    wait_ingress_empty(20000);
+  endtask
+
+  task automatic bist_traffic_start();
+    longint stopped;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_flows.push_back(port_flow[p]);
+      deq_mode[p] = DEQ_RANDOM;
+      deq_percent[p] = 5;
+      eg_ready_percent[p] = 80;
+    end
+    drop_ready_percent = 70;
+    traffic_run = 1;
+    fork
+      traffic_source();
+    join_none
+  endtask
+
+  // Ingress and requests must stop once the drain has begun
+  task automatic bist_check_stopped();
+    longint taken;
+    longint requests;
+    wait_cycles(200);
+    taken = model.ingress_total;
+    requests = deq_accepts[0] + deq_accepts[1] + deq_accepts[2] + deq_accepts[3];
+    wait_cycles(600);
+    if (model.ingress_total != taken) fail("descriptors taken while BIST was running");
+    if (deq_accepts[0] + deq_accepts[1] + deq_accepts[2] + deq_accepts[3] != requests)
+      fail("requests accepted while BIST was running");
+  endtask
+
+  task automatic bist_resume();
+    logic [31:0] fail_bits;
+    traffic_run = 0;
+    trim_ingress();
+    apb_read(REG_BIST_FAIL, fail_bits);
+    if (fail_bits[15:0] != 0) fail($sformatf("BIST_FAIL reads 0x%04h", fail_bits[15:0]));
+    apb_expect(REG_STATUS, 32'h20F, 32'h30F);
+    model.bist_active = 0;
+    model.bist_end_cycle = cyc;
+    wait_cycles(50);
+    rst_n_settled = 1;
+    // memories hold test patterns now
+    for (int f = 0; f < FLOWS; f++) model.counters_valid[f] = 0;
+    setup_port_flows(port_flow[0]);
+    apb_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 60; i++) void'(send(port_flow[i % 4], tod_time + 32'd200000 + 32'(i * 10), 64 + i));
+    wait_ingress_empty(20000);
+  endtask
+
+  task automatic test_bist();
+    logic [3:0] captured;
+    int flows[PORTS];
+    watchdog_ns = 3.0e6;
+    bench_start();
+    setup_port_flows(60);
+
+    // from APB, in mid-traffic with some queued
+    for (int i = 0; i < 120; i++) void'(send(port_flow[i % 4], tod_time + 32'd5_000_000 - 32'(i * 10), 64));
+    bist_traffic_start();
+    wait_cycles(1500);
+    bist_quiet_ingress();
+    model.bist_active = 1;
+    rst_n_settled = 0;
+    $display("BIST from APB with %0d descriptors queued", model.live_count);
+    bist_start_cycle = cyc;
+    apb_write(REG_BIST_CTRL, 32'h1);
+    fork
+      bist_check_stopped();
+      begin
+        // a second start while BIST runs is ignored
+        wait_cycles(300);
+        apb_write(REG_BIST_CTRL, 32'h1);
+      end
+    join
+    bist_wait_done(0);
+    bist_resume();
+    drain(20000);
+    check_all_counters();
+
+    // from the TAP, with full lists (more descriptors arrive than fit)
+    flows = port_flow;
+    fill_ports(flows, 260, tod_time + 32'd50_000_000, 100);
+    wait_cycles(200);
+    bist_traffic_start();
+    wait_cycles(300);
+    model.bist_active = 1;
+    rst_n_settled = 0;
+    bist_quiet_ingress();
+    $display("BIST from the TAP with %0d descriptors queued", model.live_count);
+    tap_step(0);
+    bist_start_cycle = cyc;
+    tap_ir(IR_BIST_START, captured);
+    tap_step(0);
+    tap_load(IR_BIST_STATUS);
+    bist_check_stopped();
+    bist_wait_done(1);
+    bist_resume();
+    finish_traffic();
+  endtask
+
+  // 7. Resets
+
+  logic [31:0] reset_probe_value;
+
+  task automatic pulse(int which, real length_ns);
+    // which: bit 0 rst_n, bit 1 presetn, bit 2 trst_n
+    if (which[0]) core_reset_begin();
+    if (which[1]) presetn = 0;
+    if (which[2]) trst_n = 0;
+    #(length_ns);
+    if (which[1]) presetn = 1;
+    if (which[2]) trst_n = 1;
+    if (which[0]) core_reset_end();
+  endtask
+
+  // tms stays high over the trst_n synchroniser's cycles, which keeps a
+  // reset TAP in Test-Logic-Reset, then Run-Test/Idle
+  task automatic tap_after_trst();
+    repeat (3) tap_step(1);
+    tap_step(0);
+  endtask
+
+  task automatic reset_recover(int which);
+    logic [511:0] data_out;
+    if (which[2]) begin
+      tap_after_trst();
+      tap_dr('0, 32, data_out);
+      if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n reads 0x%08h", data_out[31:0]));
+    end
+    if (which[0]) begin
+      bit running;
+      running = traffic_run;
+      traffic_run = 0;
+      apb_write(REG_CONTROL, 32'h1);
+      wait_ingress_empty(5000);
+      wait_cycles(50);
+      setup_port_flows(port_flow[0]);
+      traffic_run = running;
+      if (running) fork traffic_source(); join_none
+    end
+    apb_expect(REG_ID, ID_VALUE);
+  endtask
+
+  // An APB write of the probe flow's configuration word, met by a reset
+  task automatic reset_sweep_step(int which, real offset_ns);
+    logic [31:0] rdata;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit slverr;
+    bit completed;
+    old_value = reset_probe_value;
+    new_value = $urandom;
+    fork
+      apb_access(1, WIN_FLOW_CFG + 14'(4 * 250), new_value, rdata, slverr, completed);
+      begin
+        @(posedge apb_psel);
+        #(offset_ns);
+        pulse(which, 200.0);
+      end
+    join
+    if (which == 1 && !completed) fail($sformatf("APB write met by rst_n at %0.1f ns never completed", offset_ns));
+    if (which == 1 || !which[0]) wait_cycles(2);
+    apb_read(WIN_FLOW_CFG + 14'(4 * 250), rdata);
+    if (which == 1 && completed) begin
+      if (!slverr && rdata != new_value) fail($sformatf("write met by rst_n at %0.1f ns completed without error but was not made", offset_ns));
+      if (slverr && rdata != old_value) fail($sformatf("write met by rst_n at %0.1f ns completed with pslverr but was made", offset_ns));
+    end else if (rdata != old_value && rdata != new_value)
+      fail($sformatf("write met by reset %0d at %0.1f ns left 0x%08h", which, offset_ns, rdata));
+    reset_probe_value = rdata;
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] rdata;
+    logic [511:0] data_out;
+    bit slverr;
+    bit completed;
+    int errors_seen;
+    watchdog_ns = 3.0e6;
+
+    // all three at the minimum length from the start state
+    monitor_on = 0;
+    tod_valid = 1;
+    #200.0;
+    presetn = 1;
+    trst_n = 1;
+    monitor_on = 1;
+    core_reset_end();
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_CONTROL, 32'h1, 32'h1);
+    apb_write(REG_CONTROL, 32'h1);
+    setup_port_flows(80);
+    foreach (port_flow[p]) traffic_flows.push_back(port_flow[p]);
+    apb_write(WIN_FLOW_CFG + 14'(4 * 250), 32'h0);
+    reset_probe_value = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      deq_mode[p] = DEQ_RANDOM;
+      deq_percent[p] = 8;
+      eg_ready_percent[p] = 80;
+    end
+    drop_ready_percent = 80;
+    traffic_run = 1;
+    fork
+      traffic_source();
+    join_none
+    wait_cycles(800);
+
+    // rst_n alone in mid-traffic, with an APB write that meets it
+    core_reset_begin();
+    apb_access(1, WIN_FLOW_CFG + 14'(4 * 250), 32'hDEAD_BEEF, rdata, slverr, completed);
+    if (!completed || !slverr) fail($sformatf("APB write during rst_n: completed %0d, pslverr %0d", completed, slverr));
+    #50.0;
+    fork
+      core_reset_end();
+      begin
+        // an access in the first pclk cycle after the release, then a checked one
+        apb_access(0, REG_ID, 32'h0, rdata, slverr, completed);
+        if (!completed || (!slverr && rdata != ID_VALUE)) fail("APB read right after rst_n release");
+      end
+    join
+    apb_expect(WIN_FLOW_CFG + 14'(4 * 250), 32'h0);
+    reset_recover(1);
+    wait_cycles(800);
+
+    // presetn alone in mid-traffic, with an access in flight
+    fork
+      apb_access(1, WIN_FLOW_CFG + 14'(4 * 250), 32'h1111_2222, rdata, slverr, completed);
+      begin
+        @(posedge apb_penable);
+        #30.0;
+        presetn = 0;
+      end
+    join
+    #200.0;
+    presetn = 1;
+    apb_read(WIN_FLOW_CFG + 14'(4 * 250), rdata);
+    if (rdata != 0 && rdata != 32'h1111_2222) fail($sformatf("probe word 0x%08h after presetn", rdata));
+    reset_probe_value = rdata;
+    apb_expect(REG_ID, ID_VALUE);
+    wait_cycles(800);
+
+    // trst_n alone, in the middle of a boundary-scan shift
+    tap_step(0);
+    tap_load(IR_SAMPLE);
+    tap_step(1);
+    tap_step(0);
+    tap_step(0);
+    repeat (20) tap_step(0);
+    trst_n = 0;
+    #200.0;
+    trst_n = 1;
+    reset_recover(4);
+    wait_cycles(800);
+
+    // minimum length, alone and together, at random phases
+    for (int which = 1; which <= 7; which++) begin
+      #($urandom % 97 + 0.13);
+      pulse(which, 200.0);
+      reset_recover(which);
+      wait_cycles(300);
+    end
+
+    // sweep each reset over the cycles of an APB write between clocks
+    traffic_run = 0;
+    for (int i = 0; i < 3; i++) begin
+      int kinds[3] = '{1, 2, 3};
+      for (real offset = 0.0; offset < 320.0; offset += 7.3) reset_sweep_step(kinds[i], offset);
+    end
+    reset_recover(1);
+
+    traffic_run = 1;
+    fork
+      traffic_source();
+    join_none
+    wait_cycles(2000);
+    traffic_run = 0;
+    finish_traffic();
+  endtask
+
+  // 8. R1: keys at the cache and tail boundary, with dequeues and expiry during walks
+
+  task automatic test_boundary();
+    int unsigned keys[$];
+    int handles[PORTS];
+    int ranks[$] = '{14, 15, 16, 17, 18, 38, 39, 40, 41, 42, 46, 47, 48, 49, 50};
+    int delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 17, 20, 25, 30, 40, 55, 75};
+    int unsigned top[PORTS];
+    int flows[PORTS];
+    longint start;
+    watchdog_ns = 3.0e6;
+    bench_start();
+    setup_port_flows(120);
+    flows = port_flow;
+    fill_ports(flows, 80, tod_time + 32'd50_000_000, 64);
+    wait_listed(80);
+    for (int p = 0; p < PORTS; p++) begin
+      port_keys(p, keys);
+      top[p] = keys[keys.size() - 1];
+      deq_mode[p] = DEQ_PACED;
+      deq_period[p] = 1 << 30;
+      deq_next[p] = longint'(1) << 40;
+    end
+
+    // dequeue at each delay after a boundary insert
+    foreach (ranks[r])
+      foreach (delays[d]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int rank;
+          rank = ranks[(r + p) % ranks.size()];
+          port_keys(p, keys);
+          handles[p] = send(port_flow[p], keys[rank] + ((d % 3 == 0) ? 0 : 1), 64);
+        end
+        start = cyc;
+        for (int p = 0; p < PORTS; p++) begin
+          while (!model.is_live(handles[p]) && cyc - start < 400) @(posedge clk);
+          deq_next[p] = model.table_[handles[p]].ingress_cycle + delays[(d + p) % delays.size()];
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          top[p] += 64;
+          void'(send(port_flow[p], top[p], 64));
+        end
+        wait_cycles(130);
+      end
+
+    // expiry during walks: one entry expires every ten cycles
+    for (int p = 0; p < PORTS; p++) deq_mode[p] = DEQ_OFF;
+    drain(30000);
+    setup_port_flows(120);
+    for (int round = 0; round < 3; round++) begin
+      int unsigned base;
+      base = tod_time + 32'd12000;
+      fill_ports(flows, 100, base + 32'd6400, 64);
+      for (int p = 0; p < PORTS; p++) top[p] = base + 32'd6400;
+      start = cyc;
+      while (cyc - start < 1100) begin
+        wait_cycles(13 + round);
+        for (int p = 0; p < PORTS; p++) begin
+          int rank;
+          port_keys(p, keys);
+          while (keys.size() > 0 && !time_after(keys[0], tod_time + 32'd200)) void'(keys.pop_front());
+          rank = ranks[(cyc / 13 + p) % ranks.size()] % 50;
+          if (keys.size() > rank) void'(send(port_flow[p], keys[rank] + 32'(cyc % 2), 64));
+          top[p] += 64;
+          void'(send(port_flow[p], top[p], 64));
+        end
+      end
+      drain(30000);
+    end
+    finish_traffic();
+  endtask
+
+  // 9. R4 and the full-list cases
+
+  task automatic test_full();
+    int port0_flows[3];
+    int flows[PORTS];
+    int worst;
+    longint fewest;
+    longint taken;
+    longint start;
+    watchdog_ns = 3.0e6;
+    bench_start();
+    setup_port_flows(140);
+    for (int i = 0; i < 3; i++) begin
+      port0_flows[i] = 150 + i;
+      configure_flow(port0_flows[i], 1, 0, 8191, 65535);
+    end
+
+    // 9b: expired heads wait for the drop path and never reach the MAC
+    drop_hold_low = 1;
+    for (int i = 0; i < 24; i++) void'(send(port_flow[1], tod_time + 32'd3000 + 32'(i), 64));
+    for (int i = 0; i < 3; i++) void'(send(port_flow[1], tod_time + 32'd900000 + 32'(i), 64));
+    wait_ingress_empty(2000);
+    wait_cycles(600);
+    deq_mode[1] = DEQ_ALWAYS;
+    wait_cycles(1500);
+    drop_hold_low = 0;
+    drain(10000);
+
+    // R4: port 0 full, the other ports at a 105-cycle pace
+    flows = '{port0_flows[0], -1, -1, -1};
+    fill_ports(flows, 256, tod_time + 32'd500_000_000, 100);
+    while (model.port_live(0) < 256) @(posedge clk);
+    for (int p = 1; p < PORTS; p++) begin
+      pair_key[p] = tod_time + 32'd400_000_000;
+      void'(send(port_flow[p], pair_key[p], 64));
+      void'(send(port_flow[p], pair_key[p] + 1, 64));
+      pair_sent[p] = deq_accepts[p];
+      deq_mode[p] = DEQ_PACED;
+      deq_period[p] = 105;
+      deq_next[p] = cyc + 30 * p;
+    end
+    pair_run = 1;
+    fork
+      pair_feeder();
+      begin
+        // port 0 offered at whatever rate ingress takes
+        while (pair_run) begin
+          @(posedge clk);
+          if (in_q.size() < 3) void'(send(port0_flows[$urandom % 3], tod_time + 32'd300_000_000, 64));
+        end
+      end
+    join_none
+    wait_cycles(1500);
+    measure_pairs(5250, worst, fewest, 4'b1110);
+    $display("full port 0: ports 1 to 3 at %0d cycles per pair, %0d full-list drops", worst, model.full_drops);
+    if (fewest < 49) fail($sformatf("R4: a port completed %0d pairs in 5250 cycles with port 0 full, 50 offered", fewest));
+    if (model.full_drops < 20) fail("R4: port 0 produced too few full-list drops");
+
+    // 9a: drop_ready held low, ingress stops and nothing is lost
+    drop_hold_low = 1;
+    wait_cycles(600);
+    taken = model.ingress_total;
+    wait_cycles(2500);
+    if (model.ingress_total != taken)
+      fail($sformatf("%0d descriptors taken while drop_ready was held low with port 0 full", model.ingress_total - taken));
+    drop_hold_low = 0;
+    wait_cycles(500);
+    pair_run = 0;
+    wait_cycles(10);
+    trim_ingress();
+    finish_traffic(40000);
+
+    // 9d: rst_n released close to a clk edge; every port must take four
+    // descriptors without a dequeue. In RTL every synchroniser releases in the
+    // same cycle, so a skew between partitions shows only on the netlist or
+    // from a random start state.
+    for (int i = 0; i < 5; i++) begin
+      real offsets[5] = '{-0.3, -0.05, 0.0, 0.05, 0.3};
+      core_reset_begin();
+      #250.0;
+      @(posedge clk);
+      #(period_ns + offsets[i]);
+      core_reset_end();
+      set_deq(DEQ_OFF);
+      apb_write(REG_CONTROL, 32'h1);
+      setup_port_flows(140);
+      for (int k = 0; k < 4; k++)
+        for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], tod_time + 32'd900000, 64));
+      start = cyc;
+      wait_ingress_empty(400);
+      finish_traffic(5000);
+    end
+  endtask
+
+  // 10. R9 and R10: the window's edges, the wrap, a long idle flow, and
+  // requests in the cycle the head expires
+
+  task automatic test_time();
+    int unsigned frozen;
+    int unsigned deadlines[$];
+    logic [31:0] data;
+    int idle_flow;
+    int handle;
+    int unsigned expiry;
+    longint crossing;
+    int outcome_egress;
+    int outcome_drop;
+    watchdog_ns = 5.0e6;
+    frozen = 32'hFFFF_F000;
+    tod_set(frozen - 32'd100_000);
+    bench_start();
+    setup_port_flows(170);
+
+    // window edges with the time of day held
+    tod_rate(0);
+    tod_set(frozen);
+    wait_cycles(30);
+    apb_expect(REG_TIME, frozen);
+    deadlines = '{frozen - 1, frozen, frozen + 1, frozen + 32'h0FFF, frozen + 32'h1000, frozen + 32'h1001,
+                  frozen + 32'h3FFF_FFFF, frozen + 32'h4000_0000, frozen + 32'h8000_0000, frozen - 32'h4000_0000,
+                  frozen + 32'h2000_0000, frozen + 32'h1000};
+    for (int p = 0; p < PORTS; p++)
+      foreach (deadlines[i]) void'(send(port_flow[p], deadlines[(i + 5 * p) % deadlines.size()], 64 + i));
+    wait_ingress_empty(2000);
+    wait_cycles(300);
+    drain(5000);
+    tod_rate(6400);
+
+    // a flow idle for longer than a wrap must have a full bucket again
+    idle_flow = 171;
+    configure_flow(idle_flow, 1, 1, 1, 64, 0);
+    void'(send(idle_flow, tod_time + 32'd50_000, 64));
+    wait_ingress_empty(1000);
+    drain(2000);
+    // 65,536 ns a cycle for 66,000 cycles: more than a wrap, with every bucket
+    // visited by the scrub as long as it comes round within 65,536 cycles
+    tod_rate(65_536_000);
+    wait_cycles(66_000);
+    tod_rate(6400);
+    wait_cycles(200);
+    // the scrub keeps every bucket's elapsed time below a wrap, so it is full
+    model.tokens_low[idle_flow] = 64 * 1024;
+    model.tokens_high[idle_flow] = 64 * 1024;
+    model.last_low[idle_flow] = tod_time;
+    model.last_high[idle_flow] = tod_time;
+    handle = send(idle_flow, tod_time + 32'd50_000, 64);
+    wait_ingress_empty(1000);
+    drain(2000);
+    if (model.table_[handle].fate != FATE_EGRESS) fail("a conforming frame after an idle longer than a wrap was policed");
+    setup_port_flows(170);
+
+    // R10: a request lands in each cycle around the head's expiry
+    outcome_egress = 0;
+    outcome_drop = 0;
+    for (int offset = -6; offset <= 6; offset++) begin
+      int heads[PORTS];
+      expiry = tod_time + 32'd4000;
+      for (int p = 0; p < PORTS; p++) begin
+        heads[p] = send(port_flow[p], expiry + 32'(p), 64);
+        void'(send(port_flow[p], expiry + 32'd5_000_000, 64));
+        deq_mode[p] = DEQ_PACED;
+        deq_period[p] = 1 << 30;
+        deq_next[p] = longint'(1) << 40;
+      end
+      while (!time_after(tod_time, expiry)) @(posedge clk);
+      crossing = cyc;
+      for (int p = 0; p < PORTS; p++) deq_next[p] = crossing + p + 2 + offset;
+      wait_cycles(60);
+      for (int p = 0; p < PORTS; p++) begin
+        if (model.table_[heads[p]].fate == FATE_EGRESS) outcome_egress++;
+        else if (model.table_[heads[p]].fate == FATE_DROP) outcome_drop++;
+        else fail($sformatf("R10: head of port %0d at offset %0d is still queued", p, offset));
+      end
+      drain(3000);
+    end
+    $display("R10: %0d heads left by egress and %0d by expiry", outcome_egress, outcome_drop);
+    if (outcome_egress == 0 || outcome_drop == 0) fail("R10: the sweep did not reach both outcomes");
+    finish_traffic();
+  endtask
+
+  // 11. R11: APB writes against read-modify-write updates of the same word
+
+  task automatic test_rmw();
+    int flow;
+    int policed_flow;
+    int kind;
+    logic [31:0] value;
+    longint write_start;
+    longint write_end;
+    longint taken_cycle;
+    int handle;
+    int outcome[3][2];
+    watchdog_ns = 3.0e6;
+    bench_start();
+    setup_port_flows(180);
+    flow = 190;
+    policed_flow = 191;
+    configure_flow(flow, 1, 2, 0, 65535, 65000 * 1024);
+    configure_flow(policed_flow, 0, 2, 0, 65535);
+    deq_mode[2] = DEQ_ALWAYS;
+    foreach (outcome[k, m]) outcome[k][m] = 0;
+
+    for (kind = 0; kind < 3; kind++)
+      for (int offset = -60; offset <= 10; offset++) begin
+        logic [13:0] address;
+        logic [31:0] preset;
+        logic [31:0] written;
+        int length;
+        length = 100;
+        case (kind)
+          0: begin address = WIN_ADMIT + 14'(8 * flow); preset = 1000; written = 0; end
+          1: begin address = WIN_DROPS + 14'(4 * policed_flow); preset = 1000; written = 0; end
+          default: begin address = WIN_BUCKET + 14'(8 * flow); preset = 64000 * 1024; written = 50000 * 1024; end
+        endcase
+        apb_write(address, preset);
+        wait_cycles(20);
+        fork
+          begin
+            @(posedge apb_psel);
+            write_start = cyc;
+            @(negedge apb_psel);
+            write_end = cyc;
+          end
+          begin
+            wait_cycles(60);
+            apb_write(address, written);
+          end
+          begin
+            wait_cycles(60 + offset);
+            handle = send(kind == 1 ? policed_flow : flow, tod_time + 32'd1_000_000, length);
+            while (!model.is_live(handle) && model.table_[handle].fate == FATE_NONE) @(posedge clk);
+            taken_cycle = model.table_[handle].ingress_cycle;
+          end
+        join
+        wait_cycles(60);
+        apb_read(address, value);
+        begin
+          logic [31:0] before_value;
+          logic [31:0] after_value;
+          before_value = written;
+          after_value = kind == 2 ? written - length * 1024 : written + 1;
+          if (value == after_value) outcome[kind][1]++;
+          else if (value == before_value) outcome[kind][0]++;
+          else fail($sformatf("R11 kind %0d offset %0d: word reads %0d, expected %0d or %0d", kind, offset, value, before_value, after_value));
+          if (taken_cycle > write_end && value != after_value)
+            fail($sformatf("R11 kind %0d: update taken at cycle %0d after the write ended at %0d was lost", kind, taken_cycle, write_end));
+          if (taken_cycle + 60 < write_start && value != before_value)
+            fail($sformatf("R11 kind %0d: update taken at cycle %0d long before the write at %0d survived it", kind, taken_cycle, write_start));
+        end
+      end
+    for (kind = 0; kind < 3; kind++)
+      $display("R11 kind %0d: %0d writes landed after the update, %0d before", kind, outcome[kind][0], outcome[kind][1]);
+    model.counters_valid[flow] = 0;
+    model.counters_valid[policed_flow] = 0;
+    model.tokens_low[flow] = 0;
+    finish_traffic();
+  endtask
+
+  // 12. A burst to one port: three flows to port 0 and one to port 1
+
+  task automatic test_burst();
+    int flows[PORTS];
+    int port0_flows[3];
+    longint first;
+    longint count;
+    longint start;
+    int unsigned key0;
+    int unsigned key1;
+    watchdog_ns = 2.0e6;
+    bench_start();
+    setup_port_flows(210);
+    for (int i = 0; i < 3; i++) begin
+      port0_flows[i] = 220 + i;
+      configure_flow(port0_flows[i], 1, 0, 8191, 65535);
+    end
+    flows = '{port0_flows[0], port_flow[1], -1, -1};
+    fill_ports(flows, 170, tod_time + 32'd500_000_000, 100);
+    while (model.port_live(0) < 170) @(posedge clk);
+    key0 = tod_time + 32'd500_000_000;
+    key1 = key0;
+    deq_mode[0] = DEQ_PACED;
+    deq_period[0] = 105;
+    deq_next[0] = cyc;
+    deq_mode[1] = DEQ_PACED;
+    deq_period[1] = 105;
+    deq_next[1] = cyc + 50;
+    start = cyc;
+    for (int slot = 0; slot < 30; slot++) begin
+      key0 += 300;
+      key1 += 100;
+      void'(send(port0_flows[0], key0, 64, 0, start + 105 * slot));
+      void'(send(port_flow[1], key1, 64, 0, start + 105 * slot + 17));
+      void'(send(port0_flows[1], key0 + 100, 64, 0, start + 105 * slot + 35));
+      void'(send(port0_flows[2], key0 + 200, 64, 0, start + 105 * slot + 70));
+    end
+    count = ingress_port_count[1];
+    while (ingress_port_count[1] == count) @(negedge clk);
+    first = cyc;
+    while (in_q.size() > 0 && cyc - start < 100000) @(posedge clk);
+    count = ingress_port_count[1] - count;
+    $display("port 1: %0d enqueues from cycle %0d to %0d, port 0 holds %0d", count, first, ingress_port_last[1],
+             model.port_live(0));
+    $display("FIGURE port1_cycles_per_enqueue %0d", (ingress_port_last[1] - first + count - 2) / (count - 1));
+    finish_traffic(60000);
+  endtask

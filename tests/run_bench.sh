@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Build the dqm_top testbench and run one test: run_bench.sh TEST [DEFINE=VALUE ...]
+# Example: tests/run_bench.sh throughput DQM_HEAD_DEPTH=16
+# SIM is the compile command, which takes Verilator's options (default verilator).
+# SEED picks the seed, RTL_FILES replaces the RTL file list.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+test=${1:?usage: run_bench.sh TEST [DEFINE=VALUE ...]}
+shift
+
+defines=()
+tag=bench
+for define in "$@"; do
+  defines+=("+define+$define")
+  tag="${tag}_${define//[^A-Za-z0-9]/_}"
+done
+
+sim=${SIM:-verilator}
+build=$root/build/tb/$tag
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+if [ -n "${RTL_FILES:-}" ]; then
+  read -r -a rtl <<< "$RTL_FILES"
+  build=$build.custom
+else
+  rtl=("$root"/rtl/common/*.sv "$root"/rtl/port/*.sv "$root"/rtl/top/*.sv
+       "$sram"/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+       "$sram"/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+       "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+       "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+       "$cells"/sg13g2_stdcell.v "$cells"/sg13g2_udp.v)
+fi
+
+mkdir -p "$build"
+$sim --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module dqm_tb -I"$root/tb" -I"$root/rtl/port" -I"$root/rtl/top" -I"$root/rtl/common" \
+  "${defines[@]}" --Mdir "$build" -o dqm_tb \
+  "${rtl[@]}" "$root/tb/dqm_tb_pkg.sv" "$root/tb/dqm_tb.sv" > "$build/compile.log" 2>&1 || {
+  tail -n 40 "$build/compile.log"
+  echo "BENCH FAIL: build"
+  exit 1
+}
+
+cd "$root"
+log=$build/$test.log
+"$build/dqm_tb" "+test=$test" "+seed=${SEED:-1}" +period_ns=6.4 | tee "$log"
+tail -n 1 "$log" | grep -qx "BENCH PASS"
