@@ -70,9 +70,11 @@ set_max_fanout 8 [current_design]
 # 20%, so the outside of every pin is 60% of the period:
 #   func and bist     0.6 x 6.4 = 3.84 ns, inside 2.56 ns
 #   capture, shift    0.6 x 10  = 6.0 ns,  inside 4.0 ns
-# The egress pins reach the top's deq_* and eg_* ports across the north strip.
-# The top's budget there is 3.2 ns, which leaves 6.4 - 3.2 - 2.56 = 0.64 ns
-# for the strip and its boundary-scan mux. The scan and reset pins run along
+# The egress outputs reach the top's deq_* and eg_* ports across the north
+# strip. The top's budget there is 3.2 ns from its mean clock arrival, and the
+# partitions' registers are clocked up to about 0.7 ns after the top's, so
+# with about 0.4 ns for the strip and its boundary-scan mux the inside of
+# these outputs is 30% of the period (1.92 ns in func and bist). The scan and reset pins run along
 # the corridor to the west end, and the top's side of those is the 60% too.
 # The outside's minimum is 0, so hold inside the partition never leans on the
 # top's wires.
@@ -81,12 +83,16 @@ set core [at_mean_arrival clk]
 set outside [expr {0.6 * $period}]
 
 set data_inputs [get_ports {enq_in_valid enq_in_data* credit_in* time_in_valid time_in* drop_in_valid drop_in_data* drop_out_ready bist_cmd_in* bist_stat_in* deq_valid eg_ready port_id* scan_in*}]
-set data_outputs [get_ports {enq_out_valid enq_out_data* credit_out* time_out_valid time_out* drop_in_ready drop_out_valid drop_out_data* bist_cmd_out* bist_stat_out* deq_ready eg_valid eg_data* scan_out*}]
+set data_outputs [get_ports {enq_out_valid enq_out_data* credit_out* time_out_valid time_out* drop_in_ready drop_out_valid drop_out_data* bist_cmd_out* bist_stat_out* scan_out*}]
+set egress_outputs [get_ports {deq_ready eg_valid eg_data*}]
+set egress_outside [expr {0.7 * $period}]
 
 set_input_delay {*}$core -max $outside $data_inputs
 set_input_delay {*}$core -min 0.0 $data_inputs
 set_output_delay {*}$core -max $outside $data_outputs
 set_output_delay {*}$core -min 0.0 $data_outputs
+set_output_delay {*}$core -max $egress_outside $egress_outputs
+set_output_delay {*}$core -min 0.0 $egress_outputs
 
 # scan_en is held in capture and shift, and timed like data in func and bist
 if {$functional} {

@@ -74,9 +74,10 @@ Ingress
 -------
 
 A descriptor on ``in_data`` is taken when ``in_valid`` and ``in_ready`` are
-high. ``in_ready`` is low while the core is in reset, during BIST and while
-the dispatcher waits for a credit of the port that the descriptor's flow
-selects. It does not depend on ``in_valid``.
+high. ``in_ready`` is low while the core is in reset, while
+``CONTROL.ingress_enable`` is 0, during BIST, while the dispatcher is busy
+with the descriptor before, and while it waits for a credit of the port that
+the descriptor's flow selects. It does not depend on ``in_valid``.
 
 The dispatcher reads the flow's configuration word and its token bucket. A
 descriptor is policed, and its handle sent to the drop port, when any of these
@@ -89,7 +90,10 @@ holds:
 
 Otherwise the bucket is charged ``length`` bytes and the descriptor is
 admitted to its port. Both outcomes are counted for the flow: admitted frames
-and bytes in the admit counters, policed ones in the drop counters.
+and bytes in the admit counters, policed ones in the drop counters. A
+descriptor that is admitted and later dropped (its list was full, it expired
+or BIST drained it) counts once in the admit counters and once in the drop
+counters.
 
 Token bucket
 ~~~~~~~~~~~~
@@ -170,7 +174,7 @@ ignored.
 address       name            acc  content
 ============  ==============  ===  ====================================================
 0x0000        ``ID``          RO   0x4451_4D01
-0x0004        ``CONTROL``     RW   bit 0 ``ingress_enable`` (reset 0)
+0x0004        ``CONTROL``     RW   bit 0 ``ingress_enable`` (reset 0 by every core reset)
 0x0008        ``STATUS``      RO   bits 3:0 port ``p`` idle (list, input buffer and drop path empty), bit 8 BIST running, bit 9 BIST done
 0x000C        ``BIST_CTRL``   WO   write bit 0 as 1 to start BIST
 0x0010        ``BIST_FAIL``   RO   bit ``3p + m`` SRAM ``m`` of port ``p`` failed (link, skip, payload), bits 15:12 top SRAMs (configuration, bucket, admit, drop)

@@ -41,6 +41,7 @@ module dqm_counter_memory #(
     COUNT_IDLE,
     COUNT_READ,
     COUNT_CAPTURE,
+    COUNT_LOAD,
     COUNT_SPLIT,
     COUNT_ADD,
     COUNT_ANSWER
@@ -54,6 +55,8 @@ module dqm_counter_memory #(
   logic             op_apb;
   logic [WIDTH-1:0] op_increment;
   logic             capture;
+  logic             load;
+  logic [WIDTH-1:0] read_word;
   logic [WIDTH-1:0] word;
   logic [WIDTH-1:0] word_next;
   logic             start_memory;
@@ -89,11 +92,13 @@ module dqm_counter_memory #(
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
       capture <= 1'b0;
+      load <= 1'b0;
     end else begin
       ram_men <= 1'b0;
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
       capture <= ram_men && ram_ren;
+      load <= capture;
 
       case (state)
         COUNT_IDLE: begin
@@ -112,6 +117,9 @@ module dqm_counter_memory #(
           state <= COUNT_CAPTURE;
         end
         COUNT_CAPTURE: begin
+          state <= COUNT_LOAD;
+        end
+        COUNT_LOAD: begin
           state <= op_apb ? COUNT_ANSWER : COUNT_SPLIT;
         end
         COUNT_SPLIT: begin
@@ -170,8 +178,11 @@ module dqm_counter_memory #(
       ram_mask <= '1;
     end
 
-    if (capture) begin
-      word <= ram_dout;
+    // The read word goes straight into a flop at the macro's pins, since
+    // the macro's clock-to-output leaves no time for a load enable.
+    read_word <= ram_dout;
+    if (load) begin
+      word <= read_word;
     end
   end
 

@@ -69,6 +69,7 @@ module dqm_dispatcher (
     ENGINE_UPDATE,
     ENGINE_READ,
     ENGINE_CAPTURE,
+    ENGINE_LOAD,
     ENGINE_ANSWER
   } engine_state_t;
 
@@ -95,6 +96,10 @@ module dqm_dispatcher (
   // Memory read captures
   logic        cfg_capture;
   logic        bucket_capture;
+  logic        cfg_load;
+  logic        bucket_load;
+  logic [31:0] cfg_read;
+  logic [63:0] bucket_read;
   logic [31:0] cfg_word;
   logic [63:0] bucket_word;
 
@@ -170,6 +175,9 @@ module dqm_dispatcher (
           engine_state <= ENGINE_CAPTURE;
         end
         ENGINE_CAPTURE: begin
+          engine_state <= ENGINE_LOAD;
+        end
+        ENGINE_LOAD: begin
           engine_state <= ENGINE_ANSWER;
         end
         ENGINE_ANSWER: begin
@@ -223,24 +231,32 @@ module dqm_dispatcher (
   end
 
   // Read data straight into flops
+  // The macros' clock-to-output leaves no time for a load enable, so the
+  // read words are taken every cycle and held one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_capture <= 1'b0;
       bucket_capture <= 1'b0;
+      cfg_load <= 1'b0;
+      bucket_load <= 1'b0;
       check_start <= 1'b0;
     end else begin
       cfg_capture <= cfg_men && cfg_ren;
       bucket_capture <= bucket_men && bucket_ren;
-      check_start <= bucket_capture && (engine_state == ENGINE_UPDATE);
+      cfg_load <= cfg_capture;
+      bucket_load <= bucket_capture;
+      check_start <= bucket_load && (engine_state == ENGINE_UPDATE);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_capture) begin
-      cfg_word <= cfg_dout;
+    cfg_read <= cfg_dout;
+    bucket_read <= bucket_dout;
+    if (cfg_load) begin
+      cfg_word <= cfg_read;
     end
-    if (bucket_capture) begin
-      bucket_word <= bucket_dout;
+    if (bucket_load) begin
+      bucket_word <= bucket_read;
     end
   end
 
