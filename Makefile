@@ -257,6 +257,10 @@ signoff-early: synth
 signoff: final
 	signoff run signoff/dqm_port.toml
 	signoff run signoff/dqm_top.toml
+	$(MAKE) checks
+
+# The project's own checks of what sign-off does not measure
+include tests/checks.mk
 
 # Commands of tools/tools.mk, for a check that they are installed
 tool-commands:

@@ -189,6 +189,11 @@ set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
 # of either side. The boundary-scan cells sample the pins and core outputs on
 # tck in Capture-DR only, which makes them crossings too.
 if {$functional} {
+  # scan_en reaches the APB flops' scan enables as a crossing from the core
+  # clock. It is held low in functional operation and only shifts in the
+  # test modes, where those flops run on test_clk, so it gets that period.
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+
   # APB request and held address and data into the core
   set_max_delay 6.4 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
   # APB request synchroniser and held words

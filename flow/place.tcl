@@ -89,6 +89,10 @@ puts "place: $sram_flops SRAM read flops moved to their pins"
 detailed_placement
 estimate_parasitics -placement
 
+# A buffer at every port, so that the level's pins see one known load and
+# drive
+buffer_ports
+
 # Slew, load and fanout, which also gives scan_en its buffer tree
 repair_design
 detailed_placement
