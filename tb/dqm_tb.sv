@@ -233,6 +233,13 @@ module dqm_tb;
   longint deq_accepts[PORTS];
   longint deq_last[PORTS];
 
+  // CONTROL.ingress_enable as the bench knows it: closed, being written, open
+  localparam int INGRESS_CLOSED = 0;
+  localparam int INGRESS_CHANGING = 1;
+  localparam int INGRESS_OPEN = 2;
+  int ingress_state = INGRESS_CLOSED;
+  bit ingress_after_reset = 1;
+
   function automatic bit chance(int percent);
     return ($urandom % 100) < percent;
   endfunction
@@ -355,6 +362,9 @@ module dqm_tb;
       end
     end
 
+    if (in_ready && ingress_state == INGRESS_CLOSED)
+      fail("in_ready high while CONTROL.ingress_enable is 0");
+
     if (in_valid && in_ready) begin
       int flow;
       flow = int'(in_data[71:64]);
@@ -473,13 +483,40 @@ module dqm_tb;
     apb_lock = 0;
   endtask
 
+  // in_ready must follow an ingress_enable write that opens ingress after a
+  // core reset within 40 cycles of the write's completion
+  task automatic check_ingress_opens(longint written);
+    while (!in_ready) begin
+      @(negedge clk);
+      if (!rst_n || ingress_state != INGRESS_OPEN) return;
+      if (cyc - written > 40) begin
+        fail("in_ready not high within 40 cycles of the write that set CONTROL.ingress_enable");
+        return;
+      end
+    end
+  endtask
+
   task automatic apb_write(logic [13:0] addr, logic [31:0] data);
     logic [31:0] rdata;
     bit slverr;
     bit completed;
+    bit control;
+    control = addr[13:2] == REG_CONTROL[13:2];
+    if (control && ingress_state != (data[0] ? INGRESS_OPEN : INGRESS_CLOSED)) ingress_state = INGRESS_CHANGING;
     apb_access(1, addr, data, rdata, slverr, completed);
     if (!completed || slverr)
       fail($sformatf("APB write 0x%08h to 0x%04h: completed %0d, pslverr %0d", data, addr, completed, slverr));
+    if (control && rst_n && completed && !slverr) begin
+      ingress_state = data[0] ? INGRESS_OPEN : INGRESS_CLOSED;
+      if (data[0] && ingress_after_reset) begin
+        longint written;
+        written = cyc;
+        ingress_after_reset = 0;
+        fork
+          check_ingress_opens(written);
+        join_none
+      end
+    end
   endtask
 
   task automatic apb_read(input logic [13:0] addr, output logic [31:0] data);
@@ -488,6 +525,23 @@ module dqm_tb;
     apb_access(0, addr, '0, data, slverr, completed);
     if (!completed || slverr)
       fail($sformatf("APB read of 0x%04h: completed %0d, pslverr %0d", addr, completed, slverr));
+    if ($isunknown(data)) fail($sformatf("APB read of 0x%04h returned unknown bits", addr));
+  endtask
+
+  // Software repeats an access that met a core reset
+  task automatic apb_read_retry(input logic [13:0] addr, output logic [31:0] data, output int retries);
+    bit slverr;
+    bit completed;
+    retries = 0;
+    forever begin
+      apb_access(0, addr, '0, data, slverr, completed);
+      if (completed && !slverr) break;
+      retries++;
+      if (retries > 20) begin
+        fail($sformatf("APB read of 0x%04h failed 20 times in a row", addr));
+        break;
+      end
+    end
     if ($isunknown(data)) fail($sformatf("APB read of 0x%04h returned unknown bits", addr));
   endtask
 
@@ -618,6 +672,8 @@ module dqm_tb;
   task automatic core_reset_begin();
     model.core_reset();
     rst_n_settled = 0;
+    ingress_state = INGRESS_CLOSED;
+    ingress_after_reset = 1;
     rst_n = 0;
     #0.1;
     if (monitor_on && (in_ready !== 0 || tod_ready !== 0 || deq_ready !== 0 || eg_valid !== 0 || drop_valid !== 0))
@@ -626,8 +682,9 @@ module dqm_tb;
     drop_seen = 0;
   endtask
 
-  // Release rst_n and check how the core comes back
-  task automatic core_reset_end(bit expect_ingress = 1);
+  // Release rst_n and check how the core comes back. Ingress stays closed
+  // until software sets CONTROL.ingress_enable.
+  task automatic core_reset_end();
     longint start;
     rst_n = 1;
     start = cyc;
@@ -639,15 +696,6 @@ module dqm_tb;
       end
     end
     rst_n_settled = 1;
-    if (expect_ingress) begin
-      while (!in_ready) begin
-        @(negedge clk);
-        if (cyc - start > 40) begin
-          fail("in_ready not high within 40 cycles of the rst_n release");
-          break;
-        end
-      end
-    end
   endtask
 
   task automatic bench_start();
@@ -663,8 +711,9 @@ module dqm_tb;
     monitor_on = 1;
     core_reset_end();
     apb_expect(REG_ID, ID_VALUE);
-    apb_expect(REG_CONTROL, 32'h1, 32'h1);
+    apb_expect(REG_CONTROL, 32'h0, 32'h1);
     apb_expect(REG_STATUS, 32'h00F, 32'h30F);
+    wait_cycles(100);
     apb_write(REG_CONTROL, 32'h1);
   endtask
 
@@ -689,6 +738,7 @@ module dqm_tb;
     seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_flow=%d", model.trace_flow));
     void'($urandom(seed));
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)

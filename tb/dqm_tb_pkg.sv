@@ -76,7 +76,7 @@ package dqm_tb_pkg;
   class dqm_model;
     int errors;
     int error_prints;
-    bit verbose;
+    int trace_flow = -1;
 
     // configuration as written over APB
     logic [31:0] flow_cfg[FLOWS];
@@ -227,8 +227,9 @@ package dqm_tb_pkg;
       // the dispatcher's time lies between these two
       now_low = tod_at(at_cycle - 8);
       now_high = tod_at(at_cycle) + int'(tod_step_ns * 200);
-      offset_high = longint'(deadline - now_high);
-      span = longint'(now_high - now_low);
+      // A cast sizes its operand to 64 bits, so take the 32-bit difference first
+      offset_high = longint'(32'(deadline - now_high));
+      span = longint'(32'(now_high - now_low));
       window_in = offset_high < WINDOW_NS && offset_high + span < WINDOW_NS;
       window_out = offset_high >= WINDOW_NS && offset_high + span < (64'd1 << 32);
       if (window_out) return CLASS_POLICE;
@@ -282,6 +283,9 @@ package dqm_tb_pkg;
         admit_bytes[flow] += length;
       end
       table_[handle] = d;
+      if (flow == trace_flow)
+        $display("trace %0d: handle %0d taken, deadline 0x%08h, %s, time of day 0x%08h to 0x%08h",
+                 cycle, handle, deadline, kind.name(), tod_at(at_cycle - 8), tod_at(at_cycle));
       if (kind != CLASS_POLICE) live_q[d.port].push_back(handle);
       live_count++;
       ingress_total++;
@@ -352,8 +356,9 @@ package dqm_tb_pkg;
         error($sformatf("port %0d: handle %0d taken at cycle %0d was returned by the request of cycle %0d",
                         port, handle, table_[handle].ingress_cycle, accept));
 
-      // the port sees the time p + 2 cycles late, one cycle more for margin
-      port_time = tod_at(accept - port - 3);
+      // Port p decides expiry on the time taken p + 3 edges earlier, and the
+      // deq_ready seen here follows the edge before the accepting one.
+      port_time = tod_at(accept - port - 4);
       if (time_after(port_time, table_[handle].deadline))
         error($sformatf("port %0d: expired handle %0d (deadline 0x%08h, port time 0x%08h) handed to the MAC at cycle %0d",
                         port, handle, table_[handle].deadline, port_time, accept));
@@ -378,6 +383,8 @@ package dqm_tb_pkg;
         admit_bytes[table_[handle].flow] += table_[handle].length;
         table_[handle].kind = CLASS_ADMIT;
       end
+      if (table_[handle].flow == trace_flow)
+        $display("trace %0d: handle %0d egress, requested at %0d", cycle, handle, accept);
       table_[handle].fate = FATE_EGRESS;
       remove_live(handle, accept);
       egress_total++;
@@ -426,6 +433,9 @@ package dqm_tb_pkg;
                             handle, table_[handle].port, table_[handle].deadline, pin_time));
         end
       endcase
+      if (flow == trace_flow)
+        $display("trace %0d: handle %0d dropped, deadline 0x%08h, time of day 0x%08h, %s",
+                 cycle, handle, table_[handle].deadline, pin_time, table_[handle].kind.name());
       drop_frames[flow]++;
       table_[handle].fate = FATE_DROP;
       remove_live(handle, seen_cycle);

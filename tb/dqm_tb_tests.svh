@@ -168,7 +168,33 @@
     if (model.full_drops != 0) fail($sformatf("throughput: %0d full-list drops", model.full_drops));
     pair_run = 0;
     deq_min_live = '{default: 0};
+    measure_walk();
     finish_traffic();
+  endtask
+
+  // Inserts at the tail's end of an almost full list, paced by the credits.
+  // Port 0 gives up twelve entries, then takes ten descriptors later than
+  // all it holds. The first four go on credits already held, so the spacing
+  // of the other six is the time of one insert, which grows with the tail.
+  task automatic measure_walk();
+    int handles[10];
+    longint span;
+    set_deq(DEQ_OFF);
+    wait_cycles(200);
+    deq_min_live[0] = LIST_MAX - 11;
+    deq_mode[0] = DEQ_ALWAYS;
+    while (model.port_live(0) > LIST_MAX - 12 || model.request_pending[0] || eg_valid[0] != 0) @(posedge clk);
+    deq_mode[0] = DEQ_OFF;
+    deq_min_live[0] = 0;
+    wait_cycles(200);
+    for (int k = 0; k < 10; k++) handles[k] = send(port_flow[0], pair_key[0] + 32'(1000 * (k + 1)), 64);
+    wait_ingress_empty(20000);
+    span = model.table_[handles[9]].ingress_cycle - model.table_[handles[4]].ingress_cycle;
+`ifdef DQM_HEAD_DEPTH
+    $display("FIGURE head_depth %0d", `DQM_HEAD_DEPTH);
+`endif
+    $display("port 0 holds %0d entries after the tail-end inserts", model.port_live(0));
+    $display("FIGURE insert_cycles_at_tail_end %0d", (span + 2) / 5);
   endtask
 
   // 3. Random traffic with expiry, policing and stalls
@@ -332,6 +358,26 @@
       apb_expect(WIN_DROPS + 14'(4 * flow), words[3 * i + 2]);
     end
 
+    // writes to read-only registers are ignored without an error
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_BIST_FAIL, 32'hFFFF_FFFF);
+    apb_write(REG_TIME, 32'h0);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_STATUS, 32'h0, 32'h300);
+    apb_expect(REG_BIST_FAIL, 32'h0, 32'h0000_FFFF);
+    time_low = tod_time;
+    apb_read(REG_TIME, data);
+    if (time_after(time_low - 32'd200, data) || time_after(data, tod_time))
+      fail($sformatf("TIME reads 0x%08h after a write of zero, time of day 0x%08h", data, tod_time));
+
+    // apb_paddr[1:0] is ignored
+    for (int low = 1; low < 4; low++) apb_expect(REG_ID | 14'(low), ID_VALUE);
+    words[0] = $urandom;
+    apb_write(WIN_FLOW_CFG + 14'(4 * 99) + 14'd2, words[0]);
+    apb_expect(WIN_FLOW_CFG + 14'(4 * 99), words[0]);
+    apb_expect(WIN_FLOW_CFG + 14'(4 * 99) + 14'd3, words[0]);
+
     // unmapped addresses: error, no effect, reads zero
     apb_write(WIN_FLOW_CFG, 32'h1234_5678);
     apb_write(WIN_DROPS, 32'h0000_0055);
@@ -368,6 +414,26 @@
     {in_valid, in_data, drop_ready, tod_valid, tod_time, deq_valid, eg_ready,
      apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata} = value;
   endtask
+
+  // Port widths in cell order, which is also the order of the two vectors above
+  localparam int INPUT_WIDTHS[12] = '{1, 72, 1, 1, 32, 4, 4, 1, 1, 1, 14, 32};
+  localparam int OUTPUT_WIDTHS[10] = '{1, 1, 16, 1, 4, 4, 128, 32, 1, 1};
+
+  // Cell of bit k of a pin vector whose first port starts at cell first
+  function automatic int pin_cell(int widths[], int first, int k);
+    int low;
+    int start;
+    low = 0;
+    for (int i = widths.size() - 1; i >= 0; i--) begin
+      if (k < low + widths[i]) begin
+        start = first;
+        for (int j = 0; j < i; j++) start += widths[j];
+        return start + k - low;
+      end
+      low += widths[i];
+    end
+    return -1;
+  endfunction
 
   // Input bit k carries bit 'round' of k + 1. Output cells capture a core held
   // in reset, which is constant, so their codes are 0 or 511 and never match.
@@ -500,6 +566,16 @@
     end
     foreach (owner[i]) if (owner[i] < 0) fail($sformatf("boundary cell %0d serves no pin", i));
 
+    // cell order of the integration notes, where cell 352 is the first out
+    for (int k = 0; k < BSR_INPUTS; k++)
+      if (input_position[k] >= 0 && BSR_LENGTH - 1 - input_position[k] != pin_cell(INPUT_WIDTHS, 0, k))
+        fail($sformatf("input pin bit %0d is in cell %0d, expected cell %0d", k, BSR_LENGTH - 1 - input_position[k],
+                       pin_cell(INPUT_WIDTHS, 0, k)));
+    for (int m = 0; m < BSR_OUTPUTS; m++)
+      if (output_position[m] >= 0 && BSR_LENGTH - 1 - output_position[m] != pin_cell(OUTPUT_WIDTHS, BSR_INPUTS, m))
+        fail($sformatf("output pin bit %0d is in cell %0d, expected cell %0d", m, BSR_LENGTH - 1 - output_position[m],
+                       pin_cell(OUTPUT_WIDTHS, BSR_INPUTS, m)));
+
     // EXTEST with random data: outputs follow the cells, inputs are captured
     repeat (3) begin
       for (int i = 0; i < 512; i++) pattern[i] = $urandom % 2;
@@ -569,6 +645,8 @@
 
   // 6. BIST from APB and from the TAP, started in mid-traffic
 
+  int bist_status_retries = 0;
+
   task automatic bist_wait_done(bit from_tap);
     logic [31:0] status;
     logic [511:0] data_out;
@@ -584,7 +662,9 @@
           break;
         end
       end else begin
-        apb_read(REG_STATUS, status);
+        int retries;
+        apb_read_retry(REG_STATUS, status, retries);
+        bist_status_retries += retries;
         if (status[9]) begin
           if (status[8]) fail("STATUS: BIST done and running together");
           break;
@@ -596,6 +676,9 @@
       end
       wait_cycles(200);
     end
+    // the reset at the end of BIST clears CONTROL.ingress_enable
+    ingress_state = INGRESS_CLOSED;
+    ingress_after_reset = 1;
     $display("BIST done %0d cycles after the start", cyc - start);
     for (int h = 0; h < 65536; h++)
       if (model.table_[h].fate == FATE_LIVE && model.table_[h].ingress_cycle < bist_start_cycle + 1000)
@@ -653,6 +736,8 @@
     rst_n_settled = 1;
     // memories hold test patterns now
     for (int f = 0; f < FLOWS; f++) model.counters_valid[f] = 0;
+    apb_expect(REG_CONTROL, 32'h0, 32'h1);
+    wait_cycles(60);
     setup_port_flows(port_flow[0]);
     apb_write(REG_CONTROL, 32'h1);
     for (int i = 0; i < 60; i++) void'(send(port_flow[i % 4], tod_time + 32'd200000 + 32'(i * 10), 64 + i));
@@ -707,6 +792,7 @@
     bist_check_stopped();
     bist_wait_done(1);
     bist_resume();
+    $display("STATUS polls repeated after pslverr: %0d", bist_status_retries);
     finish_traffic();
   endtask
 
@@ -743,41 +829,56 @@
       bit running;
       running = traffic_run;
       traffic_run = 0;
+      apb_expect(REG_CONTROL, 32'h0, 32'h1);
+      setup_port_flows(port_flow[0]);
       apb_write(REG_CONTROL, 32'h1);
       wait_ingress_empty(5000);
       wait_cycles(50);
-      setup_port_flows(port_flow[0]);
       traffic_run = running;
       if (running) fork traffic_source(); join_none
     end
     apb_expect(REG_ID, ID_VALUE);
   endtask
 
-  // An APB write of the probe flow's configuration word, met by a reset
+  // An APB write of the probe flow's configuration word, met by a reset.
+  // Where rst_n meets the access it must end with pslverr, and the word then
+  // holds the old or the new value. We allow two pclk cycles before pready
+  // for the reset to cross into the APB domain.
+  int sweep_outcomes[3];
+
   task automatic reset_sweep_step(int which, real offset_ns);
     logic [31:0] rdata;
     logic [31:0] old_value;
     logic [31:0] new_value;
     bit slverr;
     bit completed;
+    real reset_ns;
+    real done_ns;
     old_value = reset_probe_value;
     new_value = $urandom;
     fork
-      apb_access(1, WIN_FLOW_CFG + 14'(4 * 250), new_value, rdata, slverr, completed);
+      begin
+        apb_access(1, WIN_FLOW_CFG + 14'(4 * 250), new_value, rdata, slverr, completed);
+        done_ns = $realtime;
+      end
       begin
         @(posedge apb_psel);
         #(offset_ns);
+        reset_ns = $realtime;
         pulse(which, 200.0);
       end
     join
     if (which == 1 && !completed) fail($sformatf("APB write met by rst_n at %0.1f ns never completed", offset_ns));
+    if (which[0] && completed && !slverr && reset_ns < done_ns - APB_DRIVE - 10.0 - 40.0)
+      fail($sformatf("APB write met by rst_n %0.1f ns after psel completed without pslverr", offset_ns));
     if (which == 1 || !which[0]) wait_cycles(2);
     apb_read(WIN_FLOW_CFG + 14'(4 * 250), rdata);
-    if (which == 1 && completed) begin
-      if (!slverr && rdata != new_value) fail($sformatf("write met by rst_n at %0.1f ns completed without error but was not made", offset_ns));
-      if (slverr && rdata != old_value) fail($sformatf("write met by rst_n at %0.1f ns completed with pslverr but was made", offset_ns));
-    end else if (rdata != old_value && rdata != new_value)
+    if (completed && !slverr && rdata != new_value)
+      fail($sformatf("write met by reset %0d at %0.1f ns completed without error but was not made (0x%08h)", which, offset_ns, rdata));
+    else if (rdata != old_value && rdata != new_value)
       fail($sformatf("write met by reset %0d at %0.1f ns left 0x%08h", which, offset_ns, rdata));
+    if (completed && slverr) sweep_outcomes[rdata == new_value ? 1 : 0]++;
+    else if (completed) sweep_outcomes[2]++;
     reset_probe_value = rdata;
   endtask
 
@@ -798,9 +899,9 @@
     monitor_on = 1;
     core_reset_end();
     apb_expect(REG_ID, ID_VALUE);
-    apb_expect(REG_CONTROL, 32'h1, 32'h1);
-    apb_write(REG_CONTROL, 32'h1);
+    apb_expect(REG_CONTROL, 32'h0, 32'h1);
     setup_port_flows(80);
+    apb_write(REG_CONTROL, 32'h1);
     foreach (port_flow[p]) traffic_flows.push_back(port_flow[p]);
     apb_write(WIN_FLOW_CFG + 14'(4 * 250), 32'h0);
     reset_probe_value = 0;
@@ -877,6 +978,8 @@
       int kinds[3] = '{1, 2, 3};
       for (real offset = 0.0; offset < 320.0; offset += 7.3) reset_sweep_step(kinds[i], offset);
     end
+    $display("writes met by a reset: %0d with pslverr and not made, %0d with pslverr and made, %0d without error",
+             sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
     reset_recover(1);
 
     traffic_run = 1;
@@ -1126,7 +1229,7 @@
       end
       while (!time_after(tod_time, expiry)) @(posedge clk);
       crossing = cyc;
-      for (int p = 0; p < PORTS; p++) deq_next[p] = crossing + p + 2 + offset;
+      for (int p = 0; p < PORTS; p++) deq_next[p] = crossing + p + 3 + offset;
       wait_cycles(60);
       for (int p = 0; p < PORTS; p++) begin
         if (model.table_[heads[p]].fate == FATE_EGRESS) outcome_egress++;
@@ -1238,6 +1341,7 @@
     flows = '{port0_flows[0], port_flow[1], -1, -1};
     fill_ports(flows, 170, tod_time + 32'd500_000_000, 100);
     while (model.port_live(0) < 170) @(posedge clk);
+    apb_expect(REG_STATUS, 32'h00C, 32'h00F);
     key0 = tod_time + 32'd500_000_000;
     key1 = key0;
     deq_mode[0] = DEQ_PACED;

@@ -2,3 +2,135 @@
 
 .PHONY: checks
 checks:
+
+# Netlist simulations
+# The routed netlists are written from each level's ECO database. The top's
+# netlist instantiates dqm_port, so its runs read the partition's netlist too.
+# Cells use the kit's own models, which start from X.
+SIM_DIR := $(BUILD)/checks_sim
+SIM_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SOURCES := $(SIM_CELLS) $(SRAM_MODELS)
+SIM_NETLISTS := $(SIM_DIR)/dqm_port.v $(SIM_DIR)/dqm_top.v
+SIM_BENCH_INC := tests/sim/tap_driver.svh
+
+.PHONY: check_scan_shift check_tap_netlist check_bist_netlist check_reset_xprop
+checks: check_scan_shift check_tap_netlist check_bist_netlist check_reset_xprop
+
+$(SIM_DIR)/%.v: $(BUILD)/%/eco.odb
+	@mkdir -p $(SIM_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@.tmp > $(SIM_DIR)/write_$*.tcl
+	$(PNR) -exit $(SIM_DIR)/write_$*.tcl > $(SIM_DIR)/write_$*.log 2>&1 || { tail -5 $(SIM_DIR)/write_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# $(call netlist_sim,CHECK,LOG,TOP,FILES AND ARGUMENTS)
+# Passes only on the testbench's own PASS line and a zero exit.
+define netlist_sim
+@mkdir -p $(SIM_DIR)
+@if [ -z '$(call SIM_RUN,x,y)' ]; then echo "CHECK $(1) FAIL: SIM_RUN is not defined in tools/tools.mk"; exit 1; fi
+@status=0; timeout 1800 $(call SIM_RUN,$(3),+define+FUNCTIONAL -Itests/sim $(addprefix -I,$(TOP_INC)) $(4)) \
+  > $(2) 2>&1 || status=$$?; \
+if [ $$status -eq 0 ] && grep -q '^CHECK $(1) PASS' $(2) && ! grep -q '^CHECK $(1) FAIL' $(2); then \
+  grep -h '^CHECK $(1) PASS' $(2); \
+else \
+  grep -h '^CHECK $(1) FAIL' $(2) || echo "CHECK $(1) FAIL: simulation ended with status $$status, see $(2)"; \
+  exit 1; \
+fi
+endef
+
+# Every chain, traced in the netlist and shifted through the real sequencer.
+# A window of the shift goes to shift.vcd for the IR analysis in shift mode.
+$(SIM_DIR)/chains.f: $(SIM_NETLISTS) tests/sim/scan_chains.py
+	python3 tests/sim/scan_chains.py $(SIM_DIR)/dqm_top.v $(SIM_DIR)/dqm_port.v $@ > $(SIM_DIR)/scan_chains.log 2>&1 \
+	  || { cat $(SIM_DIR)/scan_chains.log; echo "CHECK check_scan_shift FAIL: chains not traced"; rm -f $@; exit 1; }
+	@grep -h '^CHECK' $(SIM_DIR)/scan_chains.log
+
+check_scan_shift: $(SIM_DIR)/chains.f
+	$(call netlist_sim,check_scan_shift,$(SIM_DIR)/scan_shift.log,scan_shift_tb,\
+	  $(SIM_SOURCES) $(SIM_NETLISTS) tests/sim/scan_shift_tb.sv -f $(SIM_DIR)/chains.f +vcd=$(SIM_DIR)/shift.vcd)
+
+check_tap_netlist: $(SIM_NETLISTS)
+	$(call netlist_sim,check_tap_netlist,$(SIM_DIR)/tap.log,tap_bist_tb,\
+	  $(SIM_SOURCES) $(SIM_NETLISTS) tests/sim/tap_bist_tb.sv +test=tap)
+
+check_bist_netlist: $(SIM_NETLISTS)
+	$(call netlist_sim,check_bist_netlist,$(SIM_DIR)/bist.log,tap_bist_tb,\
+	  $(SIM_SOURCES) $(SIM_NETLISTS) tests/sim/tap_bist_tb.sv +test=bist)
+
+# Four-state reset of the RTL and of both netlists, the partition alone too
+check_reset_xprop: $(SIM_NETLISTS)
+	$(call netlist_sim,check_reset_xprop,$(SIM_DIR)/reset_rtl_top.log,reset_xprop_tb,\
+	  $(SIM_SOURCES) $(TOP_RTL) tests/sim/reset_xprop_tb.sv +view=RTL)
+	$(call netlist_sim,check_reset_xprop_port,$(SIM_DIR)/reset_rtl_port.log,reset_xprop_port_tb,\
+	  $(SIM_SOURCES) $(PORT_RTL) tests/sim/reset_xprop_port_tb.sv +view=RTL)
+	$(call netlist_sim,check_reset_xprop,$(SIM_DIR)/reset_netlist_top.log,reset_xprop_tb,\
+	  $(SIM_SOURCES) $(SIM_NETLISTS) tests/sim/reset_xprop_tb.sv +view=netlist)
+	$(call netlist_sim,check_reset_xprop_port,$(SIM_DIR)/reset_netlist_port.log,reset_xprop_port_tb,\
+	  $(SIM_SOURCES) $(SIM_DIR)/dqm_port.v tests/sim/reset_xprop_port_tb.sv +view=netlist)
+
+# Final netlist and parasitics of each level, from its ECO database
+# The extraction rules are nominal only, so the slow corner's max RC and the
+# fast corner's min RC scale their capacitance by 1.12 and 0.88, as sign-off
+# does. The rules hold no via resistance and the flow's set_layer_rc has
+# changed the database's, so every cut layer first takes its value from the
+# technology LEF.
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+RC_SCALES := slow:1.12 typ:1 fast:0.88
+
+.PHONY: final-views
+final-views: $(foreach level,dqm_port dqm_top,$(BUILD)/$(level)/final.v)
+
+$(BUILD)/%/final.v $(BUILD)/%/final_slow.spef $(BUILD)/%/final_typ.spef $(BUILD)/%/final_fast.spef: \
+  $(BUILD)/%/eco.odb $(TECH_LEF) tests/checks.mk
+	{ echo 'read_db $(BUILD)/$*/eco.odb'; \
+	  echo 'set_thread_count $(THREADS)'; \
+	  awk '/^LAYER /{layer=$$2; type=""} /^END /{layer=""} layer != "" && $$1 == "TYPE" {type=$$2} \
+	    layer != "" && type == "CUT" && $$1 == "RESISTANCE" {print "[[ord::get_db_tech] findLayer " layer "] setResistance " $$2}' $(TECH_LEF); \
+	  echo 'extract_parasitics -ext_model_file $(PLATFORM)/IHP_rcx_patterns.rules'; \
+	  echo 'write_spef $(BUILD)/$*/final_nominal.spef'; \
+	  echo 'write_verilog $(BUILD)/$*/final.v'; } > $(BUILD)/$*/final_views.tcl
+	$(PNR) -exit $(BUILD)/$*/final_views.tcl > $(BUILD)/$*/final_views.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/final_views.log; exit 1; }
+	grep -q '^\*D_NET' $(BUILD)/$*/final_nominal.spef
+	for scale in $(RC_SCALES); do \
+	  sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT '$${scale#*:}' PF/' $(BUILD)/$*/final_nominal.spef > $(BUILD)/$*/final_$${scale%:*}.spef; \
+	  grep -q "^\*C_UNIT $${scale#*:} PF" $(BUILD)/$*/final_$${scale%:*}.spef; \
+	done
+	rm $(BUILD)/$*/final_nominal.spef
+
+# Timing, clock and utilization checks of the routed levels
+# $(call layout_check,NAME,LOG,ENVIRONMENT) shows the figures and passes only
+# on a zero exit and the script's own PASS line.
+CHECK_LOGS := $(BUILD)/checks_timing
+FLAT_VIEWS := $(foreach level,dqm_port dqm_top,$(foreach view,final.v final_slow.spef final_fast.spef,$(BUILD)/$(level)/$(view)))
+
+define layout_check
+@mkdir -p $(CHECK_LOGS)
+@status=0; $(3) THREADS=$(THREADS) BUILD=$(BUILD) timeout 1800 $(PNR) -exit tests/$(1).tcl > $(2) 2>&1 || status=$$?; \
+grep -h '^FIGURE' $(2) | cut -c8- || true; \
+if [ $$status -eq 0 ] && [ "$$(grep '^CHECK' $(2) | tail -n 1 | cut -d' ' -f3)" = PASS ]; then \
+  grep '^CHECK' $(2) | tail -n 1; \
+else \
+  grep -h '^CHECK .* FAIL' $(2) || echo "CHECK $(1) FAIL: ended with status $$status, see $(2)"; \
+  exit 1; \
+fi
+endef
+
+.PHONY: check_flat_timing check_clock_tree check_shift_edges check_utilization
+checks: check_flat_timing check_clock_tree check_shift_edges check_utilization
+
+check_flat_timing: $(FLAT_VIEWS)
+	$(call layout_check,check_flat_timing,$(CHECK_LOGS)/flat_timing.log,DQM_MODE=func)
+
+# Insertion and skew in func, and clock-pin slew in every mode
+check_clock_tree: $(FLAT_VIEWS)
+	$(call layout_check,check_clock_tree,$(CHECK_LOGS)/clock_tree_func.log,DQM_MODE=func)
+	$(call layout_check,check_clock_tree,$(CHECK_LOGS)/clock_tree_bist.log,DQM_MODE=bist)
+	$(call layout_check,check_clock_tree,$(CHECK_LOGS)/clock_tree_capture.log,DQM_MODE=capture)
+	$(call layout_check,check_clock_tree,$(CHECK_LOGS)/clock_tree_shift.log,DQM_MODE=shift)
+
+check_shift_edges: $(FLAT_VIEWS)
+	$(call layout_check,check_shift_edges,$(CHECK_LOGS)/shift_edges.log,DQM_MODE=shift)
+
+check_utilization: $(BUILD)/dqm_port/eco.odb $(BUILD)/dqm_top/eco.odb
+	$(call layout_check,check_utilization,$(CHECK_LOGS)/utilization_dqm_port.log,LEVEL=dqm_port)
+	$(call layout_check,check_utilization,$(CHECK_LOGS)/utilization_dqm_top.log,LEVEL=dqm_top)

@@ -45,5 +45,15 @@ $sim --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
 
 cd "$root"
 log=$build/$test.log
-"$build/dqm_tb" "+test=$test" "+seed=${SEED:-1}" +period_ns=6.4 | tee "$log"
-tail -n 1 "$log" | grep -qx "BENCH PASS"
+status=0
+"$build/dqm_tb" "+test=$test" "+seed=${SEED:-1}" +period_ns=6.4 > "$log" 2>&1 || status=$?
+
+# The simulator adds its own lines after $finish, each starting with "- ".
+# They stay in the log and are left out here, so that the bench's verdict
+# is the last line printed.
+grep -v '^- ' "$log"
+last=$(grep -v '^- ' "$log" | tail -n 1)
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+  echo "BENCH FAIL: $test exited with $status, log in $log"
+  exit 1
+fi
