@@ -19,3 +19,6 @@ EQUIV_RUN = (cd $(1) && $(EQUIV_TOOL) --config job.yaml)
 
 # Delay-free Verilog models of the cells of a Liberty file: $(1) Liberty, $(2) output
 SYNTH_CELL_MODELS = $(SYNTH) -e "read_liberty $(1); write_cell_models $(2)"
+
+# Netlist simulation: $(1) top module, $(2) files and options
+SIM_RUN = $(SIM) sim --top $(1) -nospecify --threads $(THREADS) $(2)
