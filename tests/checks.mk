@@ -4,23 +4,16 @@
 checks:
 
 # Netlist simulations
-# The routed netlists are written from each level's ECO database. The top's
-# netlist instantiates dqm_port, so its runs read the partition's netlist too.
-# Cells use the kit's own models, which start from X.
+# They run on the routed netlists of the final views. The top's netlist
+# instantiates dqm_port, so its runs read the partition's netlist too. Cells
+# use the kit's own models, which start from X.
 SIM_DIR := $(BUILD)/checks_sim
 SIM_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SIM_SOURCES := $(SIM_CELLS) $(SRAM_MODELS)
-SIM_NETLISTS := $(SIM_DIR)/dqm_port.v $(SIM_DIR)/dqm_top.v
-SIM_BENCH_INC := tests/sim/tap_driver.svh
+SIM_NETLISTS := $(BUILD)/dqm_port/final.v $(BUILD)/dqm_top/final.v
 
 .PHONY: check_scan_shift check_tap_netlist check_bist_netlist check_reset_xprop
 checks: check_scan_shift check_tap_netlist check_bist_netlist check_reset_xprop
-
-$(SIM_DIR)/%.v: $(BUILD)/%/eco.odb
-	@mkdir -p $(SIM_DIR)
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@.tmp > $(SIM_DIR)/write_$*.tcl
-	$(PNR) -exit $(SIM_DIR)/write_$*.tcl > $(SIM_DIR)/write_$*.log 2>&1 || { tail -5 $(SIM_DIR)/write_$*.log; exit 1; }
-	mv $@.tmp $@
 
 # $(call netlist_sim,CHECK,LOG,TOP,FILES AND ARGUMENTS)
 # Passes only on the testbench's own PASS line and a zero exit.
@@ -40,7 +33,7 @@ endef
 # Every chain, traced in the netlist and shifted through the real sequencer.
 # A window of the shift goes to shift.vcd for the IR analysis in shift mode.
 $(SIM_DIR)/chains.f: $(SIM_NETLISTS) tests/sim/scan_chains.py
-	python3 tests/sim/scan_chains.py $(SIM_DIR)/dqm_top.v $(SIM_DIR)/dqm_port.v $@ > $(SIM_DIR)/scan_chains.log 2>&1 \
+	python3 tests/sim/scan_chains.py $(BUILD)/dqm_top/final.v $(BUILD)/dqm_port/final.v $@ > $(SIM_DIR)/scan_chains.log 2>&1 \
 	  || { cat $(SIM_DIR)/scan_chains.log; echo "CHECK check_scan_shift FAIL: chains not traced"; rm -f $@; exit 1; }
 	@grep -h '^CHECK' $(SIM_DIR)/scan_chains.log
 
@@ -65,7 +58,7 @@ check_reset_xprop: $(SIM_NETLISTS)
 	$(call netlist_sim,check_reset_xprop,$(SIM_DIR)/reset_netlist_top.log,reset_xprop_tb,\
 	  $(SIM_SOURCES) $(SIM_NETLISTS) tests/sim/reset_xprop_tb.sv +view=netlist)
 	$(call netlist_sim,check_reset_xprop_port,$(SIM_DIR)/reset_netlist_port.log,reset_xprop_port_tb,\
-	  $(SIM_SOURCES) $(SIM_DIR)/dqm_port.v tests/sim/reset_xprop_port_tb.sv +view=netlist)
+	  $(SIM_SOURCES) $(BUILD)/dqm_port/final.v tests/sim/reset_xprop_port_tb.sv +view=netlist)
 
 # Final netlist and parasitics of each level, from its ECO database
 # The extraction rules are nominal only, so the slow corner's max RC and the

@@ -18,7 +18,6 @@ CHAINS_PER_GROUP = 4
 class Module:
     def __init__(self, name):
         self.name = name
-        self.ports = {}
         self.instances = []
         self.loads = {}
 
@@ -29,10 +28,7 @@ class Module:
 def split_nets(text):
     text = text.strip()
     if text.startswith("{"):
-        nets = []
-        for item in re.findall(r"\\\S+|[^,\s{}]+", text[1:-1]):
-            nets.append(item.strip())
-        return nets
+        return re.findall(r"\\\S+|[^,\s{}]+", text[1:-1])
     return [text]
 
 
@@ -42,18 +38,12 @@ def parse(path):
     modules = {}
     for body in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
         module = Module(body.group(1))
-        for declaration in re.finditer(r"\b(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([^;]+);", body.group(3)):
-            width = 1
-            if declaration.group(2):
-                width = abs(int(declaration.group(3)) - int(declaration.group(4))) + 1
-            for name in declaration.group(5).split(","):
-                module.ports[name.strip()] = (declaration.group(1), width)
         statements = body.group(3).split(";")
         for statement in statements:
             statement = statement.strip()
             if not statement or re.match(r"(input|output|inout|wire|reg)\b", statement):
                 continue
-            match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement.replace(" \n", " ").replace("\n", " ").strip())
+            match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", " ".join(statement.split()))
             if match:
                 target = match.group(1).strip()
                 source = match.group(2).strip()
