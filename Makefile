@@ -116,7 +116,7 @@ test: $(CELL_MODELS)
 	for run in $(BENCH_RUNS); do \
 	  args=$${run//\~/ }; log=$(BENCH_DIR)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	  if timeout 300 $(BENCH_DIR)/Vbench $$args +period_ns=6.4 > $$log 2>&1 \
-	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "bench $$args: pass"; \
 	  else \
 	    failed=$$((failed + 1)); echo "bench $$args: FAIL"; tail -5 $$log; \
@@ -125,7 +125,7 @@ test: $(CELL_MODELS)
 	for depth in 16 48; do \
 	  log=$(BENCH_DIR)/throughput_$$depth.log; \
 	  if wait_for=$$(cat $(BENCH_DIR)/throughput_$$depth.pid) && while kill -0 $$wait_for 2> /dev/null; do sleep 2; done \
-	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "throughput at HEAD_DEPTH $$depth: pass ($$(grep -h 'FIGURE' $$log | tr '\n' ' '))"; \
 	  else \
 	    failed=$$((failed + 1)); echo "throughput at HEAD_DEPTH $$depth: FAIL"; tail -5 $$log; \
