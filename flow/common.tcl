@@ -83,13 +83,20 @@ proc load_liberty {{corner slow}} {
   }
 }
 
+# The level's functional constraints, then the flow's own additions
+proc read_flow_sdc {} {
+  global sdc_file flow_dir level
+  read_sdc $sdc_file
+  source $flow_dir/$level/flow_constraints.tcl
+}
+
 # A run of the Makefile names its input and output databases, else the
 # stages chain through the build folder
 proc load_stage {stage} {
   global build sdc_file platform
   load_liberty
   read_db [env_or IN_ODB $build/$stage.odb]
-  read_sdc $sdc_file
+  read_flow_sdc
   source $platform/setRC.tcl
 }
 

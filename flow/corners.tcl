@@ -20,7 +20,7 @@ proc load_stage_corners {stage} {
   global build sdc_file platform
   load_corners
   read_db [env_or IN_ODB $build/$stage.odb]
-  read_sdc $sdc_file
+  read_flow_sdc
   source $platform/setRC.tcl
 }
 

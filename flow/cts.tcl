@@ -47,7 +47,7 @@ puts "cts: $small_clocks clock nets without a tree buffered"
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_sdc
 estimate_parasitics -placement
 
 # Slew and load, also on nets that the moves of the level's clock root stretched

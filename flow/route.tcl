@@ -8,7 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_sdc
 source $flow_dir/$level/route_settings.tcl
 source $flow_dir/$level/cts_settings.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules

@@ -14,8 +14,19 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # The tool's own scan replacement crashes once a grid exists on this kit, so the
 # swap is done here on the database: new instance, same connections, old one removed.
 set swapped 0
+set kept_by_rule 0
 foreach register [all_registers -edge_triggered -clock [get_clocks $scan_clocks]] {
   set name [get_full_name $register]
+  set excluded 0
+  foreach pattern $scan_exclude_patterns {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    incr kept_by_rule
+    continue
+  }
   set inst [$block findInst $name]
   set master_name [[$inst getMaster] getName]
   if {![dict exists $scan_twins $master_name]} {
@@ -47,4 +58,4 @@ foreach inst [$block getInsts] {
     incr kept
   }
 }
-puts "scan: $swapped flops swapped, $kept plain flops kept"
+puts "scan: $swapped flops swapped, $kept plain flops kept ($kept_by_rule by scan_exclude_patterns)"

@@ -17,6 +17,13 @@ output_pct = [0, 60]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Static IR
+# The chip grid feeds the partition only at its tap, on the TopMetal1 straps
+# of each rail nearest the partition's centre (543.6, 464.4 um).
+[power]
+sources.VDD = [["TopMetal1", 544.8, 464.4]]
+sources.VSS = [["TopMetal1", 504.8, 464.4]]
+
 # Modes
 [[mode]]
 name = "func"

@@ -43,6 +43,8 @@ set scan_chain_ports {0 1 2 3}
 set scan_pin_edge south
 set scan_band 20.0
 set scan_first_stage_patterns {*stage1*}
+# Registers that stay off the chains: none in the partition
+set scan_exclude_patterns {}
 
 # placement
 set place_density 0.70

@@ -54,6 +54,10 @@ set scan_chain_ports {0 1 2 3}
 set scan_pin_edge west
 set scan_band 20.0
 set scan_first_stage_patterns {*stage1*}
+# Registers that stay off the chains: the shift sequencer turns the groups'
+# clocks on and off during shift, so it must keep its state while the chains
+# move
+set scan_exclude_patterns {u_clock_reset/u_shift_sequencer/*}
 
 # placement
 set place_density 0.70

@@ -1,0 +1,1 @@
+# Flow-only additions to the functional constraints: none at the top level
