@@ -225,8 +225,11 @@ if {$functional} {
   set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks test_clk]
   # BIST start synchroniser
   set_false_path -hold -from [get_clocks tck] -to [get_clocks test_clk]
-  # BIST status synchronisers and boundary-scan capture
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks tck]
+  # BIST status synchronisers and boundary-scan capture of the core pins.
+  # As in func, the pins' input delays count from the test clock's tree
+  # (about 3.5 ns), so this pair gets 20 ns, and a pin is only captured for
+  # a test that holds it steady.
+  set_max_delay 20.0 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks tck]
   # Synchronised, or sampled only in Capture-DR
   set_false_path -hold -from [get_clocks test_clk] -to [get_clocks tck]
 }
