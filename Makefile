@@ -237,6 +237,13 @@ final-%: eco-%
 	    -rd layer_map=$(PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$*/final.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/final.log; exit 1; })
 
+# Pictures of the routed levels for the documents, from the merged GDS
+.PHONY: pictures
+pictures: doc/images/dqm_port_routed.png doc/images/dqm_top_routed.png
+
+doc/images/%_routed.png: $(BUILD)/%/final.gds flow/gds_picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM)/sg13g2.lyp -rd image=$@ -rd width=1000 -r flow/gds_picture.py
+
 # Sign-off
 # The early run holds each level's constraints to its limits on the placed
 # design, or on the synthesized netlist where no placement exists yet.
