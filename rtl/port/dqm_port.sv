@@ -571,9 +571,21 @@ module dqm_port #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks arm at the first reset, because a simulation of the
+  // netlist around this block may start in any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every node is in the cache, the tail, the free pool or on its way
   // between them
-  port_nodes_conserved: assert property (@(posedge clk) disable iff (!reset_n)
+  port_nodes_conserved: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     ($countones(cache_occupied) + tail_count + free_count + insert_holds_node + cache_insert_valid + free_valid) == 256);
+`endif
 
 endmodule

@@ -175,15 +175,27 @@ module dqm_port_cache #(
   assign spill_node = node[DEPTH-1];
   assign spill_flow = flow[DEPTH-1];
 
+`ifndef SYNTHESIS
+  // The checks arm at the first reset, because a simulation of the
+  // netlist around this block may start in any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Integrity: entries packed from 0 and in deadline order
   for (genvar j = 0; j < DEPTH - 1; j++) begin : g_order
-    cache_packed: assert property (@(posedge clk) disable iff (!rst_n)
+    cache_packed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       valid[j+1] |-> valid[j]);
-    cache_sorted: assert property (@(posedge clk) disable iff (!rst_n)
+    cache_sorted: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       valid[j+1] |-> !earlier(deadline[j+1], deadline[j]));
   end
 
-  cache_no_remove_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  cache_no_remove_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     remove |-> valid[0]);
+`endif
 
 endmodule

@@ -181,11 +181,23 @@ module dqm_port_egress (
 
   assign idle = !request_busy && !evict_busy && !take_head && !free_valid && !local_valid;
 
-  egress_request_owns_head: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The checks arm at the first reset, because a simulation of the
+  // netlist around this block may start in any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  egress_request_owns_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(accept && evict));
-  egress_no_expired_dequeue: assert property (@(posedge clk) disable iff (!rst_n)
+  egress_no_expired_dequeue: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     accept |-> !head_expired);
-  egress_free_not_lost: assert property (@(posedge clk) disable iff (!rst_n)
+  egress_free_not_lost: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     take_head |-> !free_valid || free_ack);
+`endif
 
 endmodule

@@ -73,7 +73,19 @@ module dqm_port_inbuf (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks arm at the first reset, because a simulation of the
+  // netlist around this block may start in any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The dispatcher never holds more than four credits
-  inbuf_no_overrun: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != 3'd4 || pop));
+  inbuf_no_overrun: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) push |-> (count != 3'd4 || pop));
+`endif
 
 endmodule

@@ -98,7 +98,19 @@ module dqm_port_nodes (
     end
   end
 
-  nodes_take_spare: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The checks arm at the first reset, because a simulation of the
+  // netlist around this block may start in any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  nodes_take_spare: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     take |-> spare_valid);
+`endif
 
 endmodule

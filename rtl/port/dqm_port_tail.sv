@@ -500,18 +500,30 @@ module dqm_port_tail (
 
   assign idle = !walk_active && !commit_pending && !boundary_busy;
 
+`ifndef SYNTHESIS
+  // The checks arm at the first reset, because a simulation of the
+  // netlist around this block may start in any state.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Boundary rules
-  tail_one_grant: assert property (@(posedge clk) disable iff (!rst_n)
+  tail_one_grant: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $onehot0({commit_grant, refill, decide_grant, spill_valid}));
-  tail_front_consistent: assert property (@(posedge clk) disable iff (!rst_n)
+  tail_front_consistent: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     front_valid |-> tail_count != 9'd0);
-  tail_count_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  tail_count_bound: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     tail_count <= 9'd256);
-  tail_refill_holds_walk: assert property (@(posedge clk) disable iff (!rst_n)
+  tail_refill_holds_walk: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     refill |-> !((walk_active || commit_pending) && walk_previous == front_node));
-  tail_walk_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  tail_walk_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     walk_read |-> !port_link_men && !port_skip_men);
-  tail_renew_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  tail_renew_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (renew_read || renew_write) |-> renew_slot);
+`endif
 
 endmodule
