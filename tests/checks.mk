@@ -127,3 +127,36 @@ check_shift_edges: $(FLAT_VIEWS)
 check_utilization: $(BUILD)/dqm_port/eco.odb $(BUILD)/dqm_top/eco.odb
 	$(call layout_check,check_utilization,$(CHECK_LOGS)/utilization_dqm_port.log,LEVEL=dqm_port)
 	$(call layout_check,check_utilization,$(CHECK_LOGS)/utilization_dqm_top.log,LEVEL=dqm_top)
+
+# Static IR drop of each level against its share of the 2% per rail, in the
+# functional full load and in shift, at 1.25 times the larger power
+# (tests/check_ir.tcl). The full load is the bench's workload run on the
+# routed netlists, of which tests/sim/ir_workload_vcd.sv dumps ten dequeue
+# periods; the shift's window is the one that check_scan_shift dumps, and
+# the script judges that dump itself, so a failing chain run still leaves it.
+.PHONY: check_ir
+checks: check_ir
+
+IR_BENCH := $(BENCH_FILES) tests/sim/ir_workload_vcd.sv
+
+$(SIM_DIR)/workload.vcd: $(SIM_NETLISTS) $(IR_BENCH) $(wildcard $(addsuffix /*.svh,$(BENCH_INC)))
+	@mkdir -p $(SIM_DIR)
+	@status=0; timeout 1800 $(call SIM_RUN,ir_workload_vcd,+define+FUNCTIONAL -Itests/sim $(addprefix -I,$(TOP_INC) $(BENCH_INC)) \
+	  $(SIM_SOURCES) $(SIM_NETLISTS) $(IR_BENCH) +test=workload +period_ns=6.4 +vcd=$@.part) \
+	  > $(SIM_DIR)/workload.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_DIR)/workload.log | grep -c '^BENCH PASS')" = 1 ] \
+	   && ! grep -q 'BENCH FAIL' $(SIM_DIR)/workload.log && grep -q '^IR_VCD end_ns' $(SIM_DIR)/workload.log; then \
+	  mv $@.part $@; grep -h '^IR_VCD' $(SIM_DIR)/workload.log; \
+	else \
+	  rm -f $@.part; echo "CHECK check_ir FAIL: the workload run on the netlists ended with status $$status, see $(SIM_DIR)/workload.log"; \
+	  exit 1; \
+	fi
+
+$(SIM_DIR)/shift.vcd: $(SIM_NETLISTS) tests/sim/scan_shift_tb.sv
+	-@$(MAKE) --no-print-directory check_scan_shift
+	@test -s $@ || { echo "CHECK check_ir FAIL: check_scan_shift wrote no $@"; exit 1; }
+
+check_ir: $(BUILD)/dqm_port/eco.odb $(BUILD)/dqm_top/eco.odb $(BUILD)/dqm_port/dqm_port_typ.lib \
+  $(BUILD)/dqm_port/final_typ.spef $(BUILD)/dqm_top/final_typ.spef $(SIM_DIR)/workload.vcd $(SIM_DIR)/shift.vcd
+	$(call layout_check,check_ir,$(CHECK_LOGS)/ir_dqm_port.log,LEVEL=dqm_port)
+	$(call layout_check,check_ir,$(CHECK_LOGS)/ir_dqm_top.log,LEVEL=dqm_top)
