@@ -305,6 +305,13 @@ region by a pair of wide horizontal TopMetal1 straps each, in the corridor
 about 20 um a rail (about 4.5 ohm over 4.3 mm), and their load counts in the
 top's share.
 
+The partitions' grids also join the top's, so that each supply is one net
+inside the block and not only at the chip grid. The corridor's VDD feeder
+lies next to the partitions' south edge and the strip's VSS feeder next to
+their north edge, so every VDD strap of a partition drops to the corridor
+feeder and every VSS strap rises to the strip feeder, each by a short
+TopMetal1 joint that crosses no strap of the other net.
+
 Special cases
 -------------
 

@@ -236,10 +236,67 @@ proc add_feeders {band_low band_high} {
 add_feeders [$core yMin] [expr {$partition_low - $feeder_spacing}]
 add_feeders [expr {$partition_high + $feeder_spacing}] [$core yMax]
 
+# Partition joints
+# Each partition's TopMetal1 straps are its supply pins. The feeder next to
+# the partitions' south edge and the one next to their north edge belong to
+# different nets, so the straps of the first net drop to the corridor's
+# feeder and those of the other rise to the strip's, and each supply is one
+# net inside the block as well as at the chip grid's taps.
+set joint_overlap [expr {round(2.0 * $dbu)}]
+set feeder_below {}
+set feeder_above {}
+foreach net_name {VDD VSS} {
+  foreach box [supply_boxes $net_name $feeder_layer] {
+    lassign $box llx lly urx ury
+    if {$urx - $llx < $ury - $lly} {
+      continue
+    }
+    if {$ury <= $partition_low && ($feeder_below eq "" || $ury > [lindex $feeder_below 1])} {
+      set feeder_below [list $net_name $ury]
+    }
+    if {$lly >= $partition_high && ($feeder_above eq "" || $lly < [lindex $feeder_above 1])} {
+      set feeder_above [list $net_name $lly]
+    }
+  }
+}
+if {$feeder_below eq "" || $feeder_above eq "" || [lindex $feeder_below 0] eq [lindex $feeder_above 0]} {
+  error "pdn: the feeders next to the partitions must be of different nets: below '$feeder_below', above '$feeder_above'"
+}
+
+set joints 0
+foreach inst [$block getInsts] {
+  if {![string match $partition_pattern [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  foreach {net_name side} [list [lindex $feeder_below 0] below [lindex $feeder_above 0] above] {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $feeder_layer} {
+          continue
+        }
+        set llx [expr {$origin_x + [$box xMin]}]
+        set urx [expr {$origin_x + [$box xMax]}]
+        if {$side eq "below"} {
+          set low [expr {[lindex $feeder_below 1] - $joint_overlap}]
+          set high [expr {$origin_y + [$box yMin] + $joint_overlap}]
+        } else {
+          set low [expr {$origin_y + [$box yMax] - $joint_overlap}]
+          set high [expr {[lindex $feeder_above 1] + $joint_overlap}]
+        }
+        odb::dbSBox_create $wire $feeder_layer $llx $low $urx $high STRIPE
+        incr joints
+      }
+    }
+  }
+}
+puts "pdn: $joints joints from the partitions' straps to the feeders ([lindex $feeder_below 0] below, [lindex $feeder_above 0] above)"
+
 # Taps of the chip grid, five a rail on the centerline: at the centre of the
 # west region and of each partition, on the TopMetal1 straps of each supply
 # nearest that point. They become the top's supply pins there, and each
-# partition, whose grid has no other joint with the top's, is fed at its own.
+# partition is fed at its own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tap_size [expr {round($topmetal1_strap_width * $dbu)}]
