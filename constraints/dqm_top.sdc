@@ -57,12 +57,14 @@ set_case_analysis 0 [get_pins u_tap/u_extest_buf/X]
 set sram_bist_enable [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_BIST_EN"]
 switch $mode {
   func {
-    # Functional: the SRAMs take their functional ports
+    # Functional: the SRAMs take their functional ports, and scan is off
     set_case_analysis 0 $sram_bist_enable
+    set_case_analysis 0 [get_ports scan_en]
   }
   bist {
-    # BIST: the SRAMs take their BIST ports
+    # BIST: the SRAMs take their BIST ports, and scan is off
     set_case_analysis 1 $sram_bist_enable
+    set_case_analysis 0 [get_ports scan_en]
   }
   capture {
     # Capture: every group gate open, chains loaded from their functional inputs
@@ -126,8 +128,9 @@ if {$functional} {
   set_output_delay {*}$core -min 0.0 [get_ports {eg_valid* eg_data*}]
 
   # Scan ports in the functional modes
-  # scan_en is left free here, so the chains are timed at the core clock too.
-  # The tester drives the scan pins, and we give it a fifth of the period.
+  # scan_en is held low here. The layout flow frees it, so the chains are
+  # also timed at the core clock there. The tester drives the scan pins, and
+  # we give it a fifth of the period.
   set_input_delay {*}$core -max 1.28 [get_ports {scan_en scan_in*}]
   set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in*}]
   set_output_delay {*}$core -max 1.28 [get_ports scan_out*]
@@ -189,11 +192,6 @@ set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
 # of either side. The boundary-scan cells sample the pins and core outputs on
 # tck in Capture-DR only, which makes them crossings too.
 if {$functional} {
-  # scan_en reaches the APB flops' scan enables as a crossing from the core
-  # clock. It is held low in functional operation and only shifts in the
-  # test modes, where those flops run on test_clk, so it gets that period.
-  set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
-
   # APB request and held address and data into the core
   set_max_delay 6.4 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
   # APB request synchroniser and held words
@@ -203,10 +201,11 @@ if {$functional} {
   # Acknowledge synchroniser and held answer
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-  # BIST start from the TAP into the core
-  set_max_delay 6.4 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+  # BIST start from the TAP into the core. The bound starts at the TAP's
+  # registers, not at the tck clock, so that tdi and tms stay inputs of tck.
+  set_max_delay 6.4 -ignore_clock_latency -from [all_registers -clock tck] -to [get_clocks clk]
   # BIST start synchroniser
-  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  set_false_path -hold -from [all_registers -clock tck] -to [get_clocks clk]
   # BIST status synchronisers and boundary-scan capture of the core pins. The
   # pins' input delays count from the core clock's tree, which takes about
   # 3.5 ns of a 6.4 ns bound before any wire, so this pair gets 20 ns like
@@ -221,10 +220,10 @@ if {$functional} {
   # Sampled only in Capture-DR
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks tck]
 } else {
-  # BIST start from the TAP into the core
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks test_clk]
+  # BIST start from the TAP's registers into the core
+  set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock tck] -to [get_clocks test_clk]
   # BIST start synchroniser
-  set_false_path -hold -from [get_clocks tck] -to [get_clocks test_clk]
+  set_false_path -hold -from [all_registers -clock tck] -to [get_clocks test_clk]
   # BIST status synchronisers and boundary-scan capture of the core pins.
   # As in func, the pins' input delays count from the test clock's tree
   # (about 3.5 ns), so this pair gets 20 ns, and a pin is only captured for

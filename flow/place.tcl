@@ -89,6 +89,23 @@ puts "place: $sram_flops SRAM read flops moved to their pins"
 detailed_placement
 estimate_parasitics -placement
 
+# Hold at the chains' first flops
+# In capture and shift a chain's first flop takes scan_in on test_clk, whose
+# tree reaches it later than the functional view shows. A delay cell at each
+# scan_in pin covers that, and the tester's setup budget leaves room for it.
+if {[info exists scan_in_delay_cell]} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set plain [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell $scan_in_delay_cell -net [[$bterm getNet] getName] \
+      -buffer_name ${plain}_hold -net_name ${plain}_hold
+  }
+}
+
 # A buffer at every port, so that the level's pins see one known load and
 # drive
 buffer_ports

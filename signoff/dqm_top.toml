@@ -158,7 +158,7 @@ from = ["u_apb/answer_rdata", "u_apb/answer_error"]
 reason = "held while acknowledge is high, and read when the synchronised acknowledge is seen"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["u_clock_reset/u_core_reset_sync/stage2"]
 reason = "the core reset, seen on pclk through a reset synchroniser so that an access meeting it completes with an error"
 
@@ -170,7 +170,7 @@ reason = "BIST start level from the TAP into the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist/status"]
+from = ["u_bist/done", "u_bist/fail", "u_bist/running"]
 reason = "BIST status into the TAP, one synchroniser per bit; it changes only at the start and end of a test"
 
 [[crossing]]

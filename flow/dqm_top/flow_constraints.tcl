@@ -1,8 +1,9 @@
 # Flow-only additions to the functional constraints, read after the SDC in
 # every stage that times or repairs
 #
-# In capture and shift the chains' first flops take scan_in on test_clk,
-# whose tree reaches them up to a few tenths of a nanosecond later than the
-# core clock's mean arrival, which is all the functional mode sees. Their
-# minimum input delay is lowered by 0.25 ns so that hold repair covers both.
-set_input_delay {*}[at_mean_arrival clk] -min -0.25 [get_ports scan_in*]
+# The functional modes hold scan_en low. The flow frees it so that the chains
+# are timed and repaired at the core clock as well. It then reaches the APB
+# flops' scan enables as a crossing from the core clock, which only shifts in
+# the test modes, where those flops run on test_clk, so it gets that period.
+unset_case_analysis [get_ports scan_en]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]

@@ -58,6 +58,8 @@ set scan_first_stage_patterns {*stage1*}
 # clocks on and off during shift, so it must keep its state while the chains
 # move
 set scan_exclude_patterns {u_clock_reset/u_shift_sequencer/*}
+# Delay cell at each scan_in pin, for hold at the chains' first flops on test_clk
+set scan_in_delay_cell sg13g2_dlygate4sd3_1
 
 # placement
 set place_density 0.70
