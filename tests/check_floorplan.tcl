@@ -309,7 +309,7 @@ proc loads_through_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
         foreach term [$inst getITerms] {
           if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
             lappend nets [$term getNet]
@@ -336,7 +336,7 @@ proc driver_through_buffers {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }
     foreach term [$inst getITerms] {
@@ -407,8 +407,19 @@ proc check_scan {level} {
 
   # Every register of the group's clocks is on exactly one chain, and no other
   set group {}
+  set excluded 0
   foreach register [all_registers -edge_triggered -clock [get_clocks $scan_clocks]] {
     set inst [$block findInst [get_full_name $register]]
+    set kept_off 0
+    foreach pattern $scan_exclude_patterns {
+      if {$inst ne "NULL" && [string match $pattern [$inst getName]]} {
+        set kept_off 1
+      }
+    }
+    if {$kept_off} {
+      incr excluded
+      continue
+    }
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
       dict set group [$inst getName] 1
     }
@@ -428,7 +439,7 @@ proc check_scan {level} {
   result [expr {[llength $lengths] == 4 && [llength $bad] == 0}] scan_chains \
     "[llength $lengths] chains of lengths $lengths [lrange $bad 0 3]"
   result [expr {[dict size $group] > 0 && $missing == 0 && $outside == 0}] scan_group \
-    "[dict size $group] registers of $scan_clocks, $missing not on one chain, $outside chained from outside the group"
+    "[dict size $group] registers of $scan_clocks, $missing not on one chain, $outside chained from outside the group, $excluded kept off by scan_exclude_patterns"
 
   # The partitions' chains pass the top's pins 4 to 19 straight to their own
   if {$level eq "dqm_top"} {
@@ -462,7 +473,7 @@ proc check_scan {level} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCE"} {
         incr enables
-      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
         foreach term [$inst getITerms] {
           if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
             lappend nets [$term getNet]

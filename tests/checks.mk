@@ -160,3 +160,32 @@ check_ir: $(BUILD)/dqm_port/eco.odb $(BUILD)/dqm_top/eco.odb $(BUILD)/dqm_port/d
   $(BUILD)/dqm_port/final_typ.spef $(BUILD)/dqm_top/final_typ.spef $(SIM_DIR)/workload.vcd $(SIM_DIR)/shift.vcd
 	$(call layout_check,check_ir,$(CHECK_LOGS)/ir_dqm_port.log,LEVEL=dqm_port)
 	$(call layout_check,check_ir,$(CHECK_LOGS)/ir_dqm_top.log,LEVEL=dqm_top)
+
+# Floorplan and scan targets of each placed level (tests/check_floorplan.tcl).
+# A failure passes only as a listed miss: its check and key stand in
+# tests/listed_misses.txt with the reason, and make prints it as such.
+.PHONY: check_floorplan
+checks: check_floorplan
+
+check_floorplan: $(BUILD)/dqm_port/place.odb $(BUILD)/dqm_top/place.odb tests/listed_misses.txt
+	@mkdir -p $(CHECK_LOGS)
+	@unlisted=0; \
+	for level in dqm_port dqm_top; do \
+	  log=$(CHECK_LOGS)/floorplan_$$level.log; \
+	  status=0; LEVEL=$$level DEF=$(BUILD)/$$level/place.def PORT_LEF=$(BUILD)/dqm_port/dqm_port.lef \
+	    PORT_LIB_SLOW=$(BUILD)/dqm_port/dqm_port_slow.lib timeout 1800 $(PNR) -exit tests/check_floorplan.tcl > $$log 2>&1 || status=$$?; \
+	  passes=$$(grep -c '^PASS ' $$log || true); \
+	  fails=$$(grep '^FAIL ' $$log | cut -d' ' -f2 | tr -d ':' || true); \
+	  if [ "$$passes" -eq 0 ] && [ -z "$$fails" ]; then echo "CHECK check_floorplan FAIL: $$level did not run, see $$log"; unlisted=1; continue; fi; \
+	  if [ $$status -ne 0 ] && [ -z "$$fails" ]; then echo "CHECK check_floorplan FAIL: $$level ended with status $$status, see $$log"; unlisted=1; fi; \
+	  for key in $$fails; do \
+	    if grep -q "^check_floorplan $$key " tests/listed_misses.txt; then \
+	      echo "LISTED MISS $$level: $$(grep -h "^FAIL $$key:" $$log)"; \
+	    else \
+	      echo "CHECK check_floorplan FAIL: $$level: $$(grep -h "^FAIL $$key:" $$log)"; unlisted=1; \
+	    fi; \
+	  done; \
+	  echo "check_floorplan $$level: $$passes passed"; \
+	done; \
+	if [ $$unlisted -ne 0 ]; then exit 1; fi; \
+	echo "CHECK check_floorplan PASS"
