@@ -217,7 +217,11 @@ goes through a two-flop synchroniser (``dqm_sync``) or the four-phase
 handshakes of APB and of the TAP's BIST commands. The core clock tree has at
 most 5.1 ns of insertion and 0.7 ns of skew over all flops. The far partition
 is over 3 mm from the clock entry, so the trunk runs in the corridor and
-each partition has its own balanced tree from its south edge.
+each partition has its own balanced tree from its south edge. The clock root
+(the mode mux, the five group gates and the shift sequencer) stands at the
+centre of the west region, beside the chip grid's tap there. Its current is
+the largest in shift, and at the clock pins on the west edge it gave the top
+its worst IR drop, about 570 um from the tap.
 
 Each reset (``rst_n``, ``presetn``, ``trst_n``) is asserted asynchronously
 and released through a ``dqm_reset_sync`` of its own clock. Each partition

@@ -1,7 +1,9 @@
-# The root mux, the five group gates and the shift sequencer stand at the
-# west end beside the clock pin, so that each partition's trunk starts there
-# and runs along the corridor. Placement had pulled the gates of partitions
-# 0 to 3 under partition 0.
+# The root mux, the five group gates and the shift sequencer stand together
+# at the centre of the west region, beside the chip grid's tap, so that each
+# partition's trunk starts there and runs along the corridor. Placement had
+# pulled the gates of partitions 0 to 3 under partition 0, and next to the
+# clock pins on the west edge the root's current, the largest in shift, drew
+# the top's worst IR drop 570 um from the tap.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,7 +43,17 @@ if {$root_mux eq "" || [llength $root_cells] < 16} {
   error "cts: root mux and group gates not found ([llength $root_cells] cells)"
 }
 
-lassign [$root_mux getLocation] root_x root_y
+# Centre of the west region, on the block's centreline
+set core [$block getCoreArea]
+set west_urx [$core xMax]
+foreach inst [$block getInsts] {
+  if {[string match $partition_pattern [$inst getName]]} {
+    set west_urx [expr {min($west_urx, [[$inst getBBox] xMin] - round($partition_channel * $dbu))}]
+  }
+}
+set root_x [expr {([$core xMin] + $west_urx) / 2}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+$root_mux setLocation $root_x $root_y
 set step [expr {round(3.0 * $dbu)}]
 set index 0
 foreach inst $root_cells {
@@ -57,4 +69,4 @@ detailed_placement
 foreach inst $root_cells {
   $inst setPlacementStatus LOCKED
 }
-puts "cts: [llength $root_cells] clock root cells placed at the west end"
+puts [format "cts: %d clock root cells placed at the west region's centre (%.1f, %.1f um)" [llength $root_cells] [microns $root_x] [microns $root_y]]

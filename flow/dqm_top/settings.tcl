@@ -40,6 +40,8 @@ set rail_width 0.44
 set metal5_strap_width 4.0
 set metal5_strap_pitch [expr {14 * $row_height}]
 set metal5_strap_offset [expr {4 * $row_height}]
+set sram_strap_pitch 12.0
+set sram_strap_offset 4.0
 set topmetal1_strap_width 10.0
 set topmetal1_strap_pitch 80.0
 set topmetal1_strap_offset 20.0
