@@ -142,6 +142,13 @@ module dqm_tb;
   initial begin
     forever begin
       #1000.0;
+      // a run that has gone wrong stops here rather than running on to the
+      // watchdog, so that a broken design fails in seconds
+      if (model.errors >= 50) begin
+        $display("BENCH FAIL: %0d errors, run %s stopped", model.errors, test_name);
+        $error("bench stopped after %0d errors", model.errors);
+        $finish;
+      end
       if ($realtime > watchdog_ns) begin
         fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
         $display("BENCH FAIL: watchdog");
@@ -229,6 +236,8 @@ module dqm_tb;
   bit eg_seen[PORTS];
   logic [31:0] eg_hold[PORTS];
   bit drop_seen = 0;
+  bit drop_record = 0;
+  int drop_ports[$];
   logic [15:0] drop_hold = 0;
   longint deq_accepts[PORTS];
   longint deq_last[PORTS];
@@ -340,6 +349,7 @@ module dqm_tb;
 
     if (drop_valid) begin
       if (!drop_seen) begin
+        if (drop_record) drop_ports.push_back(model.table_[int'(drop_handle)].port);
         model.drop(int'(drop_handle), cyc);
         drop_hold = drop_handle;
         drop_seen = 1;

@@ -169,7 +169,30 @@
     pair_run = 0;
     deq_min_live = '{default: 0};
     measure_walk();
+    insert_mid_tail(4000);
     finish_traffic();
+  endtask
+
+  // Keys at random ranks of lists that are nearly full, so that walks stop
+  // in the middle of the tail, where a skip is taken or not by its
+  // deadline. Each port dequeues at the pace of the inserts.
+  task automatic insert_mid_tail(longint cycles);
+    int unsigned keys[$];
+    longint start;
+    set_deq(DEQ_PACED, 100, 64);
+    start = cyc;
+    while (cyc - start < cycles) begin
+      wait_cycles(64);
+      for (int p = 0; p < PORTS; p++) begin
+        port_keys(p, keys);
+        if (keys.size() > 60) begin
+          int rank;
+          rank = 50 + int'($urandom % (keys.size() - 55));
+          void'(send(port_flow[p], keys[rank] + 32'($urandom % 2), 64));
+        end
+      end
+    end
+    set_deq(DEQ_OFF);
   endtask
 
   // Inserts at the tail's end of an almost full list, paced by the credits.
@@ -275,7 +298,7 @@
     int unsigned time_low;
     int unsigned time_high;
     logic [13:0] unmapped[6] = '{14'h0018, 14'h03FC, 14'h1C00, 14'h2000, 14'h2400, 14'h3FFC};
-    watchdog_ns = 600000.0;
+    watchdog_ns = 200000.0;
     bench_start();
     setup_port_flows(200);
     for (int p = 0; p < PORTS; p++) begin
@@ -393,6 +416,27 @@
     apb_expect(REG_ID, ID_VALUE);
     apb_expect(REG_CONTROL, 32'h1, 32'h1);
 
+    // Every address bit of the four top memories: flow 0 and flows 1 << b
+    // each keep their own word in every window. Rate 0 and a cap above the
+    // tokens keep the scrub from changing the tokens.
+    begin
+      int aflows[9] = '{0, 1, 2, 4, 8, 16, 32, 64, 128};
+      foreach (aflows[i]) begin
+        apb_write(WIN_FLOW_CFG + 14'(4 * aflows[i]), flow_word(0, i % 4, 0, 60000 + i));
+        apb_write(WIN_BUCKET + 14'(8 * aflows[i]), 32'(1000 * (i + 1)));
+        apb_write(WIN_ADMIT + 14'(8 * aflows[i]), 32'h0100 + 32'(i));
+        apb_write(WIN_ADMIT + 14'(8 * aflows[i] + 4), 32'h0200 + 32'(i));
+        apb_write(WIN_DROPS + 14'(4 * aflows[i]), 32'h0300 + 32'(i));
+      end
+      foreach (aflows[i]) begin
+        apb_expect(WIN_FLOW_CFG + 14'(4 * aflows[i]), flow_word(0, i % 4, 0, 60000 + i));
+        apb_expect(WIN_BUCKET + 14'(8 * aflows[i]), 32'(1000 * (i + 1)));
+        apb_expect(WIN_ADMIT + 14'(8 * aflows[i]), 32'h0100 + 32'(i));
+        apb_expect(WIN_ADMIT + 14'(8 * aflows[i] + 4), 32'h0200 + 32'(i));
+        apb_expect(WIN_DROPS + 14'(4 * aflows[i]), 32'h0300 + 32'(i));
+      end
+    end
+
     traffic_run = 0;
     wait_cycles(10);
     finish_traffic();
@@ -446,6 +490,30 @@
     end
     return value;
   endfunction
+
+  // Shift-DR of length zeros with a visit to Pause-DR after the first bit
+  // and after every 37th, three tck cycles in each
+  task automatic tap_dr_paused(input int length, output logic [511:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_step(1);
+    tap_step(0);
+    tap_step(0);
+    for (int i = 0; i < length; i++) begin
+      bit pause;
+      pause = (i % 37 == 0) && i != length - 1;
+      tap_cycle(i == length - 1 || pause, 0, bit_out);
+      data_out[i] = bit_out;
+      if (pause) begin
+        tap_step(0);
+        repeat (3) tap_step(0);
+        tap_step(1);
+        tap_step(0);
+      end
+    end
+    tap_step(1);
+    tap_step(0);
+  endtask
 
   task automatic test_tap();
     logic [511:0] data_out;
@@ -595,6 +663,20 @@
         end
     end
     $display("boundary scan: %0d input and %0d output cells located", BSR_INPUTS, BSR_OUTPUTS);
+
+    // Pause-DR holds the data register (IEEE 1149.1): a SAMPLE shifted out
+    // with pauses reads as one shifted out without
+    tap_load(IR_SAMPLE);
+    repeat (2) begin
+      logic [511:0] plain;
+      for (int k = 0; k < BSR_INPUTS; k++) drive[k] = $urandom % 2;
+      drive_pin_inputs(drive);
+      tap_dr('0, BSR_LENGTH, plain);
+      tap_dr_paused(BSR_LENGTH, data_out);
+      for (int i = 0; i < BSR_LENGTH; i++)
+        if (data_out[i] !== plain[i])
+          fail($sformatf("SAMPLE with Pause-DR: bit %0d reads %b, %b without pauses", i, data_out[i], plain[i]));
+    end
 
     // Test-Logic-Reset gives the pins back to the core
     tap_reset();
@@ -747,7 +829,7 @@
   task automatic test_bist();
     logic [3:0] captured;
     int flows[PORTS];
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 800000.0;
     bench_start();
     setup_port_flows(60);
 
@@ -888,7 +970,7 @@
     bit slverr;
     bit completed;
     int errors_seen;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 800000.0;
 
     // all three at the minimum length from the start state
     monitor_on = 0;
@@ -1001,7 +1083,7 @@
     int unsigned top[PORTS];
     int flows[PORTS];
     longint start;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 1.5e6;
     bench_start();
     setup_port_flows(120);
     flows = port_flow;
@@ -1072,7 +1154,7 @@
     longint fewest;
     longint taken;
     longint start;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 600000.0;
     bench_start();
     setup_port_flows(140);
     for (int i = 0; i < 3; i++) begin
@@ -1089,6 +1171,42 @@
     deq_mode[1] = DEQ_ALWAYS;
     wait_cycles(1500);
     drop_hold_low = 0;
+    drain(10000);
+
+    // 9f: every port holds expired entries behind a stalled drop port; once
+    // drops flow again each hop alternates between its own drops and those
+    // from the east, so no port sends more than three in a row while a port
+    // east of it still has drops
+    drop_ports.delete();
+    drop_record = 1;
+    drop_hold_low = 1;
+    for (int i = 0; i < 24; i++)
+      for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], 32'd12000 + 32'(i), 64, 1));
+    wait_ingress_empty(5000);
+    wait_cycles(2200);
+    drop_ready_percent = 30;
+    drop_hold_low = 0;
+    start = cyc;
+    while (drop_ports.size() < 24 * PORTS && cyc - start < 5000) @(posedge clk);
+    drop_record = 0;
+    drop_ready_percent = 100;
+    if (drop_ports.size() != 24 * PORTS) fail($sformatf("9f: %0d of %0d expired entries dropped", drop_ports.size(), 24 * PORTS));
+    for (int p = 0; p < PORTS - 1; p++) begin
+      int run;
+      int east_left;
+      run = 0;
+      east_left = 24 * (PORTS - 1 - p);
+      foreach (drop_ports[i]) begin
+        if (drop_ports[i] == p) begin
+          run++;
+          if (run > 3 && east_left > 0)
+            fail($sformatf("9f: port %0d sent %0d drops in a row while ports east of it held %0d", p, run, east_left));
+        end else if (drop_ports[i] > p) begin
+          run = 0;
+          east_left--;
+        end
+      end
+    end
     drain(10000);
 
     // R4: port 0 full, the other ports at a 105-cycle pace
@@ -1155,6 +1273,22 @@
       wait_ingress_empty(400);
       finish_traffic(5000);
     end
+
+    // 9e: after those core resets the dispatcher again holds four credits
+    // per port and no more: full ports with drop_ready low stop ingress and
+    // lose no handle
+    fill_ports(port_flow, 256, tod_time + 32'd500_000_000, 100);
+    wait_listed(256);
+    drop_hold_low = 1;
+    for (int i = 0; i < 16; i++)
+      for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], tod_time + 32'd400_000_000 + 32'(i), 64));
+    wait_cycles(600);
+    taken = model.ingress_total;
+    wait_cycles(1500);
+    if (model.ingress_total != taken)
+      fail($sformatf("9e: %0d descriptors taken while drop_ready was held low with full lists", model.ingress_total - taken));
+    drop_hold_low = 0;
+    finish_traffic(40000);
   endtask
 
   // 10. R9 and R10: the window's edges, the wrap, a long idle flow, and
@@ -1170,7 +1304,7 @@
     longint crossing;
     int outcome_egress;
     int outcome_drop;
-    watchdog_ns = 5.0e6;
+    watchdog_ns = 1.5e6;
     frozen = 32'hFFFF_F000;
     tod_set(frozen - 32'd100_000);
     bench_start();
@@ -1212,6 +1346,27 @@
     wait_ingress_empty(1000);
     drain(2000);
     if (model.table_[handle].fate != FATE_EGRESS) fail("a conforming frame after an idle longer than a wrap was policed");
+
+    // A bucket last updated 100,000 ns ago (between 2^16 and 2^24 ns) gains
+    // rate * elapsed, here about 100 bytes at 1 byte per 1024 ns: a 1000-byte
+    // frame is policed and a 64-byte frame is admitted.
+    begin
+      int slow_flow;
+      int unsigned last;
+      int big_handle;
+      int small_handle;
+      slow_flow = 172;
+      configure_flow(slow_flow, 1, 2, 1, 65535, 0);
+      last = tod_time - 32'd100_000;
+      apb_write(WIN_BUCKET + 14'(8 * slow_flow + 4), last);
+      model.set_bucket(slow_flow, 0, last);
+      big_handle = send(slow_flow, tod_time + 32'd50_000, 1000);
+      small_handle = send(slow_flow, tod_time + 32'd50_000, 64);
+      wait_ingress_empty(1000);
+      drain(2000);
+      if (model.table_[big_handle].fate != FATE_DROP) fail("slow flow: a 1000-byte frame with about 100 bytes of tokens was not policed");
+      if (model.table_[small_handle].fate != FATE_EGRESS) fail("slow flow: a 64-byte frame with about 100 bytes of tokens was policed");
+    end
     setup_port_flows(170);
 
     // R10: a request lands in each cycle around the head's expiry
@@ -1255,7 +1410,7 @@
     longint taken_cycle;
     int handle;
     int outcome[3][2];
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 1.0e6;
     bench_start();
     setup_port_flows(180);
     flow = 190;
@@ -1331,7 +1486,7 @@
     longint start;
     int unsigned key0;
     int unsigned key1;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 300000.0;
     bench_start();
     setup_port_flows(210);
     for (int i = 0; i < 3; i++) begin
