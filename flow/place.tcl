@@ -104,6 +104,13 @@ if {[info exists scan_in_delay_cell]} {
     insert_buffer -buffer_cell $scan_in_delay_cell -net [[$bterm getNet] getName] \
       -buffer_name ${plain}_hold -net_name ${plain}_hold
   }
+
+  # Setup repair at the core clock would size the delay cells back to buffers
+  foreach inst [$block getInsts] {
+    if {[string match scan_in*_hold* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 # A buffer at every port, so that the level's pins see one known load and

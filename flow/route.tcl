@@ -19,6 +19,10 @@ set route_time_limit 3600
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
+if {[file exists $flow_dir/$level/partition_diodes.tcl]} {
+  source $flow_dir/$level/partition_diodes.tcl
+}
+
 # Global route
 # A route that ends with overflow stops here, with its congestion report
 if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt} message]} {

@@ -87,12 +87,13 @@ for {set strip 0} {$strip < $count} {incr strip} {
     set order [lreverse $order]
   }
 
-  # A chain must not end on a synchroniser's first stage, so such flops at
-  # the end move to the front.
+  # A chain must not end on a synchroniser's first stage, nor on a register
+  # that another clock domain reads, since its scan_out pin would add a
+  # crossing. Such flops at the end move to the front.
   while {[llength $order] > 1} {
     set last [lindex $order end]
     set first_stage 0
-    foreach pattern $scan_first_stage_patterns {
+    foreach pattern [concat $scan_first_stage_patterns $scan_end_avoid_patterns] {
       if {[string match $pattern [$last getName]]} {
         set first_stage 1
       }

@@ -174,9 +174,15 @@ from = ["u_bist/done", "u_bist/fail", "u_bist/running"]
 reason = "BIST status into the TAP, one synchroniser per bit; it changes only at the start and end of a test"
 
 [[crossing]]
-scheme = "static"
-from = ["u_tap/test_mode_q", "u_tap/extest_q"]
-reason = "instruction outputs that change only between modes, with every clock but tck idle"
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+reason = "each chain's last flop drives its scan_out pin, which carries data only in shift, where every chain runs on test_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["tdi"]
+reason = "tdi is timed on tck with the board's input delay, and the TAP samples it on tck's rising edge only"
 
 [[crossing]]
 scheme = "other"

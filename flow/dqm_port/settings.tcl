@@ -45,6 +45,7 @@ set scan_chain_ports {0 1 2 3}
 set scan_pin_edge south
 set scan_band 20.0
 set scan_first_stage_patterns {*stage1*}
+set scan_end_avoid_patterns {}
 # Registers that stay off the chains: none in the partition
 set scan_exclude_patterns {}
 

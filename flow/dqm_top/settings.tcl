@@ -56,6 +56,12 @@ set scan_chain_ports {0 1 2 3}
 set scan_pin_edge west
 set scan_band 20.0
 set scan_first_stage_patterns {*stage1*}
+# Registers that another clock domain reads, kept off the chains' last place
+set scan_end_avoid_patterns {
+  u_apb/request_* u_apb/answer_* u_apb/acknowledge* u_apb/core_busy*
+  u_clock_reset/u_core_reset_sync/* u_clock_reset/u_apb_reset_sync/*
+  u_bist/done* u_bist/fail* u_bist/running*
+}
 # Registers that stay off the chains: the shift sequencer turns the groups'
 # clocks on and off during shift, so it must keep its state while the chains
 # move
