@@ -175,12 +175,6 @@ reason = "BIST status into the TAP, one synchroniser per bit; it changes only at
 
 [[crossing]]
 scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-reason = "each chain's last flop drives its scan_out pin, which carries data only in shift, where every chain runs on test_clk"
-
-[[crossing]]
-scheme = "other"
 from = ["tdi"]
 reason = "tdi is timed on tck with the board's input delay, and the TAP samples it on tck's rising edge only"
 

@@ -93,6 +93,94 @@ proc load_flat {mode} {
   set ::clock_tree_built 1
   read_sdc [require_file $root_dir/constraints/dqm_top.sdc]
   set_propagated_clock [all_clocks]
+  top_port_reference $mode
+}
+
+# The top's port budgets count from the mean clock arrival of the top's own
+# registers, as its sign-off computes it with the partitions as timing views.
+# Read flat, the SDC would take the mean over the partitions' registers too,
+# which moves every port budget, so the SDC is read again with each clock's
+# reference pin chosen among the top's registers: the one nearest their mean
+# arrival at every corner.
+proc top_port_reference {mode} {
+  global root_dir corners
+  set sdc [require_file $root_dir/constraints/dqm_top.sdc]
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set helper_line [regexp -line -inline {^source [^\n]*sdc\.tcl$} $text]
+  if {[llength $helper_line] != 1} {
+    error "the top's SDC does not source the port budget helper on a line of its own"
+  }
+
+  foreach clock [regexp -all -inline {at_mean_arrival [a-z_]+} $text] {
+    set name [lindex $clock 1]
+    if {[info exists ::top_reference($name)] || [llength [get_clocks -quiet $name]] == 0} {
+      continue
+    }
+    set pins {}
+    foreach pin [clock_flop_pins $name] {
+      if {[group_of [get_full_name $pin]] == 0} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    foreach corner $corners {
+      set total 0.0
+      set counted 0
+      foreach pin $pins {
+        # Registers on the clock's falling edge have no rising arrival here
+        if {[catch {clock_arrival $pin $name $corner} arrival]} {
+          continue
+        }
+        lassign $arrival early late
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+          continue
+        }
+        set middle($corner,$pin) [expr {($early + $late) / 2.0}]
+        set total [expr {$total + $middle($corner,$pin)}]
+        incr counted
+      }
+      if {$counted == 0} {
+        error "no top register of $name has a rising arrival at $corner"
+      }
+      set mean($corner) [expr {$total / $counted}]
+    }
+    set best {}
+    foreach pin $pins {
+      set off 0.0
+      foreach corner $corners {
+        if {![info exists middle($corner,$pin)]} {
+          set off Inf
+          break
+        }
+        set off [expr {max($off, abs($middle($corner,$pin) - $mean($corner)))}]
+      }
+      if {$best eq "" || $off < [lindex $best 0]} {
+        set best [list $off $pin]
+      }
+    }
+    set ::top_reference($name) [get_full_name [lindex $best 1]]
+    figure [format "port reference of %s: %s, %d top registers, mean %s" $name $::top_reference($name) [llength $pins] \
+      [join [lmap corner $corners { format "%.3f ns (%s)" $mean($corner) $corner }] ", "]]
+    array unset middle
+  }
+
+  proc ::at_mean_arrival {clock} {
+    if {![info exists ::top_reference($clock)]} {
+      return [list -clock $clock]
+    }
+    return [list -clock $clock -reference_pin [get_pins $::top_reference($clock)]]
+  }
+  set copy /tmp/dqm_top_flat_[pid].sdc
+  set file [open $copy w]
+  puts $file [regsub -line {^source [^\n]*sdc\.tcl$} $text "# helper replaced by the top's own reference pins"]
+  close $file
+  read_sdc $copy
+  file delete $copy
+  set_propagated_clock [all_clocks]
 }
 
 # Shift group of a hierarchical pin or instance name: 0 for the top, 1 to 4

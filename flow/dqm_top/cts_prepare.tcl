@@ -33,6 +33,30 @@ foreach inst $root_cells {
   }
 }
 
+# The sequencer's flops have no reset, so their reset pins hang on the
+# design's shared constant-high net, whose nearest buffer stood over 2 mm
+# away in the corridor and broke the slew limit there. They get a tie cell
+# of their own, which stands with the root cells.
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_net {}
+foreach inst $root_cells {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || ![string match *u_shift_sequencer* [$inst getName]]} {
+    continue
+  }
+  if {$tie_net eq ""} {
+    set tie_net [odb::dbNet_create $block root_reset_tie]
+    set tie [odb::dbInst_create $block $tie_master root_reset_tie]
+    [$tie findITerm L_HI] connect $tie_net
+    $tie setLocation {*}[$inst getLocation]
+    $tie setPlacementStatus PLACED
+    lappend root_cells $tie
+  }
+  $reset disconnect
+  $reset connect $tie_net
+}
+global_connect
+
 set root_mux {}
 foreach inst $root_cells {
   if {[string match *u_root_mux* [$inst getName]]} {
