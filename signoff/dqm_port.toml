@@ -18,11 +18,12 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # Static IR
-# The chip grid feeds the partition only at its tap, on the TopMetal1 straps
-# of each rail nearest the partition's centre (543.6, 464.4 um).
+# The chip grid feeds the partition only at its tap, where the top's
+# centreline (452.34 um in the partition) crosses the TopMetal1 strap of each
+# rail nearest the partition's centre (543.6 um).
 [power]
-sources.VDD = [["TopMetal1", 544.8, 464.4]]
-sources.VSS = [["TopMetal1", 504.8, 464.4]]
+sources.VDD = [["TopMetal1", 544.8, 452.34]]
+sources.VSS = [["TopMetal1", 504.8, 452.34]]
 
 # Modes
 [[mode]]
