@@ -89,6 +89,15 @@ puts "place: $sram_flops SRAM read flops moved to their pins"
 detailed_placement
 estimate_parasitics -placement
 
+# Constant inputs
+# Synthesis ties every constant input of a level to one tie cell, and at the
+# top that net spread over millimetres and broke the slew limit. Where the
+# level asks for it, each load gets a tie cell of its own beside it.
+if {[info exists split_tie_cells] && $split_tie_cells} {
+  repair_tie_fanout sg13g2_tiehi/L_HI
+  repair_tie_fanout sg13g2_tielo/L_LO
+}
+
 # Hold at the chains' first flops
 # In capture and shift a chain's first flop takes scan_in on test_clk, whose
 # tree reaches it later than the functional view shows. A delay cell at each

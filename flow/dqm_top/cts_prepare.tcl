@@ -33,6 +33,37 @@ foreach inst $root_cells {
   }
 }
 
+# The gates' enables are made from test_mode and scan_en by a few gates
+# whose only loads are the enables' drivers. Left where placement put them,
+# one drove its loads over 2 mm and broke the slew limit, so they come along.
+for {set depth 0} {$depth < 2} {incr depth} {
+  foreach inst $root_cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver {}
+      set all_root 1
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } elseif {[$other getInst] ni $root_cells} {
+          set all_root 0
+        }
+      }
+      if {$driver eq "" || !$all_root || $driver in $root_cells || [[$driver getMaster] isBlock]
+          || [llength [$net getBTerms]] > 0 || [$driver isDoNotTouch]} {
+        continue
+      }
+      if {[string match *dfr* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lappend root_cells $driver
+    }
+  }
+}
+
 # The sequencer's flops have no reset, so their reset pins hang on the
 # design's shared constant-high net, whose nearest buffer stood over 2 mm
 # away in the corridor and broke the slew limit there. They get a tie cell
@@ -46,7 +77,7 @@ foreach inst $root_cells {
   }
   if {$tie_net eq ""} {
     set tie_net [odb::dbNet_create $block root_reset_tie]
-    set tie [odb::dbInst_create $block $tie_master root_reset_tie]
+    set tie [odb::dbInst_create $block $tie_master root_reset_tie_cell]
     [$tie findITerm L_HI] connect $tie_net
     $tie setLocation {*}[$inst getLocation]
     $tie setPlacementStatus PLACED

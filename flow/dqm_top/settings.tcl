@@ -68,6 +68,8 @@ set scan_end_avoid_patterns {
 set scan_exclude_patterns {u_clock_reset/u_shift_sequencer/*}
 # Delay cell at each scan_in pin, for hold at the chains' first flops on test_clk
 set scan_in_delay_cell sg13g2_dlygate4sd3_1
+# One tie cell a constant input, beside its load
+set split_tie_cells 1
 
 # placement
 set place_density 0.70
