@@ -109,11 +109,14 @@ table.
        4.2 mm of lower metal, 0.9 to 1.4% against the top's 0.8%.
      - medium
      - Wide horizontal TopMetal1 straps feed the corridor and the strip from
-       the west region, and their load counts in the top's share.
-     - ``check_ir`` at dqm_top in both modes. The full load drops 0.72%, within
-       the top's 0.80%, and shift drops 0.94%, over it, with the worst point in
-       the west region.
-     - open
+       the west region, and their load counts in the top's share. The
+       partitions' straps join those feeders, the clock root stands beside
+       the west tap, and the SRAMs' supply pins take a Metal5 strap every
+       12 um.
+     - ``check_ir`` at dqm_top in both modes. The full load drops 0.72% and
+       shift 0.53%, within the top's 0.80% (it was 0.94% in shift with the
+       clock root at the clock pins).
+     - fixed
    * - R7
      - Chain pins at matching heights on both side edges stitch partition 0's
        chains into partition 1's, which shifts 10 ns later and loses a bit

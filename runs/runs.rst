@@ -19,9 +19,131 @@ run    level, stage                   WNS (ns)  TNS (ns)   hold (ns)  overflow  
 6      dqm_port, route                +0.113    0          0.056      0         0      --          registers renamed, ports buffered
 6      dqm_top, route                 +0.117    0          0.092      0         0      --          scan_en bound at the APB flops
 6      dqm_port, sign-off             -0.311    --         -0.338     --        --     457,410     FAIL; logic checks regressed after rename
+7      dqm_port, route                +0.093    0          0.090      0         0      --          names NAME_BIT_reg, test-mode reset tree
+7      dqm_port, sign-off             +0.086    --         +0.068     --        0      458,691     all pass but mutants (83.3%) and record
+7      dqm_top, route                 +0.186    0          0.089      0         0      --          shift sequencer off the chains
+7      dqm_top, sign-off (partial)    --        --         -0.049     --        --     --          grid in pieces, crossings, scan_in hold
+8      dqm_top, route                 +0.087    0          0.095      0         0      --          partition joints, clock root at the tap
+9      dqm_port, route                +0.049    0          0.091      0         0      --          Metal5 every 12 um over the SRAMs
+9      dqm_top, route                 +0.096    0          0.078      0         0      --          same
+9      dqm_port, sign-off             +0.030    --         +0.065     --        0      455,536     all pass but mutants (83.3%)
+10     dqm_top, route                 +0.112    0          0.095      0         0      --          partition diodes, fixed scan_in delays
+10     dqm_top, sign-off              +0.101    --         +0.016     --        --     --          slack passes; slew at tie net, open net
+11     dqm_top, route                 +0.106    0          0.083      0         0      --          root's enable gates and tie moved
+11     dqm_top, sign-off (no DRC)     +0.101    --         +0.016     --        --     403,510     all pass but lvs and levels (partition)
 =====  =============================  ========  =========  =========  ========  =====  ==========  ========================================
 
-Run 6's partition sign-off is the latest: it failed bench, coverage, equiv,
-rtl, structure, crossings, drc, electrical and goals, and the renaming of
-registers in flow/setup.tcl is the first suspect for the logic checks. The
-hold miss into the SRAM data pins is seen by sign-off and not by the flow.
+
+Run 7: register names and the test-mode reset tree
+---------------------------------------------------
+
+Run 6's partition sign-off failed equiv, rtl, structure and crossings because
+registers had been renamed to the name of their own output net, which netlist
+readers refuse (``Cannot add cell `\enq_out_valid'``). Run 5's escaped
+synthesis names had left 9,519 nets without parasitics, and run 6's bracketed
+names still left 9,701: sign-off's timer matched ``bist_cmd_out[11]`` to the
+register, not the port's net. Registers are now named ``NAME_BIT_reg``, with
+no brackets, escapes or tag. In the partition's capture and shift modes,
+``rst_n`` reaches every flop through the bypassed synchroniser, and sign-off
+found -0.31 ns of recovery there; the flow now frees ``test_mode`` and bounds
+that path at 3.6 ns. With parasitics on every net, the hold misses into the
+SRAMs' ``A_DIN`` (-0.34 ns) were gone too: they came from nets without
+parasitics.
+
+========================  ==============  ==============
+dqm_port sign-off         run 6           run 7
+========================  ==============  ==============
+nets without parasitics   9,701           0
+setup, func, slow         +0.076 ns       +0.086 ns
+hold, worst corner        -0.338 ns       +0.068 ns
+recovery, capture, slow   -0.311 ns       met
+logic checks              4 failed        pass
+========================  ==============  ==============
+
+All of the partition's checks then passed but mutants (83.3%, 85% needed)
+and record. The top's first sign-off (``dqm_top_full1``, stopped during DRC
+once the layout had moved on) found the supply nets in five pieces (grid,
+LVS and macros), 27 crossings without an entry, hold misses of up to 0.05 ns
+at the chains' first flops in capture and shift, and RTL assertions of the
+partition that fired on the random start state of the netlist simulation.
+
+Run 8: one supply net, scan off in func, clock root at the tap
+---------------------------------------------------------------
+
+Each partition's VDD straps now drop to the corridor's VDD feeder and its
+VSS straps rise to the strip's VSS feeder (112 TopMetal1 joints), and the
+router's grid check passes both nets. ``scan_en`` is held low in func and
+bist, the TAP's bounds start at its registers, and a delay cell at each
+``scan_in`` covers the chains' first flops. The partition's assertions arm
+at the first reset. The project's IR check then put the top over its share
+in shift (0.94%) at the clock root, which sat beside the clock pins 570 um
+from the west tap. Moving the root to the tap left 0.93%, now at an SRAM's
+supply pin.
+
+Run 9: denser Metal5 over the SRAMs
+-----------------------------------
+
+The SRAMs' supply pins are Metal4 bars about 39 um long, and at the core's
+52.9 um pitch one Metal5 strap crossed each. The SRAM macro grid now has a
+strap every 12 um.
+
+=====================  ===========  ===========  ===========
+IR, project check      share        run 8        run 9
+=====================  ===========  ===========  ===========
+dqm_top, func          0.80%        0.74%        0.68%
+dqm_top, shift         0.80%        0.93%        0.54%
+dqm_port, func         1.20%        1.06%        0.92%
+dqm_port, shift        1.20%        1.05%        0.87%
+=====================  ===========  ===========  ===========
+
+Flat timing of the two levels (``make checks``) passes register to register
+(+0.089 ns setup, +0.064 ns hold) but misses at two top-level ports in func:
+``scan_out[12]`` by 0.046 ns of setup and ``scan_out[0]`` by 0.015 ns of
+hold. Flat, the SDC's mean clock arrival counts the partitions' 15,460
+registers, so the port budgets move against the top's own view, in which
+sign-off judges them. An earlier layout of this run missed by up to 0.18 ns
+at ``deq_valid[1]`` and ``tod_valid`` in the same way. The top's utilization
+stays at 38% of its own area (design review R3a).
+
+Run 10: antennas at the partitions, hold at the chains' first flops
+--------------------------------------------------------------------
+
+Sign-off of the top found one net into a partition pin over the antenna
+ratio (231 against 200), the two chains whose ``scan_in`` delay cells setup
+repair had sized back to buffers still short of hold in capture and shift
+(-0.075 ns), and a qualified APB word that ended a chain. Partition inputs
+on nets over 300 um now get a diode beside the pin before global routing
+(104 at the top), the delay cells are fixed, and chains no longer end on a
+register that another domain reads. The top's run ``dqm_top_full4`` then
+passed slack in every mode and corner, and failed only on 5 pins over the
+slew limit (2.54 ns against 2.51) and on one net without parasitics: the
+gates that make the group gates' enables had stayed 2 mm away when the
+clock root moved, and the sequencer's new tie cell had the same name as its
+net.
+
+Run 11: the clock root's cone
+-----------------------------
+
+Gates whose only loads are clock root cells now move with them, and the tie
+cell is renamed. Run ``dqm_top_full5`` (every check but DRC, which run
+``dqm_top_full4`` judged on the previous layout) passed all but LVS of the
+partition's inside and ``levels``, both of which wait for a passing run of
+the partition, which is open on its mutants.
+
+===================  ===============  ===============
+dqm_top sign-off     dqm_top_full4    dqm_top_full5
+===================  ===============  ===============
+setup, func, slow    +0.101 ns        +0.101 ns
+hold, worst          +0.016 ns        +0.016 ns
+slew over limit      5 pins           0
+nets without RC      1                0
+===================  ===============  ===============
+
+``make checks`` on this build: the shift through all 20 chains, TAP, BIST
+and the four-state reset pass, clock insertion is 4.16 ns and skew 0.58 ns
+(flat, slow), shift group edges are at least 9.12 ns apart, and IR holds
+both shares in both modes (top 0.72% and 0.53%, partition 0.92% and 0.87%).
+Flat timing misses at four port paths (up to 0.23 ns setup at the scan_out
+pins of partitions 2 and 3 in func, 0.04 ns hold at ``deq_valid[2]`` into
+partition 2), which the top's sign-off, timing the partition by its views,
+passes. Utilization of the top stays at 38%.
