@@ -17,6 +17,11 @@ SYNTH_LINT = $(SYNTH) lint --rules chip --top $(1) $(2) $(foreach box,$(4),--bla
 # that the synthesis run prepared (job.yaml beside the folder in/)
 EQUIV_RUN = (cd $(1) && $(EQUIV_TOOL) --config job.yaml)
 
+# Equivalence of a level's routed netlist with its RTL, in the real folder $(1)
+# $(2): the script's settings (LEVEL, NETLIST, RTL_FILES, CLOCKS, HEAD_DEPTH, THREADS)
+EQUIV_FINAL_SCRIPT := tools/equiv_final.tcl
+EQUIV_FINAL_RUN = $(2) EQUIV_DIR=$(1) $(SYNTH) $(EQUIV_FINAL_SCRIPT) && $(call EQUIV_RUN,$(1))
+
 # Delay-free Verilog models of the cells of a Liberty file: $(1) Liberty, $(2) output
 SYNTH_CELL_MODELS = $(SYNTH) -e "read_liberty $(1); write_cell_models $(2)"
 
