@@ -107,7 +107,7 @@ bench-build: $(CELL_MODELS)
 test: $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)
 	@for depth in 16 48; do \
-	  SIM=verilator RTL_FILES="$(BENCH_SOURCES)" bash tests/run_bench.sh throughput DQM_HEAD_DEPTH=$$depth \
+	  SIM=verilator BUILD=$(BUILD) RTL_FILES="$(BENCH_SOURCES)" bash tests/run_bench.sh throughput DQM_HEAD_DEPTH=$$depth \
 	    > $(BENCH_DIR)/throughput_$$depth.log 2>&1 & \
 	  echo $$! > $(BENCH_DIR)/throughput_$$depth.pid; \
 	done
@@ -163,6 +163,22 @@ equiv-%: synth-%
 	$(call stage,$(BUILD)/$*/equiv.stamp,$(BUILD)/$*/synth.v $(BUILD)/$*/equiv/job.yaml,,$(BUILD)/$*/equiv.log,\
 	  $(call EQUIV_RUN,$(realpath $(BUILD))/$*/equiv) > $(BUILD)/$*/equiv.log 2>&1 \
 	  || { tail -5 $(BUILD)/$*/equiv.log; exit 1; })
+
+# Equivalence of each routed netlist with its RTL
+# final.v is the netlist of the ECO database, written by final-views. The
+# job is written afresh from it and the RTL on each run.
+.PHONY: equiv-final
+equiv-final: equiv-final-dqm_port equiv-final-dqm_top
+
+equiv_final_settings = LEVEL=$(1) NETLIST=$(BUILD)/$(1)/final.v RTL_FILES="$(call design,$(1),d["files"])" \
+  CLOCKS="$(call design,$(1),[clock["port"] for clock in d["clocks"]])" HEAD_DEPTH=$(HEAD_DEPTH) THREADS=$(THREADS)
+
+equiv-final-%: $(BUILD)/%/final.v
+	$(call stage,$(BUILD)/$*/equiv_final.stamp,$< $(call design,$*,d["files"]) $(wildcard rtl/*/*.svh) \
+	  designs/$*.json $(EQUIV_FINAL_SCRIPT) tools/tools.mk,HEAD_DEPTH=$(HEAD_DEPTH),$(BUILD)/$*/equiv_final.log,\
+	  { $(call EQUIV_FINAL_RUN,$(realpath $(BUILD))/$*/equiv_final,$(call equiv_final_settings,$*)); } \
+	    > $(BUILD)/$*/equiv_final.log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/equiv_final.log; exit 1; })
 
 # Layout
 # Each stage is one script of flow/, which reads build/LEVEL/PREVIOUS.odb and

@@ -2,7 +2,8 @@
 # Build the dqm_top testbench and run one test: run_bench.sh TEST [DEFINE=VALUE ...]
 # Example: tests/run_bench.sh throughput DQM_HEAD_DEPTH=16
 # SIM is the compile command, which takes Verilator's options (default verilator).
-# SEED picks the seed, RTL_FILES replaces the RTL file list.
+# SEED picks the seed, RTL_FILES replaces the RTL file list, and BUILD names
+# the build folder (default build under the repository).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,8 +17,15 @@ for define in "$@"; do
   tag="${tag}_${define//[^A-Za-z0-9]/_}"
 done
 
+# The run below starts from the repository, so a relative BUILD is resolved first
+build_root=${BUILD:-$root/build}
+case $build_root in
+  /*) ;;
+  *) build_root=$PWD/$build_root ;;
+esac
+
 sim=${SIM:-verilator}
-build=$root/build/tb/$tag
+build=$build_root/tb/$tag
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
