@@ -34,7 +34,10 @@ if {$stage in {place}} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # Without -for_timing the extraction reaches only the SPEF writer, and the
+  # view's arcs come out with no wires (1.1 ns short at a scan output).
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

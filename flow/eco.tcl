@@ -17,8 +17,14 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage_summary eco_start
 
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.0
+}
+if {![info exists test_hold_margin]} {
+  set test_hold_margin ""
+}
 set misses [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0 || [worst_slack -min -corner slow] < 0}]
-if {!$misses && ![env_or ECO_FORCE 0]} {
+if {!$misses && $test_hold_margin eq "" && ![env_or ECO_FORCE 0]} {
   puts "eco: timing met, the routed database is kept as it is"
   save_stage eco 1
   exit 0
@@ -47,8 +53,25 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -skip_pin_swap -few_cells
+repair_timing -setup -skip_pin_swap -few_cells -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold in capture mode
+# In the test modes the APB flops take test_clk behind a core leaf and the
+# pclk tree, later than the tester's reference, so their inputs need hold
+# padding that the functional constraints never ask for. Changing the first
+# mode drops every functional constraint, and the capture SDC is read twice,
+# the second time on propagated clocks for its mean arrivals.
+if {$test_hold_margin ne ""} {
+  set_mode capture
+  set ::env(DQM_MODE) capture
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  read_sdc $sdc_file
+  report_stage_summary eco_capture_start
+  repair_timing -hold -hold_margin $test_hold_margin
+  report_stage_summary eco_capture
+}
 
 # Only new and resized cells move in legalization
 set changed {}
@@ -103,8 +126,9 @@ check_antennas -report_file $reports/eco_antenna.rpt
 
 save_stage eco 1
 
+# In the top this times capture mode, the last that the repairs read
 extract_parasitics -for_timing
-report_stage_summary eco
+report_stage_summary [expr {$test_hold_margin eq "" ? "eco" : "eco (capture)"}]
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt

@@ -10,7 +10,7 @@ set cts_max_skew 0.1
 # 150 ps at typical is the sign-off limit; slow is met with room
 set cts_max_slew 0.15
 set cts_small_clock_buffer sg13g2_buf_8
-set hold_margin 0.1
+set hold_margin 0.05
 
 # Clock root cells, which the placer pulls towards their loads
 set clock_root_patterns {
@@ -18,3 +18,7 @@ set clock_root_patterns {
   u_clock_reset/g_group*u_gate/*
   u_clock_reset/u_shift_sequencer/*
 }
+
+# Sign-off wants a buffer between every port and its logic. Without this the
+# repairs after the tree hung the TAP's reset synchroniser on trst_n.
+set_opt_config -keep_port_buffers 1
