@@ -147,3 +147,44 @@ Flat timing misses at four port paths (up to 0.23 ns setup at the scan_out
 pins of partitions 2 and 3 in func, 0.04 ns hold at ``deq_valid[2]`` into
 partition 2), which the top's sign-off, timing the partition by its views,
 passes. Utilization of the top stays at 38%.
+
+Run 12: partition views with their wires
+----------------------------------------
+
+Flat timing had kept failing where the top's sign-off passed, by up to
+0.23 ns at the partitions' ``scan_out`` pins. Timed inside the routed
+partition, ``clk`` to ``scan_out[0]`` takes 2.49 ns, but the view gave 1.36
+ns: the abstract script extracted the partition without ``-for_timing``,
+so the extraction reached only the SPEF writer and every arc of the three
+views came out without wires. The top's sign-off and clock tree therefore
+took the partitions' insertion as 0.82 ns where it is 1.19 ns. With the
+views written from the extracted partition, the top's tree balances to the
+real insertion and the flat clock numbers improve on their own.
+
+Against the new views the top's run then missed at its own ports: scan
+data into the APB flops in func (-0.20 ns, a path that scan_en deselects,
+now a false path with that reason), ``tod_valid`` into the time-of-day
+register (-0.08 ns, padded by hold buffers that a 0.1 ns hold margin had
+asked for), APB inputs in capture and shift (-0.007 ns of hold, the APB
+flops take ``test_clk`` behind the pclk tree) and ``trst_n`` without a port
+buffer. The ECO now keeps 0.15 ns of setup in hand, repairs capture-mode
+hold in a second pass, the top's hold margin is 0.05 ns, and port buffers
+are kept after the tree.
+
+======================================  =================  =================
+flat and sign-off figures (slow, func)  before (d76ca4a)   after (a0856a4)
+======================================  =================  =================
+flat setup, worst                       -0.230 ns          +0.086 ns
+flat hold, fast, worst                  -0.036 ns          +0.067 ns
+clock insertion, flat                   4.16 ns            4.32 ns
+clock skew, flat, all 18,777 flops      0.58 ns            0.20 ns
+sign-off setup (views)                  +0.101 ns          +0.081 ns
+sign-off hold (views)                   +0.016 ns          +0.066 ns
+======================================  =================  =================
+
+``make checks`` on this build passes everything but the top's utilization
+(38%): shift through all 20 chains, TAP, BIST and the four-state reset on
+the netlists, shift group edges at least 9.41 ns apart at slow, and IR
+within both shares (top 0.77% of 0.8% in func on VSS, partition 0.92% of
+1.2%). The routed netlists of both levels are proven equal to the RTL
+(``make equiv-final``).
