@@ -200,10 +200,10 @@ if {$functional} {
   set_max_delay 6.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
   # Acknowledge synchroniser and held answer
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-  # The chains pass through the APB flops, whose scan data pins scan_en
-  # deselects in these modes. Timing would only see a scan_in change that
-  # the tester makes in the test modes, so it is no crossing here.
-  set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+  # Scan data into the APB flops, which scan_en deselects in these modes.
+  # scan_in changes only in the test modes, where those flops run on
+  # test_clk, so the bound is that clock's period.
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks pclk]
 
   # BIST start from the TAP into the core. The bound starts at the TAP's
   # registers, not at the tck clock, so that tdi and tms stay inputs of tck.
