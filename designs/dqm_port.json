@@ -73,7 +73,8 @@
       "+test=full",
       "+test=time",
       "+test=rmw",
-      "+test=burst"
+      "+test=burst",
+      "+test=renewal"
     ],
     "timescale": "1ns/1ps"
   },

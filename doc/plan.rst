@@ -107,9 +107,12 @@ further from the front than its source and leaves after it.
 in the SRAM's free cycles. It remembers the last 16 nodes it has visited, and
 on reaching a node it writes the skip word of the node 16 places behind
 (pointer, deadline, span 16). New nodes carry span 0, which the walk treats as
-no skip, until the pass reaches them. Between two visits of the pass an insert
-can only lengthen the spans that cross it, so spans stay near 16. The bound is
-derived below.
+no skip, until the pass reaches them. The pass reads the next node in the
+cycle a node's word arrives, so it visits a node every two cycles when the
+SRAMs are otherwise free, and a pass over a full tail of 240 nodes takes under
+800 cycles even while inserts walk back to back with a dequeue for each.
+Between two visits of the pass an insert can only lengthen the spans that
+cross it, so spans stay near 16. The bound is derived below.
 
 **Cache and tail boundary.** The first tail node's
 ``{node, deadline, flow, next}`` is held in front registers. Refill, spill and

@@ -1524,3 +1524,102 @@
     $display("FIGURE port1_cycles_per_enqueue %0d", (ingress_port_last[1] - first + count - 2) / (count - 1));
     finish_traffic(60000);
   endtask
+
+  // 13. Skip renewal with inserts walking back to back
+
+  // Port 0's list is held almost full, with a dequeue for every insert, and
+  // takes keys later than all it holds, one right after the other. Each
+  // insert leaves a node with span 0 at the tail's end, so every walk takes
+  // one link step more than the one before, until the renewal pass comes
+  // round the end and the walks fall back to the skip steps. From one fall
+  // to the next is one pass, which takes under 800 cycles even for a full
+  // tail, so two falls are never further apart than that and the walk that
+  // shows the second one.
+  localparam int RENEWAL_INSERTS = 90;
+  localparam int RENEWAL_SPACING = 28;
+  localparam int RENEWAL_PASS_CYCLES = 800;
+  localparam int RENEWAL_FALL = 8;
+
+  task automatic test_renewal();
+    int handles[RENEWAL_INSERTS];
+    longint taken[RENEWAL_INSERTS];
+    int unsigned key;
+    int start;
+    int falls;
+    longint step;
+    longint longest;
+    longint shortest;
+    longint peak;
+    longint mark;
+    longint widest;
+    longint limit;
+    watchdog_ns = 400000.0;
+    bench_start();
+    setup_port_flows(240);
+
+    // Almost full list, built by spills alone
+    key = tod_time + 32'd500_000_000;
+    for (int k = 0; k < LIST_MAX - 2; k++) void'(send(port_flow[0], key - 32'(100 * k), 64));
+    wait_ingress_empty(20000);
+    while (model.port_live(0) < LIST_MAX - 2) @(posedge clk);
+    wait_cycles(600 + $urandom % 1000);
+
+    // Each key is offered 28 cycles after the one before was taken. The
+    // dispatcher is done with a key by then, even behind a bucket scrub, so
+    // once the credits run out every key waits for the credit of the insert
+    // ahead of it, and the time between two accepts is that of one insert.
+    deq_min_live[0] = LIST_MAX - 1;
+    deq_mode[0] = DEQ_ALWAYS;
+    for (int k = 0; k < RENEWAL_INSERTS; k++) begin
+      handles[k] = send(port_flow[0], key + 32'(1000 * (k + 1)), 64, 0, k > 0 ? taken[k - 1] + RENEWAL_SPACING : 0);
+      wait_ingress_empty(2000);
+      taken[k] = model.table_[handles[k]].ingress_cycle;
+    end
+    deq_mode[0] = DEQ_OFF;
+    deq_min_live[0] = 0;
+
+    // Timing starts one step after the first insert that waited for a credit
+    start = 1;
+    while (start < RENEWAL_INSERTS - 2 && taken[start] - taken[start - 1] <= RENEWAL_SPACING + 1) start++;
+    longest = 0;
+    shortest = 1 << 30;
+    for (int k = start + 1; k < RENEWAL_INSERTS; k++) begin
+      step = taken[k] - taken[k - 1];
+      if (step > longest) longest = step;
+      if (step < shortest) shortest = step;
+    end
+    limit = RENEWAL_PASS_CYCLES + longest;
+
+    // Falls: a walk at least four link steps shorter than the longest since
+    // the fall before
+    mark = taken[start];
+    peak = 0;
+    widest = 0;
+    falls = 0;
+    for (int k = start + 1; k < RENEWAL_INSERTS; k++) begin
+      step = taken[k] - taken[k - 1];
+      if (peak - step >= RENEWAL_FALL) begin
+        if (taken[k] - mark > widest) widest = taken[k] - mark;
+        mark = taken[k];
+        peak = step;
+        falls++;
+      end else if (step > peak) begin
+        peak = step;
+      end
+    end
+    if (taken[RENEWAL_INSERTS - 1] - mark > widest) widest = taken[RENEWAL_INSERTS - 1] - mark;
+
+    $display("renewal: inserts took %0d to %0d cycles, %0d falls in %0d cycles, at most %0d cycles between two, limit %0d",
+             shortest, longest, falls, taken[RENEWAL_INSERTS - 1] - taken[start], widest, limit);
+
+    // Two limits of timed inserts, so that a pass too slow for the limit
+    // cannot fall once in the middle and leave less than a limit each side
+    if (taken[RENEWAL_INSERTS - 1] - taken[start] < 2 * limit)
+      fail($sformatf("renewal: only %0d cycles of inserts were timed, %0d needed", taken[RENEWAL_INSERTS - 1] - taken[start], 2 * limit));
+    if (shortest <= RENEWAL_SPACING + 1)
+      fail($sformatf("renewal: an insert took %0d cycles, too short to be timed against the %0d-cycle spacing", shortest, RENEWAL_SPACING));
+    if (widest > limit)
+      fail($sformatf("renewal: %0d cycles of walks without a pass of the renewal, limit %0d", widest, limit));
+    if (model.full_drops != 0) fail($sformatf("renewal: %0d full-list drops", model.full_drops));
+    finish_traffic();
+  endtask
