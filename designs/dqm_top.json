@@ -99,8 +99,7 @@
       "+test=full",
       "+test=time",
       "+test=rmw",
-      "+test=burst",
-      "+test=renewal"
+      "+test=burst"
     ],
     "timescale": "1ns/1ps"
   },

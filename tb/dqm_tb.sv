@@ -764,7 +764,6 @@ module dqm_tb;
       "time": test_time();
       "rmw": test_rmw();
       "burst": test_burst();
-      "renewal": test_renewal();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     model.summary();

@@ -171,6 +171,11 @@
     measure_walk();
     insert_mid_tail(4000);
     finish_traffic();
+
+    // The renewal pass, timed from the walks' lengths. It runs here because
+    // sign-off takes at most twelve runs.
+    setup_port_flows(240);
+    renewal_walks();
   endtask
 
   // Keys at random ranks of lists that are nearly full, so that walks stop
@@ -1525,7 +1530,8 @@
     finish_traffic(60000);
   endtask
 
-  // 13. Skip renewal with inserts walking back to back
+  // Skip renewal with inserts walking back to back, at the end of the
+  // throughput run
 
   // Port 0's list is held almost full, with a dequeue for every insert, and
   // takes keys later than all it holds, one right after the other. Each
@@ -1540,7 +1546,7 @@
   localparam int RENEWAL_PASS_CYCLES = 800;
   localparam int RENEWAL_FALL = 8;
 
-  task automatic test_renewal();
+  task automatic renewal_walks();
     int handles[RENEWAL_INSERTS];
     longint taken[RENEWAL_INSERTS];
     int unsigned key;
@@ -1553,9 +1559,6 @@
     longint mark;
     longint widest;
     longint limit;
-    watchdog_ns = 400000.0;
-    bench_start();
-    setup_port_flows(240);
 
     // Almost full list, built by spills alone
     key = tod_time + 32'd500_000_000;
