@@ -188,3 +188,24 @@ the netlists, shift group edges at least 9.41 ns apart at slow, and IR
 within both shares (top 0.77% of 0.8% in func on VSS, partition 0.92% of
 1.2%). The routed netlists of both levels are proven equal to the RTL
 (``make equiv-final``).
+
+Run 13: the renewal pass timed, and the partition signed off
+-------------------------------------------------------------
+
+Five mutants of the partition had survived, three of them in the skip
+renewal pass, because no run depended on how quickly the pass comes round.
+The throughput run now ends with a renewal measurement: port 0's list is
+held full and takes 90 inserts at its tail's end with a dequeue each, and
+since every insert adds a span-0 node, the walks lengthen by a step each
+until the pass passes the end. The run requires a fall in walk length at
+least every 800 cycles plus one insert (the pass time that the plan now
+states). The RTL shows at most 612 to 650 cycles over eight seeds; a pass
+that waits a cycle after each word arrives shows 1058 to 1132 and fails.
+The measurement is part of the throughput run because sign-off takes at
+most twelve runs.
+
+Run ``dqm_port_full5`` (layout of ee0b218, bench of 1bd038f)
+ends on SIGNOFF PASS: mutants 86.7% of the full draw (26 of 30) and 95% in
+control logic, setup +0.030 ns, hold +0.065 ns, every other check as in
+run ``dqm_port_full4``. Survivors #29, #20 and #104 of the renewal pass and
+#9 and #31 remain, with the reasons given in the README.
