@@ -1,6 +1,10 @@
 # Sign-off of the port partition
 include = "signoff/dqm_port.limits.toml"
 design = "designs/dqm_port.json"
+# Time-outs stretched threefold: under CI's parallel load one mutant's
+# equivalence proof, which takes 0.01 s alone, ran out of time and counted
+# as a survivor
+patience = 3
 
 [files]
 synth = "build/dqm_port/synth.v"
