@@ -33,6 +33,7 @@ endef
 # Every chain, traced in the netlist and shifted through the real sequencer.
 # A window of the shift goes to shift.vcd for the IR analysis in shift mode.
 $(SIM_DIR)/chains.f: $(SIM_NETLISTS) tests/sim/scan_chains.py
+	@mkdir -p $(SIM_DIR)
 	python3 tests/sim/scan_chains.py $(BUILD)/dqm_top/final.v $(BUILD)/dqm_port/final.v $@ > $(SIM_DIR)/scan_chains.log 2>&1 \
 	  || { cat $(SIM_DIR)/scan_chains.log; echo "CHECK check_scan_shift FAIL: chains not traced"; rm -f $@; exit 1; }
 	@grep -h '^CHECK' $(SIM_DIR)/scan_chains.log
