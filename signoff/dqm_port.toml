@@ -1,10 +1,11 @@
 # Sign-off of the port partition
 include = "signoff/dqm_port.limits.toml"
 design = "designs/dqm_port.json"
-# Time-outs stretched threefold: under CI's parallel load one mutant's
-# equivalence proof, which takes 0.01 s alone, ran out of time and counted
-# as a survivor
-patience = 3
+# Time-outs stretched tenfold: one mutant (bit 25 of the deadline
+# difference, of which only the sign bit is read) is equivalent, but its
+# proof on the whole partition ran out of time at threefold, both under CI's
+# parallel load and in a full sign-off run, and counted as a survivor
+patience = 10
 
 [files]
 synth = "build/dqm_port/synth.v"
