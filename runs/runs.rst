@@ -31,6 +31,8 @@ run    level, stage                   WNS (ns)  TNS (ns)   hold (ns)  overflow  
 10     dqm_top, sign-off              +0.101    --         +0.016     --        --     --          slack passes; slew at tie net, open net
 11     dqm_top, route                 +0.106    0          0.083      0         0      --          root's enable gates and tie moved
 11     dqm_top, sign-off (no DRC)     +0.101    --         +0.016     --        --     403,510     all pass but lvs and levels (partition)
+14     dqm_port, sign-off             +0.030    --         +0.065     --        0      455,536     PASS (dqm_port_full7), rebuilt from empty
+14     dqm_top, sign-off              +0.116    --         +0.068     --        0      405,678     PASS with DRC (dqm_top_full8)
 =====  =============================  ========  =========  =========  ========  =====  ==========  ========================================
 
 
@@ -209,3 +211,42 @@ ends on SIGNOFF PASS: mutants 86.7% of the full draw (26 of 30) and 95% in
 control logic, setup +0.030 ns, hold +0.065 ns, every other check as in
 run ``dqm_port_full4``. Survivors #29, #20 and #104 of the renewal pass and
 #9 and #31 remain, with the reasons given in the README.
+
+Run 14: both levels rebuilt from the committed files and signed off
+---------------------------------------------------------------------
+
+Every result was rebuilt by ``make final THREADS=8`` into an empty build
+folder at commit 6f4f754 (layout inputs as at bfabbc3). Both levels came out
+with the same figures as before: the partition's ECO stage starts at +0.049
+ns of setup and 0.091 ns of hold and keeps the routed database; the top's
+router leaves the same 112 same-net TopMetal1 notes at the partitions'
+supply pins. ``make checks`` on this build gives flat timing +0.111 ns setup
+and +0.068 ns hold (fast), clock insertion 4.68 ns and skew 0.25 ns over
+18,777 flops (slow), shift group gaps of 9.36 ns at least, both IR checks
+within their shares, the shift through all 20 chains, TAP, BIST and the
+four-state reset on the netlists; it fails only the top's utilization
+(38.1%, listed). From an empty build, the chain tracer had no folder to
+write into; its rule now makes it.
+
+The partition's run with threefold time-outs (``dqm_port_full6``) failed
+mutants at 83.3%: mutant #28 (bit 25 of the deadline difference, of which
+only the sign bit is read) is equivalent, but its proof on the whole
+partition ran out of time and it counted as a survivor, as it had in CI.
+With time-outs stretched tenfold, run ``dqm_port_full7`` ends on SIGNOFF
+PASS: mutants 86.7% (26 of 30, four proved equivalent) and 95% in control
+logic, setup +0.030 ns, hold +0.065 ns.
+
+The top's run ``dqm_top_full8``, in full with its DRC, ends on SIGNOFF
+PASS: setup +0.116 ns (func, slow), hold +0.068 ns (fast), 162.7 mW at the
+workload, static IR 0.06% on VDD and 0.07% on VSS, coverage 99.3% of lines
+and 97.5% of branches, mutants 90% (27 of 30) and 80% in control logic,
+LVS over 284,639 instances, and the levels check reads the partition's
+run ``dqm_port_full7`` as PASS. The DRC took 8,759 s, most of it in the
+two single-threaded extra-rule decks; every deck ends without a marker.
+Excerpts of both runs' reports are in runs/excerpts/. CI on a clean clone
+of 76044b5 with an empty HOME passed every step.
+
+A stricter copy of the kit's antenna deck, which counts no diode that only
+a higher metal joins, was run on the top's merged GDS outside the project
+(it is not a project check and was not seen to fail on a bad input): it
+reports no marker in any of its 31 rules.
