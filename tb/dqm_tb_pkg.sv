@@ -54,6 +54,7 @@ package dqm_tb_pkg;
     longint port_seq;
     class_t kind;
     bit suspect;
+    bit suspect_tie;
     int suspect_by;
     longint suspect_cycle;
     longint out_cycle;
@@ -123,6 +124,7 @@ package dqm_tb_pkg;
     longint police_drops;
     longint bist_drops;
     longint order_checks;
+    longint port_tie_checks[PORTS];
     int egress_latency_max;
     longint port_ingress[PORTS];
     longint port_egress[PORTS];
@@ -273,6 +275,7 @@ package dqm_tb_pkg;
       d.seq = admission_count++;
       d.kind = kind;
       d.suspect = 0;
+      d.suspect_tie = 0;
       d.suspect_by = 0;
       d.suspect_cycle = 0;
       d.out_cycle = -1;
@@ -363,15 +366,25 @@ package dqm_tb_pkg;
         error($sformatf("port %0d: expired handle %0d (deadline 0x%08h, port time 0x%08h) handed to the MAC at cycle %0d",
                         port, handle, table_[handle].deadline, port_time, accept));
 
-      if (table_[handle].suspect)
+      if (table_[handle].suspect && table_[handle].suspect_tie)
+        error($sformatf("port %0d: order, handle %0d (deadline 0x%08h) left after handle %0d, requested at cycle %0d, which has the same deadline and was admitted later",
+                        port, handle, table_[handle].deadline, table_[handle].suspect_by, table_[handle].suspect_cycle));
+      else if (table_[handle].suspect)
         error($sformatf("port %0d: order, handle %0d (deadline 0x%08h) left after handle %0d, requested at cycle %0d, which has a later key",
                         port, handle, table_[handle].deadline, table_[handle].suspect_by, table_[handle].suspect_cycle));
 
+      // An older descriptor with the same deadline must leave first. It
+      // reached the list ahead of this one, so the credit rule is not needed.
       foreach (live_q[port][i]) begin
         int other;
+        bit tie;
         other = live_q[port][i];
-        if (other != handle && !table_[other].suspect && key_less(other, handle) && surely_listed(other, accept)) begin
+        tie = other != handle && table_[other].deadline == table_[handle].deadline;
+        if (tie && table_[other].seq > table_[handle].seq) port_tie_checks[port]++;
+        tie = tie && table_[other].seq < table_[handle].seq;
+        if (other != handle && !table_[other].suspect && key_less(other, handle) && (tie || surely_listed(other, accept))) begin
           table_[other].suspect = 1;
+          table_[other].suspect_tie = tie;
           table_[other].suspect_by = handle;
           table_[other].suspect_cycle = accept;
         end
@@ -472,9 +485,9 @@ package dqm_tb_pkg;
     endfunction
 
     function void summary();
-      $display("model: %0d taken, %0d egress, %0d drops (%0d policed, %0d expired, %0d full, %0d drained), %0d order checks, egress latency max %0d",
+      $display("model: %0d taken, %0d egress, %0d drops (%0d policed, %0d expired, %0d full, %0d drained), %0d order checks (%0d among equal deadlines), egress latency max %0d",
                ingress_total, egress_total, drop_total, police_drops, expiry_drops, full_drops, bist_drops,
-               order_checks, egress_latency_max);
+               order_checks, port_tie_checks.sum(), egress_latency_max);
     endfunction
   endclass
 

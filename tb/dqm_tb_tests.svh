@@ -1147,7 +1147,51 @@
       end
       drain(30000);
     end
+
+    // equal deadlines in a short list, then in a long one
+    equal_deadlines(6);
+    equal_deadlines(120);
     finish_traffic();
+  endtask
+
+  // Each port takes three copies of keys it holds, at ranks in the head
+  // cache, at its end and in the tail, and three copies of two new keys.
+  // The copies alternate between two flows of the port, and every copy
+  // must leave behind the ones admitted before it.
+  task automatic equal_deadlines(int depth);
+    int unsigned keys[$];
+    int ranks[$] = '{0, 1, depth / 2, depth - 1, 43, 44, 45, 46, 80};
+    int flows[2][PORTS];
+    int unsigned top;
+    longint checks[PORTS];
+    setup_port_flows(120);
+    for (int p = 0; p < PORTS; p++) begin
+      configure_flow(124 + p, 1, p, 8191, 65535);
+      flows[0][p] = port_flow[p];
+      flows[1][p] = 124 + p;
+      checks[p] = model.port_tie_checks[p];
+    end
+    top = tod_time + 32'd40_000_000;
+    fill_ports(flows[0], depth, top, 64);
+    wait_listed(depth);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int copies;
+      copies = 0;
+      port_keys(p, keys);
+      foreach (ranks[r])
+        if (ranks[r] < keys.size())
+          repeat (3) void'(send(flows[copies++ % 2][p], keys[ranks[r]], 64));
+      repeat (3) void'(send(flows[copies++ % 2][p], top - 32'd32, 64));
+      repeat (3) void'(send(flows[copies++ % 2][p], top + 32'd1000, 64));
+    end
+    wait_ingress_empty(20000);
+    drain(30000);
+
+    for (int p = 0; p < PORTS; p++)
+      if (model.port_tie_checks[p] - checks[p] < 12)
+        fail($sformatf("port %0d: only %0d dequeues ahead of an equal deadline with a list of %0d",
+                       p, model.port_tie_checks[p] - checks[p], depth));
   endtask
 
   // 9. R4 and the full-list cases
