@@ -250,3 +250,30 @@ A stricter copy of the kit's antenna deck, which counts no diode that only
 a higher metal joins, was run on the top's merged GDS outside the project
 (it is not a project check and was not seen to fail on a bad input): it
 reports no marker in any of its 31 rules.
+
+Run 15: equal deadlines in admission order
+------------------------------------------
+
+The scoreboard now requires, on every port, that descriptors with equal
+deadlines leave in the order in which they were admitted, and the
+``boundary`` run ends with phases that give each port equal deadlines in its
+head cache, around the cache's end and in the tail (669 us simulated, from
+572). On a copy of the RTL whose deadline comparison puts an equal deadline
+first, the run fails on all four ports with order errors; the bench before
+this change already failed that copy, on its older order check.
+
+=========================  ==================  ==================
+mutants (all / control)    before (e632326)    after (b95614a)
+=========================  ==================  ==================
+dqm_port                   86.7% / 95%         86.7% / 95%
+dqm_top                    90% / 80%           90% / 85%
+=========================  ==================  ==================
+
+At the top (run ``dqm_top_bench9``, with bench, coverage, power, IR and
+gate-level simulation, all passing), #96 (a partition's input buffer
+start-up count) is now caught by ``boundary``. #110, which changes only
+where port 3's head cache inserts an equal deadline, still survives, and
+the reason has not been traced. The partition's full run
+``dqm_port_full9`` on this bench ends on SIGNOFF PASS with the figures of
+``dqm_port_full7``. The top's layout checks, DRC included, were not rerun,
+because only the testbench changed.
