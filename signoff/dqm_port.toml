@@ -1,11 +1,6 @@
 # Sign-off of the port partition
 include = "signoff/dqm_port.limits.toml"
 design = "designs/dqm_port.json"
-# Time-outs stretched tenfold: one mutant (bit 25 of the deadline
-# difference, of which only the sign bit is read) is equivalent, but its
-# proof on the whole partition ran out of time at threefold, both under CI's
-# parallel load and in a full sign-off run, and counted as a survivor
-patience = 10
 
 [files]
 synth = "build/dqm_port/synth.v"
