@@ -2,6 +2,14 @@
 
   // Common pieces
 
+  // Entries of the head cache and nodes a renewed skip passes over
+`ifdef DQM_HEAD_DEPTH
+  localparam int HEAD_DEPTH = `DQM_HEAD_DEPTH;
+`else
+  localparam int HEAD_DEPTH = 45;
+`endif
+  localparam int SKIP_SPAN = 16;
+
   int port_flow[PORTS];
 
   task automatic setup_port_flows(int first);
@@ -905,6 +913,77 @@
     tap_step(0);
   endtask
 
+  // Every port takes traffic after a core reset
+  //
+  // A port left without credits holds its descriptor in the dispatcher's
+  // output stage, and that stops ingress for every port. So we first let the
+  // ports empty their lists and then send one descriptor at a time to each
+  // port.
+  //
+  // A descriptor needs one pass of the dispatcher (two memory reads of two
+  // cycles, the rate check and the write-back), perhaps behind a scrub or an
+  // APB access, then p + 1 hops, an insert into a short list, the request and
+  // at most five cycles to egress. That is under 60 cycles, and we allow 200.
+  // The initial credits are back long before, because they reach the
+  // dispatcher about 24 cycles after the release and the flow setup alone
+  // takes longer.
+  localparam longint PORT_CHECK_LIMIT = 200;
+  int port_checks = 0;
+  int port_checks_passed = 0;
+  longint port_check_longest = 0;
+
+  task automatic check_ports_take_traffic();
+    int modes[PORTS];
+    longint start;
+    bit stuck;
+    port_checks++;
+    modes = deq_mode;
+    deq_mode = '{default: DEQ_ALWAYS};
+
+    // Lists empty
+    //
+    // Descriptors taken after the one without a credit stay in the
+    // dispatcher behind it, so only the port of the earliest is named.
+    start = cyc;
+    while (model.live_count > 0 && cyc - start <= PORT_CHECK_LIMIT) @(posedge clk);
+    stuck = model.live_count > 0;
+    if (stuck) begin
+      int first;
+      first = -1;
+      for (int p = 0; p < PORTS; p++)
+        foreach (model.live_q[p][i])
+          if (first < 0 || model.table_[model.live_q[p][i]].seq < model.table_[first].seq) first = model.live_q[p][i];
+      if (first >= 0)
+        fail($sformatf("port %0d: handle %0d, taken after the core reset, did not reach the MAC within %0d cycles, and %0d more wait behind it",
+                       model.table_[first].port, first, PORT_CHECK_LIMIT, model.live_count - 1));
+      else
+        fail($sformatf("%0d policed descriptors taken after the core reset were not dropped within %0d cycles",
+                       model.live_count, PORT_CHECK_LIMIT));
+    end
+
+    // One descriptor per port
+    for (int p = 0; p < PORTS && !stuck; p++) begin
+      int handle;
+      handle = send(port_flow[p], tod_time + 32'd1_000_000, 64);
+      start = cyc;
+      while ((in_q.size() > 0 || in_valid) && cyc - start <= PORT_CHECK_LIMIT) @(posedge clk);
+      while (model.is_live(handle) && cyc - start <= PORT_CHECK_LIMIT) @(posedge clk);
+      if (in_q.size() > 0 || in_valid) begin
+        fail($sformatf("port %0d: a descriptor sent after the core reset was not taken within %0d cycles",
+                       p, PORT_CHECK_LIMIT));
+        stuck = 1;
+      end else if (model.table_[handle].fate != FATE_EGRESS) begin
+        fail($sformatf("port %0d: a descriptor sent after the core reset did not reach the MAC within %0d cycles (%s)",
+                       p, PORT_CHECK_LIMIT, model.table_[handle].fate.name()));
+        stuck = 1;
+      end else if (cyc - start > port_check_longest) begin
+        port_check_longest = cyc - start;
+      end
+    end
+    if (!stuck) port_checks_passed++;
+    deq_mode = modes;
+  endtask
+
   task automatic reset_recover(int which);
     logic [511:0] data_out;
     if (which[2]) begin
@@ -921,6 +1000,7 @@
       apb_write(REG_CONTROL, 32'h1);
       wait_ingress_empty(5000);
       wait_cycles(50);
+      check_ports_take_traffic();
       traffic_run = running;
       if (running) fork traffic_source(); join_none
     end
@@ -1075,6 +1155,8 @@
     join_none
     wait_cycles(2000);
     traffic_run = 0;
+    $display("every port took traffic after %0d of %0d core resets, at most %0d cycles from send to egress",
+             port_checks_passed, port_checks, port_check_longest);
     finish_traffic();
   endtask
 
@@ -1085,6 +1167,7 @@
     int handles[PORTS];
     int ranks[$] = '{14, 15, 16, 17, 18, 38, 39, 40, 41, 42, 46, 47, 48, 49, 50};
     int delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 17, 20, 25, 30, 40, 55, 75};
+    int depths[$] = '{16, HEAD_DEPTH - 1, HEAD_DEPTH, HEAD_DEPTH + 2, 160};
     int unsigned top[PORTS];
     int flows[PORTS];
     longint start;
@@ -1151,6 +1234,12 @@
     // equal deadlines in a short list, then in a long one
     equal_deadlines(6);
     equal_deadlines(120);
+
+    // keys one nanosecond apart in a short list, around the cache's end and
+    // deep into the tail
+    setup_port_flows(120);
+    foreach (depths[i]) neighbour_deadlines(depths[i]);
+    neighbour_run();
     finish_traffic();
   endtask
 
@@ -1192,6 +1281,122 @@
       if (model.port_tie_checks[p] - checks[p] < 12)
         fail($sformatf("port %0d: only %0d dequeues ahead of an equal deadline with a list of %0d",
                        p, model.port_tie_checks[p] - checks[p], depth));
+  endtask
+
+  // Number of handles that left one nanosecond after the one before them
+  function automatic int one_ns_steps(int handles[$]);
+    int steps;
+    handles.sort() with (model.table_[item].out_cycle);
+    steps = 0;
+    for (int i = 1; i < handles.size(); i++)
+      if (model.table_[handles[i - 1]].fate == FATE_EGRESS && model.table_[handles[i]].fate == FATE_EGRESS &&
+          model.table_[handles[i]].deadline - model.table_[handles[i - 1]].deadline == 32'd1)
+        steps++;
+    return steps;
+  endfunction
+
+  // Each port is filled with keys two nanoseconds apart and then takes one
+  // key between every two neighbours in the cache, and between neighbours at
+  // ranks of the tail. The keys go in from the highest rank down, so each
+  // lands between the two entries or nodes it was aimed at, exactly one
+  // nanosecond from either.
+  task automatic neighbour_deadlines(int depth);
+    int unsigned keys[$];
+    int unsigned held[PORTS][$];
+    int ranks[$];
+    int handles[PORTS][$];
+    int unsigned top;
+    int fewest;
+
+    top = tod_time + 32'd30_000_000;
+    fill_ports(port_flow, depth, top, 2);
+    wait_listed(depth);
+
+    // Walks start at the tail's front and take the skips of 16 nodes that
+    // the renewal pass sets up. The wait covers the pass under way and one
+    // whole pass at two cycles a node, so that a key one before a node 16,
+    // 32, ... after the front meets a skip that points exactly at that node.
+    if (depth > HEAD_DEPTH) wait_cycles(200 + 6 * (depth - HEAD_DEPTH));
+
+    // Ranks from the highest down, where rank depth is one after the last key
+    ranks.push_back(depth);
+    for (int r = depth - 1; r >= 0; r--)
+      if (r <= HEAD_DEPTH + 2 || r == depth - 1 || (r - HEAD_DEPTH) % SKIP_SPAN == 0) ranks.push_back(r);
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_keys(p, keys);
+      held[p] = keys;
+    end
+    foreach (ranks[i])
+      for (int p = 0; p < PORTS; p++)
+        void'(send(port_flow[p], ranks[i] < depth ? held[p][ranks[i]] - 32'd1 : held[p][depth - 1] + 32'd1, 64));
+
+    // Four later admissions hold the last keys to their order in the
+    // scoreboard, since the list has taken them by then
+    for (int k = 1; k <= CREDITS; k++)
+      for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], held[p][0] - 32'(64 * k), 64));
+
+    // The last keys are let into the lists before the dequeues start, so
+    // that none of them is passed while it is still on its way
+    wait_ingress_empty(20000);
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) handles[p] = model.live_q[p];
+    drain(20000);
+
+    // Neighbours one nanosecond apart in leaving order: every key sent has
+    // one on each side, but the first and the last have one only
+    fewest = 1 << 30;
+    for (int p = 0; p < PORTS; p++) begin
+      int pairs;
+      pairs = one_ns_steps(handles[p]);
+      if (pairs < 2 * ranks.size() - 2)
+        fail($sformatf("port %0d: %0d dequeues one nanosecond after the one before with a list of %0d, expected %0d",
+                       p, pairs, depth, 2 * ranks.size() - 2));
+      if (pairs < fewest) fewest = pairs;
+    end
+    $display("neighbours: list of %0d, %0d keys one nanosecond off per port, at least %0d dequeues one nanosecond after the one before",
+             depth, ranks.size(), fewest);
+  endtask
+
+  // A key one nanosecond before a run of equal keys deep in the tail. The
+  // head cache sorts every node it takes from the tail, so a key that a walk
+  // puts one node too far is set right on the way out. The run is longer
+  // than the cache by more than a skip, so a walk that passes the run's
+  // first node leaves the key behind nodes that must leave before it.
+  localparam int RUN_LENGTH = HEAD_DEPTH + 2 * SKIP_SPAN + 3;
+
+  task automatic neighbour_run();
+    int handles[PORTS][$];
+    int unsigned run_key;
+    int fewest;
+
+    run_key = tod_time + 32'd30_000_000;
+    for (int k = 0; k < RUN_LENGTH; k++)
+      for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], run_key, 64));
+    fill_ports(port_flow, HEAD_DEPTH + 3, run_key - 32'd2, 2);
+    wait_listed(RUN_LENGTH + HEAD_DEPTH + 3);
+    wait_cycles(200 + 6 * (RUN_LENGTH + 3));
+
+    for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], run_key - 32'd1, 64));
+    for (int k = 1; k <= CREDITS; k++)
+      for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], run_key - 32'(4 * HEAD_DEPTH + 64 * k), 64));
+    wait_ingress_empty(20000);
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) handles[p] = model.live_q[p];
+    drain(20000);
+
+    // the key leaves between the last key before the run and the run's first
+    fewest = 1 << 30;
+    for (int p = 0; p < PORTS; p++) begin
+      int steps;
+      steps = one_ns_steps(handles[p]);
+      if (steps < 2)
+        fail($sformatf("port %0d: key one nanosecond before a run of %0d equal keys in the tail did not leave between its neighbours",
+                       p, RUN_LENGTH));
+      if (steps < fewest) fewest = steps;
+    end
+    $display("neighbours: run of %0d equal keys in the tail, at least %0d dequeues one nanosecond after the one before",
+             RUN_LENGTH, fewest);
   endtask
 
   // 9. R4 and the full-list cases
