@@ -233,7 +233,8 @@ mutants at 83.3%: mutant #28 (bit 25 of the deadline difference, of which
 only the sign bit is read) is equivalent, but its proof on the whole
 partition ran out of time and it counted as a survivor, as it had in CI.
 With time-outs stretched tenfold, run ``dqm_port_full7`` ends on SIGNOFF
-PASS: mutants 86.7% (26 of 30, four proved equivalent) and 95% in control
+PASS (run 16 found that the stretch did not reach the proof's limit, and
+that the proof simply finished in time here): mutants 86.7% (26 of 30, four proved equivalent) and 95% in control
 logic, setup +0.030 ns, hold +0.065 ns.
 
 The top's run ``dqm_top_full8``, in full with its DRC, ends on SIGNOFF
@@ -277,3 +278,65 @@ the reason has not been traced. The partition's full run
 ``dqm_port_full9`` on this bench ends on SIGNOFF PASS with the figures of
 ``dqm_port_full7``. The top's layout checks, DRC included, were not rerun,
 because only the testbench changed.
+
+Run 16: CI's partition mutants, neighbouring deadlines and credits after reset
+------------------------------------------------------------------------------
+
+CI on 256c0c9 failed the partition's mutants at 83.3% (25 of 30): the
+proof of the equivalent mutant #28 did not finish, and #28 counted as a
+survivor. Sign-off runs each survivor's proofs under fixed CPU-time limits
+(15 s for the step that decides #28, 20 s for the other), which read the
+same in the logs of runs made with patience 3 and 10, so the tenfold
+stretch of run 14 did nothing for it. The step itself prints 10.5 to 12.4 s
+for #28 in the runs that finished, close to the limit, and the figure grows
+with the machine's load. CI now runs the partition's design, bench and
+mutants first, with nothing beside it, and the top's beside the layout
+steps as before; the partition's configuration is back to the standard
+time-outs. A clean clone of e46b0b3 run with an empty HOME passed every
+step in 30 minutes, with #28 proved in 12.35 s while other builds shared
+the machine. The partition's remaining survivors (#9, #20, #29, #31, #104)
+look equivalent or nearly so at the pins, as the README explains, so the
+partition's mutant bar still rests on the proof of #28.
+
+Run ``dqm_port_full10`` (configuration of e46b0b3, bench of b95614a) ends
+on SIGNOFF PASS with the figures of ``dqm_port_full9``.
+
+Mutant #110 of the top, read from the mutated netlist, compares a signed
+32-bit difference against a one-bit constant of 1, which is -1. It makes
+entry 11 of port 3's head cache treat a key one nanosecond before the
+entry's deadline as later, and has nothing to do with equal deadlines. The
+``boundary`` run now ends with keys one nanosecond apart: lists of 16, 44,
+45, 47 and 160 keys two nanoseconds apart take a key one nanosecond before
+every cache entry, after the cache's end and at tail ranks where renewed
+skips land, and a key one nanosecond before an 80-key run of equal
+deadlines in the tail. The run fails on copies of the RTL with the same
+change at cache entries 0, 11 and 44, and in the walk's node and skip
+compares; the walk cases show only through the run of equal keys, because
+the head cache sorts each node that it takes from the tail.
+
+Mutant #95 leaves one port's credit count in the dispatcher without its
+reset. At a core reset with all four credits home the count becomes 8,
+which wraps to 0, and the port starves until the next core reset restores
+it. The ``reset`` run now requires every port to take and deliver a
+descriptor within 200 cycles after each core reset. That fails copies of
+the RTL without the reset on port 0 and on port 3, started from zero (the
+port 3 copy passes with one of six seeds of the traffic).
+
+=========================  ==================  ==================
+mutants (all / control)    before (b95614a)    after (37e3ba5)
+=========================  ==================  ==================
+dqm_port                   86.7% / 95%         86.7% / 95%
+dqm_top                    90% / 85%           90% / 90%
+=========================  ==================  ==================
+
+In run ``dqm_top_bench11`` (bench, mutants, coverage, power, IR and
+gate-level simulation, all passing) #110 is caught by ``boundary``; #95
+still survives. It starts from a random value in sign-off's runs, and from
+a start that leaves the count nonzero after every reset the port keeps a
+wrong but working number of credits, which the new check does not see.
+Coverage is 99.3% of lines and 97.5% of branches. The partition's full run
+``dqm_port_full11`` on this bench ends on SIGNOFF PASS with the figures of
+``dqm_port_full10``; its survivors are unchanged. The top's layout checks,
+DRC included, were not rerun, because only the testbench changed since
+run ``dqm_top_full8``.
+
