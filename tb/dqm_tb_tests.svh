@@ -984,6 +984,49 @@
     deq_mode = modes;
   endtask
 
+  // Exact credits of every port
+  //
+  // A descriptor that finds its list full keeps its credit until the drop
+  // chain has taken its handle. With drop_ready low a port therefore takes
+  // its four credits, plus one for each chain entry its drops can reach (two
+  // per hop from its own down to port 0, and the drop merger's output
+  // register and skid entry), plus the descriptor that then waits in the
+  // dispatcher for a credit and the one behind it in the ingress register.
+  // The waiting descriptor stops ingress for every port, so the ports are
+  // tried one at a time and drop_ready is released in between.
+  localparam int CREDIT_BURST = 24;
+
+  task automatic check_port_credits(string step);
+    fill_ports(port_flow, LIST_MAX, tod_time + 32'd500_000_000, 100);
+    wait_listed(LIST_MAX);
+
+    for (int p = 0; p < PORTS; p++) begin
+      longint start_count;
+      longint taken;
+      int expected;
+      expected = CREDITS + 2 * (p + 1) + 2 + 2;
+      start_count = model.port_ingress[p];
+      drop_hold_low = 1;
+      for (int i = 0; i < CREDIT_BURST; i++) void'(send(port_flow[p], tod_time + 32'd400_000_000 + 32'(i), 64));
+      wait_cycles(500);
+      taken = model.port_ingress[p] - start_count;
+      wait_cycles(300);
+      if (model.port_ingress[p] - start_count != taken)
+        fail($sformatf("%s: port %0d: %0d descriptors taken while drop_ready was held low with its list full",
+                       step, p, model.port_ingress[p] - start_count - taken));
+      else if (taken != expected)
+        fail($sformatf("%s: port %0d took %0d descriptors with its list full and drop_ready low, expected %0d for four credits",
+                       step, p, taken, expected));
+      $display("%s: port %0d took %0d descriptors, %0d expected", step, p, taken, expected);
+      drop_hold_low = 0;
+      trim_ingress();
+      wait_ingress_empty(2000);
+      wait_cycles(300);
+    end
+
+    finish_traffic(40000);
+  endtask
+
   task automatic reset_recover(int which);
     logic [511:0] data_out;
     if (which[2]) begin
@@ -1158,6 +1201,9 @@
     $display("every port took traffic after %0d of %0d core resets, at most %0d cycles from send to egress",
              port_checks_passed, port_checks, port_check_longest);
     finish_traffic();
+
+    // credits after the last core reset
+    check_port_credits("credits after the core resets");
   endtask
 
   // 8. R1: keys at the cache and tail boundary, with dequeues and expiry during walks
@@ -1531,18 +1577,7 @@
     // 9e: after those core resets the dispatcher again holds four credits
     // per port and no more: full ports with drop_ready low stop ingress and
     // lose no handle
-    fill_ports(port_flow, 256, tod_time + 32'd500_000_000, 100);
-    wait_listed(256);
-    drop_hold_low = 1;
-    for (int i = 0; i < 16; i++)
-      for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], tod_time + 32'd400_000_000 + 32'(i), 64));
-    wait_cycles(600);
-    taken = model.ingress_total;
-    wait_cycles(1500);
-    if (model.ingress_total != taken)
-      fail($sformatf("9e: %0d descriptors taken while drop_ready was held low with full lists", model.ingress_total - taken));
-    drop_hold_low = 0;
-    finish_traffic(40000);
+    check_port_credits("9e");
   endtask
 
   // 10. R9 and R10: the window's edges, the wrap, a long idle flow, and
