@@ -340,3 +340,30 @@ Coverage is 99.3% of lines and 97.5% of branches. The partition's full run
 DRC included, were not rerun, because only the testbench changed since
 run ``dqm_top_full8``.
 
+The ``full`` run's step 9e, which held every list full with drop_ready low,
+checked only that ingress stopped, so a port with a wrong nonzero number of
+credits passed. It now tries the ports one at a time and requires port p
+to take exactly 2p + 10 descriptors: its four credits, the credits that the
+drop chain returns as it fills (two per hop down to port 0 and two in the
+drop merger) and the two descriptors that then wait in the dispatcher. The
+``reset`` run makes the same check after its last core reset. Copies of the
+RTL whose credit count for port 0 or port 3 rst_n does not clear, started
+from each of the eight values, fail both runs.
+
+Run ``dqm_top_bench12`` (bench of 5d8608b) passes every check it ran and
+catches #95: mutants 90% of the full draw (27 of 30) and 95% in control
+logic (19 of 20), coverage 99.3% / 97.5%, 162.7 mW. The survivors are #10,
+#23, #24 and #106.
+
+A CI run on a clean clone of 5d8608b failed the partition's mutants at
+83.3%, again on #28, whose proof step was stopped at 9.2 s of its own clock
+(frame 11) while ``dqm_top_bench12`` ran beside it at six jobs. Clones of
+e46b0b3 and 37e3ba5, run while only builds shared the machine, passed
+every step (#28 in 12.35 s and 11.00 s). The partition's mutant result
+therefore depends on the load of the machine while its proofs run.
+
+The partition's full run ``dqm_port_full12`` on the bench of 5d8608b,
+started once that clone's CI and ``dqm_top_bench12`` had finished, ends on
+SIGNOFF PASS with the figures of ``dqm_port_full10`` (#28 proved, its step
+at 9.8 s); the survivors are #9, #20, #29, #31 and #104.
+
