@@ -363,7 +363,8 @@ every step (#28 in 12.35 s and 11.00 s). The partition's mutant result
 therefore depends on the load of the machine while its proofs run.
 
 The partition's full run ``dqm_port_full12`` on the bench of 5d8608b,
-started once that clone's CI and ``dqm_top_bench12`` had finished, ends on
+started after ``dqm_top_bench12`` had finished, while that clone's CI ran
+its last step (the top's mutants), ends on
 SIGNOFF PASS with the figures of ``dqm_port_full10`` (#28 proved, its step
 at 9.8 s); the survivors are #9, #20, #29, #31 and #104.
 
