@@ -25,3 +25,7 @@ modes = ["capture", "shift"]
 [[goal]]
 figure = "bench_cycles_per_pair"  # one enqueue and one dequeue a port per minimum frame at 1 Gb/s
 max = 105
+
+[[goal]]
+figure = "die_area_um2"  # 62% utilization, from the areas measured at RTL freeze
+max = 1050000

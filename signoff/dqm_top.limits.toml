@@ -78,3 +78,7 @@ modes = ["func", "bist"]
 [[goal]]
 figure = "bench_cycles_per_pair"  # one enqueue and one dequeue a port per minimum frame at 1 Gb/s
 max = 105
+
+[[goal]]
+figure = "die_area_um2"  # 5:1 outline at 62% utilization of every level, from the areas measured at RTL freeze (about 5,170 x 1,033 um)
+max = 5340000
