@@ -835,6 +835,7 @@
     wait_cycles(60);
     setup_port_flows(port_flow[0]);
     apb_write(REG_CONTROL, 32'h1);
+    check_ports_take_traffic();
     for (int i = 0; i < 60; i++) void'(send(port_flow[i % 4], tod_time + 32'd200000 + 32'(i * 10), 64 + i));
     wait_ingress_empty(20000);
   endtask
@@ -868,6 +869,7 @@
     bist_resume();
     drain(20000);
     check_all_counters();
+    check_port_credits("credits after the BIST from APB");
 
     // from the TAP, with full lists (more descriptors arrive than fit)
     flows = port_flow;
@@ -889,6 +891,8 @@
     bist_resume();
     $display("STATUS polls repeated after pslverr: %0d", bist_status_retries);
     finish_traffic();
+    check_port_credits("credits after the BIST from the TAP");
+    $display("every port took traffic after %0d of %0d BIST resets", port_checks_passed, port_checks);
   endtask
 
   // 7. Resets
@@ -1092,13 +1096,85 @@
     reset_probe_value = rdata;
   endtask
 
+  // Partitions and dispatcher out of reset in different cycles
+  //
+  // Every synchroniser releases a fixed number of cycles after rst_n, so we
+  // hold the dispatcher's reset input and each partition's own synchronised
+  // reset low by force and release them at chosen negedges. The dispatcher's
+  // input is forced rather than the core synchroniser's output, because that
+  // output also feeds the partition resets. A partition returns its initial
+  // credits 16 cycles after its release, so a dispatcher released up to 15
+  // cycles later must still count all four.
+  function automatic logic [PORTS-1:0] partition_resets();
+    return {dut.u_port3.reset_n, dut.u_port2.reset_n, dut.u_port1.reset_n, dut.u_port0.reset_n};
+  endfunction
+
+  task automatic check_held(string order, bit dispatcher_out, bit partitions_out);
+    logic [PORTS-1:0] partitions;
+    partitions = partition_resets();
+    if (dut.u_dispatcher.rst_n !== dispatcher_out || partitions !== {PORTS{partitions_out}})
+      fail($sformatf("%s: dispatcher reset %b and partition resets %b at cycle %0d, expected %b and %b",
+                     order, dut.u_dispatcher.rst_n, partitions, cyc, dispatcher_out, {PORTS{partitions_out}}));
+  endtask
+
+  int partition_lags[5] = '{1, 2, -1, -2, -15};
+
+  task automatic skewed_release(int partition_lag);
+    string order;
+    int lag;
+    order = partition_lag > 0 ? $sformatf("partitions %0d after the dispatcher", partition_lag)
+                              : $sformatf("dispatcher %0d after the partitions", -partition_lag);
+    lag = partition_lag > 0 ? partition_lag : -partition_lag;
+
+    core_reset_begin();
+    force dut.u_dispatcher.rst_n = 1'b0;
+    force dut.u_port0.reset_n = 1'b0;
+    force dut.u_port1.reset_n = 1'b0;
+    force dut.u_port2.reset_n = 1'b0;
+    force dut.u_port3.reset_n = 1'b0;
+    #200.0;
+    core_reset_end();
+    wait_cycles(8);
+    @(negedge clk);
+    check_held(order, 0, 0);
+
+    // earlier side
+    if (partition_lag > 0) begin
+      release dut.u_dispatcher.rst_n;
+    end else begin
+      release dut.u_port0.reset_n;
+      release dut.u_port1.reset_n;
+      release dut.u_port2.reset_n;
+      release dut.u_port3.reset_n;
+    end
+    repeat (lag) begin
+      @(negedge clk);
+      check_held(order, partition_lag > 0, partition_lag < 0);
+    end
+
+    // later side
+    if (partition_lag > 0) begin
+      release dut.u_port0.reset_n;
+      release dut.u_port1.reset_n;
+      release dut.u_port2.reset_n;
+      release dut.u_port3.reset_n;
+    end else begin
+      release dut.u_dispatcher.rst_n;
+    end
+    @(negedge clk);
+    check_held(order, 1, 1);
+
+    reset_recover(1);
+    check_port_credits(order);
+  endtask
+
   task automatic test_reset();
     logic [31:0] rdata;
     logic [511:0] data_out;
     bit slverr;
     bit completed;
     int errors_seen;
-    watchdog_ns = 800000.0;
+    watchdog_ns = 1600000.0;
 
     // all three at the minimum length from the start state
     monitor_on = 0;
@@ -1204,6 +1280,11 @@
 
     // credits after the last core reset
     check_port_credits("credits after the core resets");
+
+    // skewed releases, the last at the largest skew the credit delay covers
+    foreach (partition_lags[i]) skewed_release(partition_lags[i]);
+    $display("every port took traffic after %0d of %0d core resets, with the skewed releases",
+             port_checks_passed, port_checks);
   endtask
 
   // 8. R1: keys at the cache and tail boundary, with dequeues and expiry during walks
