@@ -249,6 +249,11 @@ module dqm_tb;
   int ingress_state = INGRESS_CLOSED;
   bit ingress_after_reset = 1;
 
+  // BIST start: offered from the start command on, stopped once BIST is
+  // surely running, until it is seen done
+  bit bist_offering = 0;
+  bit bist_stopped = 0;
+
   function automatic bit chance(int percent);
     return ($urandom % 100) < percent;
   endfunction
@@ -365,6 +370,7 @@ module dqm_tb;
       if (deq_ready[p] && (eg_valid[p] || model.request_pending[p]))
         fail($sformatf("port %0d: deq_ready high while a descriptor waits or a request is in flight", p));
       if (deq_valid[p] && deq_ready[p]) begin
+        if (bist_stopped) fail($sformatf("port %0d: request accepted at cycle %0d while BIST was running", p, cyc));
         model.request(p, cyc);
         deq_fire[p] = 1;
         deq_accepts[p]++;
@@ -375,9 +381,13 @@ module dqm_tb;
     if (in_ready && ingress_state == INGRESS_CLOSED)
       fail("in_ready high while CONTROL.ingress_enable is 0");
 
+    if (bist_offering && !in_valid) fail($sformatf("in_valid low at cycle %0d while BIST was being started", cyc));
+
     if (in_valid && in_ready) begin
       int flow;
       flow = int'(in_data[71:64]);
+      if (bist_stopped)
+        fail($sformatf("handle %0d taken at cycle %0d while BIST was running", int'(in_data[31:16]), cyc));
       model.ingress(int'(in_data[31:16]), flow, in_data[63:32], int'(in_data[15:0]), cyc);
       ingress_port_count[model.flow_port(flow)]++;
       ingress_port_last[model.flow_port(flow)] = cyc;
@@ -385,6 +395,66 @@ module dqm_tb;
     end
     if (!tod_ready && rst_n_settled) fail("tod_ready low while the core is out of reset");
   endtask
+
+  // SRAM enables around BIST enable changes
+  // Bit 3p + m is SRAM m (link, skip, payload) of port p, bits 15:12 the top's
+  // configuration, bucket, admit and drop memories, as in BIST_FAIL. Each is
+  // read at its macro's pins.
+  localparam int SRAMS = 16;
+  string sram_names[SRAMS] = '{
+    "port 0 link", "port 0 skip", "port 0 payload",
+    "port 1 link", "port 1 skip", "port 1 payload",
+    "port 2 link", "port 2 skip", "port 2 payload",
+    "port 3 link", "port 3 skip", "port 3 payload",
+    "configuration", "bucket", "admit", "drop"};
+
+  logic [SRAMS-1:0] sram_men;
+  logic [SRAMS-1:0] sram_bist_en;
+  logic [SRAMS-1:0] sram_men_q;
+  logic [SRAMS-1:0] sram_bist_en_q;
+  bit sram_watch_q = 0;
+  int sram_rises[SRAMS];
+  int sram_falls[SRAMS];
+
+  assign sram_men = {
+    dut.u_drops_ram.u_macro.A_MEN, dut.u_admit_ram.u_macro.A_MEN,
+    dut.u_bucket_ram.u_macro.A_MEN, dut.u_cfg_ram.u_macro.A_MEN,
+    dut.u_port3.u_payload_sram.u_macro.A_MEN, dut.u_port3.u_skip_sram.u_macro.A_MEN, dut.u_port3.u_link_sram.u_macro.A_MEN,
+    dut.u_port2.u_payload_sram.u_macro.A_MEN, dut.u_port2.u_skip_sram.u_macro.A_MEN, dut.u_port2.u_link_sram.u_macro.A_MEN,
+    dut.u_port1.u_payload_sram.u_macro.A_MEN, dut.u_port1.u_skip_sram.u_macro.A_MEN, dut.u_port1.u_link_sram.u_macro.A_MEN,
+    dut.u_port0.u_payload_sram.u_macro.A_MEN, dut.u_port0.u_skip_sram.u_macro.A_MEN, dut.u_port0.u_link_sram.u_macro.A_MEN};
+
+  assign sram_bist_en = {
+    dut.u_drops_ram.u_macro.A_BIST_EN, dut.u_admit_ram.u_macro.A_BIST_EN,
+    dut.u_bucket_ram.u_macro.A_BIST_EN, dut.u_cfg_ram.u_macro.A_BIST_EN,
+    dut.u_port3.u_payload_sram.u_macro.A_BIST_EN, dut.u_port3.u_skip_sram.u_macro.A_BIST_EN, dut.u_port3.u_link_sram.u_macro.A_BIST_EN,
+    dut.u_port2.u_payload_sram.u_macro.A_BIST_EN, dut.u_port2.u_skip_sram.u_macro.A_BIST_EN, dut.u_port2.u_link_sram.u_macro.A_BIST_EN,
+    dut.u_port1.u_payload_sram.u_macro.A_BIST_EN, dut.u_port1.u_skip_sram.u_macro.A_BIST_EN, dut.u_port1.u_link_sram.u_macro.A_BIST_EN,
+    dut.u_port0.u_payload_sram.u_macro.A_BIST_EN, dut.u_port0.u_skip_sram.u_macro.A_BIST_EN, dut.u_port0.u_link_sram.u_macro.A_BIST_EN};
+
+  // A_MEN must be low in the last cycle with the old A_BIST_EN and in the
+  // first with the new one. Read at the falling edge, each value is the one
+  // that the next rising edge takes. A core reset or test mode may change
+  // A_BIST_EN next to an access, so neither edge of a pair may see them.
+  initial begin
+    forever begin
+      bit watch;
+      @(negedge clk);
+      watch = rst_n === 1'b1 && !test_clk_on;
+      if (watch && sram_watch_q)
+        for (int m = 0; m < SRAMS; m++)
+          if (sram_bist_en[m] !== sram_bist_en_q[m]) begin
+            if (sram_bist_en[m] === 1'b1) sram_rises[m]++;
+            else sram_falls[m]++;
+            if (sram_men[m] !== 1'b0 || sram_men_q[m] !== 1'b0)
+              fail($sformatf("%s SRAM: A_BIST_EN %b -> %b at cycle %0d with A_MEN %b before and %b after",
+                             sram_names[m], sram_bist_en_q[m], sram_bist_en[m], cyc, sram_men_q[m], sram_men[m]));
+          end
+      sram_men_q = sram_men;
+      sram_bist_en_q = sram_bist_en;
+      sram_watch_q = watch;
+    end
+  end
 
   // Waiting
 

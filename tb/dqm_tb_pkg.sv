@@ -117,6 +117,7 @@ package dqm_tb_pkg;
 
     // statistics
     longint ingress_total;
+    longint last_ingress_cycle;
     longint egress_total;
     longint drop_total;
     longint expiry_drops;
@@ -292,6 +293,7 @@ package dqm_tb_pkg;
       if (kind != CLASS_POLICE) live_q[d.port].push_back(handle);
       live_count++;
       ingress_total++;
+      last_ingress_cycle = at_cycle;
       port_ingress[d.port]++;
     endfunction
 

@@ -774,20 +774,49 @@
     // the reset at the end of BIST clears CONTROL.ingress_enable
     ingress_state = INGRESS_CLOSED;
     ingress_after_reset = 1;
+    bist_stopped = 0;
     $display("BIST done %0d cycles after the start", cyc - start);
-    for (int h = 0; h < 65536; h++)
-      if (model.table_[h].fate == FATE_LIVE && model.table_[h].ingress_cycle < bist_start_cycle + 1000)
+
+    // every handle taken before the stop, the last ones included, has left
+    late_taken = 0;
+    late_returned = 0;
+    for (int h = 0; h < 65536; h++) begin
+      if (model.table_[h].fate == FATE_NONE) continue;
+      if (model.table_[h].ingress_cycle >= bist_start_cycle) begin
+        late_taken++;
+        if (model.table_[h].fate == FATE_DROP) late_returned++;
+      end
+      if (model.table_[h].fate == FATE_LIVE)
         fail($sformatf("handle %0d (port %0d) taken at cycle %0d was not returned by the BIST drain",
                        h, model.table_[h].port, model.table_[h].ingress_cycle));
+    end
+    $display("BIST: %0d handles taken after the start was issued, %0d of them drained, last taken %0d cycles before the stop was certain",
+             late_taken, late_returned, bist_stop_cycle - bist_last_taken);
+    if (late_taken == 0) fail("no descriptor was taken between the BIST start and the stop of ingress");
   endtask
 
   longint bist_start_cycle;
+  longint bist_stop_cycle;
+  longint bist_last_taken;
+  int late_taken;
+  int late_returned;
 
-  // No descriptor may wait on in_data when BIST ends, because the
-  // configuration then holds test patterns until software rewrites it.
-  task automatic bist_quiet_ingress();
-    traffic_run = 0;
-    wait_ingress_empty(20000);
+  // Offer a new descriptor in every cycle that in_ready allows, so that the
+  // controller and not the bench stops ingress.
+  task automatic bist_offer();
+    traffic_gap = 1;
+    while (!in_valid) @(posedge clk);
+    wait_cycles(40);
+    bist_offering = 1;
+  endtask
+
+  // From here on BIST runs, so nothing may be taken or requested
+  task automatic bist_stop();
+    @(negedge clk);
+    bist_stop_cycle = cyc;
+    bist_last_taken = model.last_ingress_cycle;
+    bist_offering = 0;
+    bist_stopped = 1;
   endtask
 
   task automatic bist_traffic_start();
@@ -805,22 +834,11 @@
     join_none
   endtask
 
-  // Ingress and requests must stop once the drain has begun
-  task automatic bist_check_stopped();
-    longint taken;
-    longint requests;
-    wait_cycles(200);
-    taken = model.ingress_total;
-    requests = deq_accepts[0] + deq_accepts[1] + deq_accepts[2] + deq_accepts[3];
-    wait_cycles(600);
-    if (model.ingress_total != taken) fail("descriptors taken while BIST was running");
-    if (deq_accepts[0] + deq_accepts[1] + deq_accepts[2] + deq_accepts[3] != requests)
-      fail("requests accepted while BIST was running");
-  endtask
-
   task automatic bist_resume();
     logic [31:0] fail_bits;
+    longint taken;
     traffic_run = 0;
+    traffic_gap = 8;
     trim_ingress();
     apb_read(REG_BIST_FAIL, fail_bits);
     if (fail_bits[15:0] != 0) fail($sformatf("BIST_FAIL reads 0x%04h", fail_bits[15:0]));
@@ -835,8 +853,11 @@
     wait_cycles(60);
     setup_port_flows(port_flow[0]);
     apb_write(REG_CONTROL, 32'h1);
+    taken = model.ingress_total;
     for (int i = 0; i < 60; i++) void'(send(port_flow[i % 4], tod_time + 32'd200000 + 32'(i * 10), 64 + i));
     wait_ingress_empty(20000);
+    if (model.ingress_total - taken < 60)
+      fail($sformatf("%0d descriptors taken after BIST, expected at least 60", model.ingress_total - taken));
   endtask
 
   task automatic test_bist();
@@ -850,20 +871,20 @@
     for (int i = 0; i < 120; i++) void'(send(port_flow[i % 4], tod_time + 32'd5_000_000 - 32'(i * 10), 64));
     bist_traffic_start();
     wait_cycles(1500);
-    bist_quiet_ingress();
+    bist_offer();
     model.bist_active = 1;
     rst_n_settled = 0;
     $display("BIST from APB with %0d descriptors queued", model.live_count);
     bist_start_cycle = cyc;
+
+    // the write is acknowledged only after the core has taken it
     apb_write(REG_BIST_CTRL, 32'h1);
-    fork
-      bist_check_stopped();
-      begin
-        // a second start while BIST runs is ignored
-        wait_cycles(300);
-        apb_write(REG_BIST_CTRL, 32'h1);
-      end
-    join
+    bist_stop();
+
+    // a second start while BIST runs is ignored
+    wait_cycles(300);
+    apb_write(REG_BIST_CTRL, 32'h1);
+    wait_cycles(500);
     bist_wait_done(0);
     bist_resume();
     drain(20000);
@@ -875,20 +896,33 @@
     wait_cycles(200);
     bist_traffic_start();
     wait_cycles(300);
+    bist_offer();
     model.bist_active = 1;
     rst_n_settled = 0;
-    bist_quiet_ingress();
     $display("BIST from the TAP with %0d descriptors queued", model.live_count);
     tap_step(0);
     bist_start_cycle = cyc;
+
+    // BIST_START takes effect at Run-Test/Idle, and one more tck period
+    // covers its synchronizer
     tap_ir(IR_BIST_START, captured);
     tap_step(0);
+    bist_stop();
     tap_load(IR_BIST_STATUS);
-    bist_check_stopped();
+    wait_cycles(800);
     bist_wait_done(1);
     bist_resume();
     $display("STATUS polls repeated after pslverr: %0d", bist_status_retries);
     finish_traffic();
+
+    // both tests must have switched every SRAM to its BIST port and back
+    for (int m = 0; m < SRAMS; m++) begin
+      if (sram_rises[m] < 2 || sram_falls[m] < 2)
+        fail($sformatf("%s SRAM: A_BIST_EN rose %0d and fell %0d times in two BIST runs",
+                       sram_names[m], sram_rises[m], sram_falls[m]));
+    end
+    $display("A_BIST_EN changes checked: %0d rises, %0d falls over %0d SRAMs",
+             sram_rises.sum(), sram_falls.sum(), SRAMS);
   endtask
 
   // 7. Resets
