@@ -677,6 +677,59 @@ module dqm_tb;
     tap_step(0);
   endtask
 
+  // Shift group gates
+
+  localparam int GATES_OFF = 0;
+  localparam int GATES_FUNC = 1;
+  localparam int GATES_TEST = 2;
+  int gate_check = GATES_OFF;
+  int gate_turn = -1;
+  longint shift_gate_cycles = 0;
+  longint capture_gate_cycles = 0;
+  longint func_gate_cycles = 0;
+
+  // Bit g is the enable of group g: the top is group 0, port p is group p + 1
+  function automatic logic [4:0] group_gates();
+    return {dut.u_clock_reset.g_group[4].u_gate.enable, dut.u_clock_reset.g_group[3].u_gate.enable,
+            dut.u_clock_reset.g_group[2].u_gate.enable, dut.u_clock_reset.g_group[1].u_gate.enable,
+            dut.u_clock_reset.g_group[0].u_gate.enable};
+  endfunction
+
+  function automatic void set_gate_check(int mode);
+    gate_check = mode;
+    gate_turn = -1;
+  endfunction
+
+  // The enables are read 1 ns before each rising test_clk edge, so they are
+  // the values the gate latches hold through that edge. The test drives
+  // scan_en 1 ns after a falling edge. Shift is only checked after a capture
+  // cycle, because the sequencer has no reset and its turn is unknown before.
+  always @(negedge test_clk) begin
+    logic [4:0] open;
+    #4.0;
+    if (gate_check == GATES_TEST) begin
+      open = group_gates();
+      if (scan_en !== 1'b1) begin
+        if (open !== 5'b11111) fail($sformatf("capture: group gates %b, expected every gate open", open));
+        capture_gate_cycles++;
+        gate_turn = 0;
+      end else if (gate_turn >= 0) begin
+        if (open !== 5'(1 << gate_turn))
+          fail($sformatf("shift: group gates %b, expected group %0d alone", open, gate_turn));
+        shift_gate_cycles++;
+        gate_turn = (gate_turn + 1) % 5;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (gate_check == GATES_FUNC) begin
+      if (group_gates() !== 5'b11111)
+        fail($sformatf("functional mode: group gates %b, expected every gate open", group_gates()));
+      func_gate_cycles++;
+    end
+  end
+
   // Resets
 
   task automatic core_reset_begin();

@@ -543,6 +543,7 @@
     logic [BSR_INPUTS-1:0] drive;
     watchdog_ns = 2.0e6;
     bench_start();
+    set_gate_check(GATES_FUNC);
     tap_step(0);
 
     // IDCODE is selected after reset
@@ -706,6 +707,7 @@
     core_reset_end();
 
     // SCAN: test mode must leave the TAP working
+    set_gate_check(GATES_OFF);
     test_clk_on = 1;
     outputs_checked = 0;
     tap_load(IR_SCAN);
@@ -717,6 +719,23 @@
     if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after SCAN reads 0x%08h", data_out[31:0]));
     tap_load(IR_SCAN);
     wait_cycles(20);
+
+    // Capture and shift, with a second shift ending mid-round so that the
+    // next one must start from the top again
+    set_gate_check(GATES_TEST);
+    repeat (6) @(negedge test_clk);
+    for (int burst = 0; burst < 2; burst++) begin
+      #1.0;
+      scan_en = 1;
+      repeat (6 * 5 + 3 * burst) @(negedge test_clk);
+      #1.0;
+      scan_en = 0;
+      repeat (6) @(negedge test_clk);
+    end
+    set_gate_check(GATES_OFF);
+    if (shift_gate_cycles == 0 || capture_gate_cycles == 0)
+      fail($sformatf("group gates checked in %0d shift and %0d capture cycles", shift_gate_cycles, capture_gate_cycles));
+
     trst_n = 0;
     #200.0;
     trst_n = 1;
@@ -732,10 +751,15 @@
     presetn = 1;
     outputs_checked = 1;
     core_reset_end();
+    set_gate_check(GATES_FUNC);
     apb_write(REG_CONTROL, 32'h1);
     setup_port_flows(40);
     for (int i = 0; i < 40; i++) void'(send(port_flow[i % 4], tod_time + 32'd100000 + 32'(i * 10), 64));
     finish_traffic();
+    set_gate_check(GATES_OFF);
+    if (func_gate_cycles == 0) fail("group gates never checked in functional mode");
+    $display("group gates: %0d shift, %0d capture and %0d functional cycles checked", shift_gate_cycles,
+             capture_gate_cycles, func_gate_cycles);
   endtask
 
   // 6. BIST from APB and from the TAP, started in mid-traffic
