@@ -1316,8 +1316,33 @@
       wait_cycles(300);
     end
 
-    // sweep each reset over the cycles of an APB write between clocks
+    // rst_n alone right after a CONTROL write
+    //
+    // The write of ingress_enable is the last APB access before the reset, and
+    // the core must come back with it at 0. We offer a descriptor to every port
+    // from the assertion on and watch in_ready well past the 40 cycles that an
+    // enabled ingress needs to open, then read CONTROL.
     traffic_run = 0;
+    wait_ingress_empty(5000);
+    apb_write(REG_CONTROL, 32'h1);
+    wait_cycles(20);
+    core_reset_begin();
+    for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], tod_time + 32'd1_000_000, 64));
+    #200.0;
+    core_reset_end();
+    for (int i = 1; i <= 100; i++) begin
+      @(negedge clk);
+      if (in_ready) begin
+        fail($sformatf("in_ready high %0d cycles after a core reset that followed a CONTROL write of 1, so ingress_enable did not stay 0", i));
+        break;
+      end
+    end
+    apb_read(REG_CONTROL, rdata);
+    if (rdata[0] !== 1'b0)
+      fail($sformatf("CONTROL reads 0x%08h after a core reset that followed a write of 1, expected ingress_enable 0", rdata));
+    reset_recover(1);
+
+    // sweep each reset over the cycles of an APB write between clocks
     for (int i = 0; i < 3; i++) begin
       int kinds[3] = '{1, 2, 3};
       for (real offset = 0.0; offset < 320.0; offset += 7.3) reset_sweep_step(kinds[i], offset);
