@@ -99,6 +99,69 @@
       end
   endtask
 
+  // Walk length of every insert
+  // This is a white-box monitor on each partition's walker, because no pin
+  // shows where a walk ends. A step is one read of a node's link and skip
+  // words, the tail's front included, and a step takes two cycles.
+  localparam int WALK_LINK_STEPS = 24;
+  localparam int WALK_BOUND = 2 * ((LIST_MAX - HEAD_DEPTH) / SKIP_SPAN + WALK_LINK_STEPS);
+
+  logic [PORTS-1:0] walk_compare;
+  logic [PORTS-1:0] walk_continue;
+  logic [PORTS-1:0] walk_reset_n;
+  int walk_steps[PORTS];
+  int walk_count[PORTS];
+  int walk_longest[PORTS];
+  int walk_over[PORTS];
+  longint walk_longest_cycle[PORTS];
+
+  assign walk_compare = {dut.u_port3.u_tail.walk_compare, dut.u_port2.u_tail.walk_compare,
+                         dut.u_port1.u_tail.walk_compare, dut.u_port0.u_tail.walk_compare};
+  assign walk_continue = {dut.u_port3.u_tail.walk_continue, dut.u_port2.u_tail.walk_continue,
+                          dut.u_port1.u_tail.walk_continue, dut.u_port0.u_tail.walk_continue};
+  assign walk_reset_n = {dut.u_port3.reset_n, dut.u_port2.reset_n, dut.u_port1.reset_n, dut.u_port0.reset_n};
+
+  always @(negedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (walk_reset_n[p] !== 1'b1) begin
+        walk_steps[p] = 0;
+      end else if (walk_compare[p] === 1'b1) begin
+        walk_steps[p]++;
+        if (walk_continue[p] !== 1'b1) begin
+          walk_count[p]++;
+          if (2 * walk_steps[p] > WALK_BOUND) walk_over[p]++;
+          if (2 * walk_steps[p] > walk_longest[p]) begin
+            walk_longest[p] = 2 * walk_steps[p];
+            walk_longest_cycle[p] = cyc;
+          end
+          walk_steps[p] = 0;
+        end
+      end
+
+  function automatic void clear_walks();
+    walk_count = '{default: 0};
+    walk_longest = '{default: 0};
+    walk_over = '{default: 0};
+  endfunction
+
+  function automatic void report_walks(string phase);
+    for (int p = 0; p < PORTS; p++)
+      $display("%s: port %0d walked %0d inserts, longest %0d cycles at cycle %0d, %0d over %0d",
+               phase, p, walk_count[p], walk_longest[p], walk_longest_cycle[p], walk_over[p], WALK_BOUND);
+  endfunction
+
+  function automatic void check_walks(string phase);
+    $display("FIGURE walk_bound_cycles %0d", WALK_BOUND);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("FIGURE longest_walk_cycles_port%0d %0d", p, walk_longest[p]);
+      if (walk_count[p] == 0)
+        fail($sformatf("%s: port %0d walked no insert", phase, p));
+      else if (walk_longest[p] > WALK_BOUND)
+        fail($sformatf("%s: port %0d walked %0d cycles at cycle %0d, %0d of %0d walks over the bound of %0d",
+                       phase, p, walk_longest[p], walk_longest_cycle[p], walk_over[p], walk_count[p], WALK_BOUND));
+    end
+  endfunction
+
   // Random traffic generator for background load
   bit traffic_run = 0;
   int traffic_flows[$];
@@ -158,6 +221,7 @@
     fill_ports(port_flow, 256, tod_time + 32'd600_000_000, 1000);
     wait_listed(256);
     wait_cycles(500);
+    clear_walks();
     for (int p = 0; p < PORTS; p++) begin
       pair_key[p] = tod_time + 32'd600_000_000;
       pair_sent[p] = deq_accepts[p];
@@ -176,6 +240,7 @@
     if (model.full_drops != 0) fail($sformatf("throughput: %0d full-list drops", model.full_drops));
     pair_run = 0;
     deq_min_live = '{default: 0};
+    report_walks("throughput pairs");
     measure_walk();
     insert_mid_tail(4000);
     finish_traffic();
@@ -184,6 +249,8 @@
     // sign-off takes at most twelve runs.
     setup_port_flows(240);
     renewal_walks();
+    report_walks("throughput");
+    check_walks("throughput");
   endtask
 
   // Keys at random ranks of lists that are nearly full, so that walks stop
