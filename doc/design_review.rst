@@ -4,8 +4,9 @@ Uelzen-DQM design review
 This table records the result of reviewing the plan against the requirements
 before design work began. Each finding came with a concrete failing case,
 worked through the plan step by step. Rows R1 to R11 are from the review of
-the architecture, and rows S1 to S6 from a second reading of the
-specification (Uelzen-DQM plan). The fixes are in the specification and,
+the architecture, rows S1 to S6 from a second reading of the specification
+(Uelzen-DQM plan), and rows F1 to F6 from the review of the top's second
+floorplan (upright SRAMs in a narrower west region). The fixes are in the specification and,
 where they show at the pins, in the Uelzen-DQM interface.
 
 The "covered by" column names what tests each case in the tree as it is now.
@@ -76,11 +77,16 @@ table.
      - Worked with the derived sizes, the macro rows give an outline near
        6:1 and the top about 45%, against 5:1 and 62%.
      - high
-     - None yet. The corridor, strip and channels hold little logic and the
-       west region cannot be narrower than its widest macro.
-     - ``check_utilization`` at dqm_top, which fails at 38.1% of the top's own
-       area. The floorplan check fails it at 36.3% after placement.
-     - open
+     - Second floorplan: the two 784 um SRAMs stand upright, and the outline
+       takes the largest die area that the specification allows (5.33 mm2)
+       at the height that the partitions, corridor and strip need. The
+       outline is 5,296.8 x 1,005.5 um (5.27:1, from 5.8:1), and the top's
+       own area is at 53% after placement (from 36%). At 5:1 within that
+       area the west region is 690 to 750 um wide, too narrow for its SRAMs
+       and logic, and global routing failed (see F1, F2).
+     - ``check_floorplan`` outline and ``utilization_dqm_top``, both listed
+       misses; the die-area goal in sign-off
+     - open, 5:1 and 62% not met
    * - R4
      - A port whose list is full holds the single ingress for every port
        until its MAC frees a node, one per 1,900 cycles with long frames.
@@ -100,9 +106,12 @@ table.
      - BIST starts only from an idle datapath with ``A_MEN`` low around each
        ``A_BIST_EN`` change, and the core is reset when it ends.
      - ``bist`` run: BIST started from APB and from the TAP with dequeues
-       running and up to 998 descriptors queued, no ingress or accepted request
-       while it runs, no fail bits, traffic again after the core reset.
-       ``check_bist_netlist`` on the routed netlists.
+       running, descriptors queued and ingress offered across the start, no
+       ingress or accepted request while it runs, no fail bits, traffic again
+       after the core reset. A bench assertion at all 16 SRAMs requires
+       ``A_MEN`` low in the cycles before and after each ``A_BIST_EN``
+       change (32 rises and 32 falls seen). ``check_bist_netlist`` on the
+       routed netlists.
      - fixed
    * - R6
      - In the top's IR run the corridor can only be fed from the west over
@@ -203,11 +212,12 @@ table.
      - high
      - Initial credits are returned 16 cycles after the partition's own
        release.
-     - ``full`` run: ``rst_n`` released at five offsets around a ``clk`` edge,
-       then every port must take four descriptors without a dequeue, and no
-       more with its list full. In RTL every synchroniser releases in the same
-       cycle, so the skew and the 16-cycle delay are not shown.
-     - fixed in the specification only
+     - ``reset`` run: the partitions and the dispatcher are held in reset at
+       their synchronisers' outputs and released one and two cycles apart in
+       each order, and 15 cycles apart, after which every port takes and
+       delivers traffic and holds exactly its credits. ``bist`` run: the same
+       after each reset that ends BIST.
+     - fixed
    * - S4
      - While an expired head waits for the drop chain, a request takes it and
        the MAC sends a frame past its deadline.
@@ -224,8 +234,9 @@ table.
        buffers are never returned.
      - high
      - BIST first drains every list to the drop port and counts each drop.
-     - ``bist`` run: every handle queued before the start must come back
-       through the drain (957 in the run behind this table)
+     - ``bist`` run: ingress stays offered across each start, so the
+       controller's own stop is exercised, and every handle taken before the
+       stop must come back exactly once, to a MAC or through the drain
      - fixed
    * - S6
      - Three inputs burst minimum frames to port 0, which walks about 70
@@ -236,4 +247,62 @@ table.
        arrival would cure it.
      - ``burst`` run measures port 1's rate without a limit, 108 cycles an
        enqueue against 105 (``bench_port1_cycles_per_enqueue``)
+     - open
+   * - F1
+     - In the second floorplan the top's own area is at 55% of 1,237,037 um2
+       (685,338 um2 of cells and SRAMs), 6.6 points under 62%. 62% would need
+       a west region 734.5 um wide, and its SRAM arrangement alone needs
+       864 um. The logic sits at about 80% of the west region left after the
+       SRAM halos.
+     - medium
+     - None within the die-area limit. The miss and the west region's local
+       density are stated in the plan (Area and outline).
+     - ``check_floorplan`` utilization_dqm_top and ``check_utilization``,
+       listed misses
+     - open
+   * - F2
+     - The outline is 5.27:1. At this width a 5:1 outline needs a height of
+       1,059 um and 5.61 mm2, 5.1% over the die-area limit, and within the
+       limit 5:1 needs the block 130 um narrower, which neither the west
+       region nor the partitions can give. 5:1, 62% and the die-area limit
+       cannot all hold.
+     - medium
+     - None. The arithmetic stands in the plan (Area and outline).
+     - ``check_floorplan`` outline, a listed miss; the die-area goal
+     - open
+   * - F3
+     - The die-area margin (14,174 um2) is less than one row: one more row in
+       the corridor or strip gives 5,345,848 um2, over the limit.
+     - low
+     - The margin is stated in the plan, and the die area is judged by
+       sign-off on every layout.
+     - die-area goal in every top sign-off run
+     - fixed
+   * - F4
+     - The tap coordinates in the plan were those of the estimated outline.
+       On the new outline they are y = 502.7 um and x = 438.0, 1,429.2,
+       2,530.8, 3,632.4 and 4,734.0 um, 452.3 um up in the partition.
+     - low
+     - The plan and the integration notes give the floorplan's coordinates.
+     - ``check_ir`` at both levels, from the taps as placed
+     - fixed
+   * - F5
+     - The corridor's VSS feeder (about 4 ohm) is fed from the west end only,
+       and its drop at 1.25 times the load was not added to the west region's
+       drop, on a west region with 10 TopMetal1 straps a net instead of 17.
+     - medium
+     - ``check_ir`` repeats the analysis on the new outline in both modes at
+       1.25 times the larger power, with the feeders as drawn.
+     - ``check_ir`` at dqm_top
+     - see the run record of the second floorplan
+   * - F6
+     - The shift-stagger rule counts rising edges only. With a 50% test clock
+       a group's falling edge comes within 1.5 ns of the next group's rising
+       edge once their insertion delays differ by 3.5 ns. The trees as built
+       differ by far less.
+     - low
+     - None in this revision. The gap stays far above the limit while the
+       group trees are balanced, and ``check_shift_edges`` reports the
+       insertion delays.
+     - ``check_shift_edges`` (rising edges only)
      - open

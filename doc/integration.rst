@@ -36,23 +36,20 @@ Supply taps
 The chip grid feeds each rail of the block at five taps on its centerline,
 from TopMetal2 down to the block's TopMetal1 straps: one at the centre of the
 west region and one at the centre of each partition. The coordinates below
-are placeholders computed from the planned outline of 5,874 um by 921 um
-(the estimate at 18 um2 a cell). They are to be replaced by the floorplan's
-figures at RTL freeze, and the exact x of each VDD and VSS strap follows from
-the grid.
+are those of the routed top (die 5,296.8 um by 1,005.5 um), each the centre
+of the 10 um square pin on the TopMetal1 strap nearest the point.
 
-===== ================ ========= =========
-tap   over             x (um)    y (um)
-===== ================ ========= =========
-0     west region      651       460
-1     partition 0      1,888     460
-2     partition 1      3,031     460
-3     partition 2      4,174     460
-4     partition 3      5,317     460
-===== ================ ========= =========
+===== ================ ============ ============ =========
+tap   over             VDD x (um)   VSS x (um)   y (um)
+===== ================ ============ ============ =========
+0     west region      464.8        424.8        502.7
+1     partition 0      1,430.4      1,390.4      502.7
+2     partition 1      2,532.0      2,492.0      502.7
+3     partition 2      3,633.6      3,593.6      502.7
+4     partition 3      4,735.2      4,695.2      502.7
+===== ================ ============ ============ =========
 
-Origin is the block's south-west corner. Each tap lands on the VDD and on the
-VSS TopMetal1 strap nearest its point.
+Origin is the block's south-west corner.
 
 Boundary scan
 -------------

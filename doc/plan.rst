@@ -258,25 +258,28 @@ Floorplan
 ~~~~~~~~~
 
 The block lies between the buffer manager (south) and the MAC column (north).
-The top owns the west region, a corridor about 50 um high along the south
-edge under the partitions, a strip about 20 um high along the north edge above
-them, and the channels. Partitions 0 to 3 sit in a row east of the west
-region, all in R0, with channels of 30 um.
+The top owns the west region, a corridor 46.6 um high along the south edge
+under the partitions, a strip 22.5 um high along the north edge above them,
+and the channels. Partitions 0 to 3 sit in a row east of the west region,
+all in R0, with channels of 14.4 um.
 
 The corridor carries the clock trunks, the resets, the test controls and the
-partitions' scan chains. The north strip holds the egress boundary cells.
-Every partition has its hop pins at the same heights on its west and east
-edges, so the hop chains cross each channel as straight wires. Its clock,
-reset, test and scan pins are on its south edge, facing the corridor.
+partitions' scan chains. The north strip holds the egress boundary cells of
+each port above its partition. Every partition has its hop pins at the same
+heights on its west and east edges, so the hop chains cross each channel as
+straight wires. Its clock, reset, test and scan pins are on its south edge,
+facing the corridor.
 
 ============================ ==========================================
 pins                         edge
 ============================ ==========================================
-``in_*``, ``drop_*``,        south edge of the west region
-``tod_*``
+``in_*``                     south edge of the west region, under the
+                             upright SRAMs
+``drop_*``, ``tod_*``        south edge of the west region, under the
+                             configuration SRAM
 ``deq_*`` and ``eg_*`` of    north edge above partition ``p``
 port ``p``
-``apb_*``, ``pclk``,         west edge
+``apb_*``, ``pclk``,         west edge, under the bucket state SRAM
 ``presetn``, TAP, ``clk``,
 ``rst_n``, ``test_clk``,
 ``scan_*``
@@ -286,13 +289,33 @@ In a partition the skip SRAM is placed along the north edge with its pins
 facing south, the link SRAM along the south edge flipped to face north, and
 the head cache and walker between them. The payload SRAM sits beside the skip
 SRAM near the north edge, above the egress logic, with the egress pins in the
-gap between the two. In the west region the bucket state and configuration
-SRAMs are placed along the north edge facing south, and the admit and drop
-counter SRAMs along the south edge facing north, with the ingress, drop and
-time pins in the gap between them. The dispatcher lies between the ingress
-pins and partition 0's hop pins, and the TAP, APB and clock control on the
-west side. Every SRAM has a halo of at least 20 um and at least 40 um to the
-next SRAM, because closer stacks of these macros failed global routing.
+gap between the two.
+
+The west region holds the top's four SRAMs, each with its pins facing its
+logic. The two 784 um SRAMs stand upright (rotated by 90 degrees) against the
+north edge at the region's west side, facing each other across a channel of
+logic 150 um wide: the bucket state at the west edge and the admit counters
+east of it. The configuration SRAM and the drop counters lie flat east of
+them, facing each other across the middle of the region: the drop counters
+along the north edge, and the configuration SRAM flipped to face north and
+lifted by the corridor's height plus a halo, so that the corridor's trunks
+and chains enter beneath it. The region's east side, next to partition 0's
+hop pins, holds the dispatcher, the drop merger and the BIST controller with
+no macro in between, and the south pocket under the upright SRAMs the ingress
+stage, the TAP and the APB slave. Every SRAM has a halo of at least 20 um and
+at least 40 um to the next SRAM, because closer stacks of these macros failed
+global routing.
+
+The first arrangement tried put the admit counters upright at the region's
+east side, between the logic and partition 0's hop pins. The placer then
+drew the dispatcher's output stage, the drop merger's skid registers and
+the rate check's adder rows around that wall into the corridor and the strip
+at partition 0, and global routing had to take several hundred nets across
+bands that have about 120 to 400 tracks there. Placement blockages in the
+bands only moved the spill further east. With the east side left to logic,
+the corridor and the strip take only what serves there: each partition's
+clock, reset and test buffers and the chains' repeaters in the corridor, and
+each port's egress boundary cells in the strip.
 
 Partitions route on Metal1 to Metal5 and the top also on TopMetal1.
 
@@ -300,17 +323,28 @@ Power
 ~~~~~
 
 Each level's grid has Metal1 rails, horizontal Metal5 straps (also across
-every SRAM, whose supply pins are vertical Metal4) and vertical TopMetal1
-straps. A partition's supply pins are its TopMetal1 straps. TopMetal2 belongs
-to the chip grid and the block draws nothing on it.
+every SRAM that lies flat, whose supply pins are vertical Metal4) and
+vertical TopMetal1 straps. A partition's supply pins are its TopMetal1
+straps, and its abstract obstructs only the gaps between them on that layer.
+TopMetal2 belongs to the chip grid and the block draws nothing on it.
+
+An upright SRAM's Metal4 supply bars run across the column, along the Metal5
+straps, so it gets upright TopMetal1 straps of its own (4 um wide, 20 um
+apart) that reach the bars by stacked vias. The core grid stays off the
+column, and each of those straps runs on past the column's inner end to the
+nearest Metal5 strap of its net, with a via there unless a core strap of the
+same net already lands on it.
 
 The chip grid taps each rail five times on the block's centerline: at the
 centre of the west region and at the centre of each partition, on the
 TopMetal1 straps nearest that point. Every partition copy is fed at the same
 point of its own grid. The corridor and the north strip are fed from the west
 region by a pair of wide horizontal TopMetal1 straps each, in the corridor
-about 20 um a rail (about 4.5 ohm over 4.3 mm), and their load counts in the
-top's share.
+20 um a rail (about 4.5 ohm over 4.4 mm), in the strip about 10 um, and their
+load counts in the top's share. The drop counters along the west region's
+north edge cut the strip's core Metal5 straps, so the strip's feeders start
+over the SRAM's east end and take their supply through its own Metal5
+straps.
 
 The partitions' grids also join the top's, so that each supply is one net
 inside the block and not only at the chip grid. The corridor's VDD feeder
@@ -408,15 +442,47 @@ top own area                 1,529,682    1,620,286    1,710,891
 top utilization              43.8%        44.3%        44.7%
 ============================ ============ ============ ============
 
-The estimate shows two misses that no placement of these rows removes. The
-macro rows fix the width near 5.9 mm, and the partitions at 62% fix the
-height near 0.9 mm, so the outline comes out about 6:1 rather than 5:1. At
-5:1 the height would be 1,175 um and the partitions would fall to 44 to 51%.
-The top's own area is about 1.6 mm2, of which the corridor, the strip and the
-channels (about 0.42 mm2) hold little logic, so the top stays near 45%. To
-reach 62% the west region would have to be about 800 um wide, narrower than
-its widest macro with halos (824 um). Both figures are open until RTL freeze,
-when the outline is set from the measured areas.
+The estimate showed two misses that no placement of these rows removes. The
+macro rows fixed the width near 5.9 mm, so the first floorplan came out
+5,872.8 x 1,005.5 um (5.8:1), with the top's own area at 38%.
+
+At RTL freeze the partition measured 455,536 um2 of cells and 191,188 um2 of
+SRAM, and its floorplan gives 1,087.2 x 928.8 um (65.6%). The top's cells
+measure about 400,000 um2 after placement and repair. The specification's
+die-area limit (5.34 mm2, a 5:1 outline at 62% of every level) then leaves
+the second floorplan little freedom. The height is the partition's plus the
+corridor (46.6 um, the partition's bottom on the 50.4 um grid of router cells
+and Metal3 tracks) and the strip (22.5 um, room for one Metal5 strap of each
+net), 997.9 um of core. The row of partitions with five 14.4 um channels
+takes 4,420.8 um. The die takes the limit less a margin of 14,174 um2, less
+than one row (one more row gives 5,345,848 um2), so it is 5,296.8 x 1,005.5
+um (5,325,826 um2, 5.27:1), and the west region is 866.4 um wide.
+
+The west region must hold the two upright SRAMs with their 145 um channel of
+logic and, east of them, one of the flat SRAMs with a 40 um channel to each
+side: 2 x 118.78 + 145 + 40 + 416.64 + 20 = 859.2 um. Its own area then
+budgets as follows (cells measured on the routed top):
+
+============================ ============ ============ ============
+region                       area (um2)   SRAMs (um2)  cells (um2)
+============================ ============ ============ ============
+west region, 866.4 um wide   864,598      285,338      354,251
+corridor, 46.6 um high       206,098                   14,693
+strip, 22.5 um high          99,468                    31,014
+five channels, 14.4 um       66,874                    1,807
+own area                     1,237,037    285,338      401,764
+============================ ============ ============ ============
+
+That is 55% of the top's own area, against 62%, and the logic fills about
+80% of the west region left beside the SRAMs and their halos. A 5:1 outline
+of the same area is 5,160 x 1,032 um and leaves a west region of 690 to 750
+um. There the SRAMs and halos take about 350,000 um2 of 710,000, and the
+placer spread the rest of the logic into the corridor and strip at partition
+0, where global routing failed with several hundred nets over bands of 120
+to 400 tracks. 62% would need a west region 734.5 um wide, narrower than its
+SRAMs need. At this height a 5:1 outline is 5,611,218 um2, 5.1% over the
+limit. So 5:1, 62% and the die-area limit cannot all hold with these
+partitions, and the outline keeps the die-area limit.
 
 SRAM timing at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,11 +585,10 @@ Taps and IR shares
 ~~~~~~~~~~~~~~~~~~
 
 The five taps per rail sit on the block's centerline (half the outline
-height) at the x centre of the west region and of each partition. From the
-estimate at 18 um2 a cell, that is y = 460 um and x = 651, 1,888, 3,031,
-4,174 and 5,317 um, or 410 um above the south edge in the partition's own
-coordinates. The integration notes carry these as placeholders until the
-floorplan's figures replace them.
+height) at the x centre of the west region and of each partition: y = 502.7
+um and x = 438.0, 1,429.2, 2,530.8, 3,632.4 and 4,734.0 um, on the nearest
+TopMetal1 strap of each net. In the partition's own coordinates the tap is
+452.3 um above its south edge. The integration notes list the pins as drawn.
 
 A cell in a partition sees the top's drop at the partition's pins plus the
 partition's own drop, so the 2% per rail is split between the levels. The
@@ -614,6 +679,6 @@ its flops at each corner and checks the gaps over the round. A chain of
 Open items
 ----------
 
-* The outline ratio and the top's utilization, as derived above.
+* The outline ratio (5.27:1) and the top's utilization (55%), as derived
+  above.
 * The burst to one port, as described under Special cases.
-* Every area and power figure here is an estimate until RTL freeze.
