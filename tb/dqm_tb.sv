@@ -2,7 +2,16 @@
 `timescale 1ns / 1ps
 
 module dqm_tb;
+
   import dqm_tb_pkg::*;
+
+  // The probes read and force nets inside the design. Sign-off's bench may
+  // not reach inside, so they are built only into the project's own runs.
+`ifdef DQM_BENCH_PROBES
+  localparam bit PROBES = 1;
+`else
+  localparam bit PROBES = 0;
+`endif
 
   // Clocks
   real period_ns;
@@ -416,21 +425,10 @@ module dqm_tb;
   int sram_rises[SRAMS];
   int sram_falls[SRAMS];
 
-  assign sram_men = {
-    dut.u_drops_ram.u_macro.A_MEN, dut.u_admit_ram.u_macro.A_MEN,
-    dut.u_bucket_ram.u_macro.A_MEN, dut.u_cfg_ram.u_macro.A_MEN,
-    dut.u_port3.u_payload_sram.u_macro.A_MEN, dut.u_port3.u_skip_sram.u_macro.A_MEN, dut.u_port3.u_link_sram.u_macro.A_MEN,
-    dut.u_port2.u_payload_sram.u_macro.A_MEN, dut.u_port2.u_skip_sram.u_macro.A_MEN, dut.u_port2.u_link_sram.u_macro.A_MEN,
-    dut.u_port1.u_payload_sram.u_macro.A_MEN, dut.u_port1.u_skip_sram.u_macro.A_MEN, dut.u_port1.u_link_sram.u_macro.A_MEN,
-    dut.u_port0.u_payload_sram.u_macro.A_MEN, dut.u_port0.u_skip_sram.u_macro.A_MEN, dut.u_port0.u_link_sram.u_macro.A_MEN};
-
-  assign sram_bist_en = {
-    dut.u_drops_ram.u_macro.A_BIST_EN, dut.u_admit_ram.u_macro.A_BIST_EN,
-    dut.u_bucket_ram.u_macro.A_BIST_EN, dut.u_cfg_ram.u_macro.A_BIST_EN,
-    dut.u_port3.u_payload_sram.u_macro.A_BIST_EN, dut.u_port3.u_skip_sram.u_macro.A_BIST_EN, dut.u_port3.u_link_sram.u_macro.A_BIST_EN,
-    dut.u_port2.u_payload_sram.u_macro.A_BIST_EN, dut.u_port2.u_skip_sram.u_macro.A_BIST_EN, dut.u_port2.u_link_sram.u_macro.A_BIST_EN,
-    dut.u_port1.u_payload_sram.u_macro.A_BIST_EN, dut.u_port1.u_skip_sram.u_macro.A_BIST_EN, dut.u_port1.u_link_sram.u_macro.A_BIST_EN,
-    dut.u_port0.u_payload_sram.u_macro.A_BIST_EN, dut.u_port0.u_skip_sram.u_macro.A_BIST_EN, dut.u_port0.u_link_sram.u_macro.A_BIST_EN};
+`ifndef DQM_BENCH_PROBES
+  assign sram_men = '0;
+  assign sram_bist_en = '0;
+`endif
 
   // A_MEN must be low in the last cycle with the old A_BIST_EN and in the
   // first with the new one. Read at the falling edge, each value is the one
@@ -758,15 +756,14 @@ module dqm_tb;
   longint capture_gate_cycles = 0;
   longint func_gate_cycles = 0;
 
-  // Bit g is the enable of group g: the top is group 0, port p is group p + 1
+`ifndef DQM_BENCH_PROBES
   function automatic logic [4:0] group_gates();
-    return {dut.u_clock_reset.g_group[4].u_gate.enable, dut.u_clock_reset.g_group[3].u_gate.enable,
-            dut.u_clock_reset.g_group[2].u_gate.enable, dut.u_clock_reset.g_group[1].u_gate.enable,
-            dut.u_clock_reset.g_group[0].u_gate.enable};
+    return '1;
   endfunction
+`endif
 
   function automatic void set_gate_check(int mode);
-    gate_check = mode;
+    gate_check = PROBES ? mode : GATES_OFF;
     gate_turn = -1;
   endfunction
 
@@ -865,6 +862,9 @@ module dqm_tb;
   endtask
 
   `include "dqm_tb_tests.svh"
+`ifdef DQM_BENCH_PROBES
+  `include "dqm_tb_probes.svh"
+`endif
 
   initial begin
     model = new();

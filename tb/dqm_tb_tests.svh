@@ -115,11 +115,11 @@
   int walk_over[PORTS];
   longint walk_longest_cycle[PORTS];
 
-  assign walk_compare = {dut.u_port3.u_tail.walk_compare, dut.u_port2.u_tail.walk_compare,
-                         dut.u_port1.u_tail.walk_compare, dut.u_port0.u_tail.walk_compare};
-  assign walk_continue = {dut.u_port3.u_tail.walk_continue, dut.u_port2.u_tail.walk_continue,
-                          dut.u_port1.u_tail.walk_continue, dut.u_port0.u_tail.walk_continue};
-  assign walk_reset_n = {dut.u_port3.reset_n, dut.u_port2.reset_n, dut.u_port1.reset_n, dut.u_port0.reset_n};
+`ifndef DQM_BENCH_PROBES
+  assign walk_compare = '0;
+  assign walk_continue = '0;
+  assign walk_reset_n = '0;
+`endif
 
   always @(negedge clk)
     for (int p = 0; p < PORTS; p++)
@@ -151,6 +151,10 @@
   endfunction
 
   function automatic void check_walks(string phase);
+    if (!PROBES) begin
+      $display("%s: walks not checked, the bench was built without its probes", phase);
+      return;
+    end
     $display("FIGURE walk_bound_cycles %0d", WALK_BOUND);
     for (int p = 0; p < PORTS; p++) begin
       $display("FIGURE longest_walk_cycles_port%0d %0d", p, walk_longest[p]);
@@ -800,7 +804,7 @@
       repeat (6) @(negedge test_clk);
     end
     set_gate_check(GATES_OFF);
-    if (shift_gate_cycles == 0 || capture_gate_cycles == 0)
+    if (PROBES && (shift_gate_cycles == 0 || capture_gate_cycles == 0))
       fail($sformatf("group gates checked in %0d shift and %0d capture cycles", shift_gate_cycles, capture_gate_cycles));
 
     trst_n = 0;
@@ -824,7 +828,7 @@
     for (int i = 0; i < 40; i++) void'(send(port_flow[i % 4], tod_time + 32'd100000 + 32'(i * 10), 64));
     finish_traffic();
     set_gate_check(GATES_OFF);
-    if (func_gate_cycles == 0) fail("group gates never checked in functional mode");
+    if (PROBES && func_gate_cycles == 0) fail("group gates never checked in functional mode");
     $display("group gates: %0d shift, %0d capture and %0d functional cycles checked", shift_gate_cycles,
              capture_gate_cycles, func_gate_cycles);
   endtask
@@ -1012,7 +1016,7 @@
 
     // both tests must have switched every SRAM to its BIST port and back
     for (int m = 0; m < SRAMS; m++) begin
-      if (sram_rises[m] < 2 || sram_falls[m] < 2)
+      if (PROBES && (sram_rises[m] < 2 || sram_falls[m] < 2))
         fail($sformatf("%s SRAM: A_BIST_EN rose %0d and fell %0d times in two BIST runs",
                        sram_names[m], sram_rises[m], sram_falls[m]));
     end
@@ -1230,69 +1234,6 @@
   // output also feeds the partition resets. A partition returns its initial
   // credits 16 cycles after its release, so a dispatcher released up to 15
   // cycles later must still count all four.
-  function automatic logic [PORTS-1:0] partition_resets();
-    return {dut.u_port3.reset_n, dut.u_port2.reset_n, dut.u_port1.reset_n, dut.u_port0.reset_n};
-  endfunction
-
-  task automatic check_held(string order, bit dispatcher_out, bit partitions_out);
-    logic [PORTS-1:0] partitions;
-    partitions = partition_resets();
-    if (dut.u_dispatcher.rst_n !== dispatcher_out || partitions !== {PORTS{partitions_out}})
-      fail($sformatf("%s: dispatcher reset %b and partition resets %b at cycle %0d, expected %b and %b",
-                     order, dut.u_dispatcher.rst_n, partitions, cyc, dispatcher_out, {PORTS{partitions_out}}));
-  endtask
-
-  int partition_lags[5] = '{1, 2, -1, -2, -15};
-
-  task automatic skewed_release(int partition_lag);
-    string order;
-    int lag;
-    order = partition_lag > 0 ? $sformatf("partitions %0d after the dispatcher", partition_lag)
-                              : $sformatf("dispatcher %0d after the partitions", -partition_lag);
-    lag = partition_lag > 0 ? partition_lag : -partition_lag;
-
-    core_reset_begin();
-    force dut.u_dispatcher.rst_n = 1'b0;
-    force dut.u_port0.reset_n = 1'b0;
-    force dut.u_port1.reset_n = 1'b0;
-    force dut.u_port2.reset_n = 1'b0;
-    force dut.u_port3.reset_n = 1'b0;
-    #200.0;
-    core_reset_end();
-    wait_cycles(8);
-    @(negedge clk);
-    check_held(order, 0, 0);
-
-    // earlier side
-    if (partition_lag > 0) begin
-      release dut.u_dispatcher.rst_n;
-    end else begin
-      release dut.u_port0.reset_n;
-      release dut.u_port1.reset_n;
-      release dut.u_port2.reset_n;
-      release dut.u_port3.reset_n;
-    end
-    repeat (lag) begin
-      @(negedge clk);
-      check_held(order, partition_lag > 0, partition_lag < 0);
-    end
-
-    // later side
-    if (partition_lag > 0) begin
-      release dut.u_port0.reset_n;
-      release dut.u_port1.reset_n;
-      release dut.u_port2.reset_n;
-      release dut.u_port3.reset_n;
-    end else begin
-      release dut.u_dispatcher.rst_n;
-    end
-    @(negedge clk);
-    check_held(order, 1, 1);
-
-    reset_recover(1);
-    check_port_credits(order);
-  endtask
-
   task automatic test_reset();
     logic [31:0] rdata;
     logic [511:0] data_out;
@@ -1432,7 +1373,11 @@
     check_port_credits("credits after the core resets");
 
     // skewed releases, the last at the largest skew the credit delay covers
+`ifdef DQM_BENCH_PROBES
     foreach (partition_lags[i]) skewed_release(partition_lags[i]);
+`else
+    $display("skewed releases not run, the bench was built without its probes");
+`endif
     $display("every port took traffic after %0d of %0d core resets, with the skewed releases",
              port_checks_passed, port_checks);
   endtask

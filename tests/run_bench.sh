@@ -2,6 +2,8 @@
 # Build the dqm_top testbench and run one test: run_bench.sh TEST [DEFINE=VALUE ...]
 # Example: tests/run_bench.sh throughput DQM_HEAD_DEPTH=16
 # SIM is the compile command, which takes Verilator's options (default verilator).
+# The bench is built with its probes inside the design (tests/probes), which
+# sign-off's own build of the bench leaves out.
 # SEED picks the seed, RTL_FILES replaces the RTL file list, and BUILD names
 # the build folder (default build under the repository).
 set -euo pipefail
@@ -44,6 +46,7 @@ fi
 mkdir -p "$build"
 $sim --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module dqm_tb -I"$root/tb" -I"$root/rtl/port" -I"$root/rtl/top" -I"$root/rtl/common" \
+  -I"$root/tests/probes" +define+DQM_BENCH_PROBES \
   "${defines[@]}" --Mdir "$build" -o dqm_tb \
   "${rtl[@]}" "$root/tb/dqm_tb_pkg.sv" "$root/tb/dqm_tb.sv" > "$build/compile.log" 2>&1 || {
   tail -n 40 "$build/compile.log"
