@@ -43,4 +43,81 @@ if {$stage in {place}} {
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+  # The level's TopMetal1 holds only its supply straps, which are pins. The
+  # abstract covers the whole layer with one obstruction all the same, which
+  # the router at the top reads as a short against every strap. The
+  # obstruction is written again as the gaps between the straps, each kept
+  # a spacing clear of them.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strap_layer [[ord::get_db_tech] findLayer TopMetal1]
+  set clearance [$strap_layer getSpacing]
+  set straps {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $strap_layer} {
+          lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    error "abstract: no supply strap of $level on TopMetal1"
+  }
+  set die [$block getDieArea]
+  set gaps {}
+  set from [$die xMin]
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap low high
+    if {$low > $from} {
+      lappend gaps [list $from $low]
+    }
+    set from [expr {max($from, $high)}]
+  }
+  if {$from < [$die xMax]} {
+    lappend gaps [list $from [$die xMax]]
+  }
+  set gap_rects {}
+  foreach gap $gaps {
+    lassign $gap low high
+    lappend gap_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($low) / $dbu}] \
+      [expr {double([$die yMin]) / $dbu}] [expr {double($high) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  }
+
+  set file [open $views/$level.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obstruction 0
+  set on_layer 0
+  set replaced 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set on_layer 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line all layer]} {
+      set on_layer [expr {$layer eq "TopMetal1"}]
+      if {$on_layer} {
+        lappend kept $line {*}$gap_rects
+        incr replaced
+        continue
+      }
+    } elseif {$on_layer} {
+      continue
+    }
+    lappend kept $line
+  }
+  if {$replaced != 1} {
+    error "abstract: expected one TopMetal1 obstruction in $views/$level.lef, found $replaced"
+  }
+  set file [open $views/$level.lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
 }

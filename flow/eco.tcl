@@ -1,5 +1,5 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# route again only the nets that the repair touched
+# Timing ECO on the routed database: slew and timing repair on extracted
+# parasitics, then route again only the nets that the repair touched
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
@@ -19,6 +19,10 @@ report_stage_summary eco_start
 
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 0.0
+}
+# Sign-off reads slews a few picoseconds above the flow's extraction
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 20
 }
 if {![info exists test_hold_margin]} {
   set test_hold_margin ""
@@ -53,7 +57,8 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -skip_pin_swap -few_cells -setup_margin $eco_setup_margin
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold in capture mode

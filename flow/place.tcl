@@ -55,10 +55,27 @@ foreach sram [$block getInsts] {
     }
     set pin [$output getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
-      set flop_y [expr {[$box yMin] - round($sram_halo * $dbu) - $row_height}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set halo [expr {round($sram_halo * $dbu)}]
+    set to_bottom [expr {[$pin yMin] - [$box yMin]}]
+    set to_top [expr {[$box yMax] - [$pin yMax]}]
+    set to_left [expr {[$pin xMin] - [$box xMin]}]
+    set to_right [expr {[$box xMax] - [$pin xMax]}]
+    if {min($to_bottom, $to_top) <= min($to_left, $to_right)} {
+      set flop_x $pin_x
+      if {$to_bottom < $to_top} {
+        set flop_y [expr {[$box yMin] - $halo - $row_height}]
+      } else {
+        set flop_y [expr {[$box yMax] + $halo}]
+      }
     } else {
-      set flop_y [expr {[$box yMax] + round($sram_halo * $dbu)}]
+      # Upright SRAM: pins on a side edge
+      set flop_y $pin_y
+      if {$to_left < $to_right} {
+        set flop_x [expr {[$box xMin] - $halo}]
+      } else {
+        set flop_x [expr {[$box xMax] + $halo}]
+      }
     }
     # Timing-driven placement may already have buffered the wire: follow it
     set nets [list $net]
@@ -71,14 +88,22 @@ foreach sram [$block getInsts] {
         }
         set master_name [[$cell getMaster] getName]
         if {[regexp {^sg13g2_(buf|inv)_} $master_name]} {
-          $cell setLocation $pin_x $flop_y
+          $cell setLocation [expr {$flop_x < $pin_x ? $flop_x - [[$cell getMaster] getWidth] : $flop_x}] $flop_y
           foreach term [$cell getITerms] {
             if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
               lappend nets [$term getNet]
             }
           }
         } elseif {[[$load getMTerm] getName] eq "D" && [$cell findITerm CLK] ne "NULL"} {
-          $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $flop_y
+          set width [[$cell getMaster] getWidth]
+          if {$flop_x == $pin_x} {
+            set cell_x [expr {$pin_x - $width / 2}]
+          } elseif {$flop_x < $pin_x} {
+            set cell_x [expr {$flop_x - $width}]
+          } else {
+            set cell_x $flop_x
+          }
+          $cell setLocation $cell_x $flop_y
           incr sram_flops
         }
       }
@@ -126,8 +151,14 @@ if {[info exists scan_in_delay_cell]} {
 # drive
 buffer_ports
 
-# Slew, load and fanout, which also gives scan_en its buffer tree
-repair_design
+# Slew, load and fanout, which also gives scan_en its buffer tree. A level
+# may also bound the unbuffered wire, where sign-off reads long wires' slews
+# above the flow's estimate.
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -19,10 +19,6 @@ set route_time_limit 3600
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
-if {[file exists $flow_dir/$level/partition_diodes.tcl]} {
-  source $flow_dir/$level/partition_diodes.tcl
-}
-
 # Global route
 # A route that ends with overflow stops here, with its congestion report
 if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt} message]} {
@@ -36,6 +32,12 @@ report_stage_summary global_route
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# The level's own diodes go in after the repairs, which may give a constant
+# input a tie cell of its own and leave a diode on the old net
+if {[file exists $flow_dir/$level/partition_diodes.tcl]} {
+  source $flow_dir/$level/partition_diodes.tcl
+}
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing

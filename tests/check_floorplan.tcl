@@ -154,21 +154,46 @@ proc run_checks {} {
   }
   result [expr {[llength $narrow] == 0}] sram_channel "under 40 um: [lrange $narrow 0 3]"
 
-  # SRAM pins, all on the macro's bottom edge, face the logic: R0 in the north
-  # half of the core, mirrored (MX) in the south half, and each row on its edge
+  # SRAM pins, all on the macro's bottom edge, face the logic: at least a
+  # channel's width of free core lies in front of the pin edge, whichever way
+  # the macro is turned
   set facing {}
-  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
   foreach sram $srams {
     set box [$sram getBBox]
-    set north [expr {([$box yMin] + [$box yMax]) / 2 > $centre_y}]
-    set orient [$sram getOrient]
-    set on_edge [expr {$north ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
-    if {($north && $orient ne "R0") || (!$north && $orient ne "MX") || !$on_edge} {
-      lappend facing "[$sram getName] $orient"
+    set direction [dict get {R0 south MX north R180 north MY south R90 east MXR90 east R270 west MYR90 west} [$sram getOrient]]
+    switch $direction {
+      south { set room [expr {[$box yMin] - [$core yMin]}] }
+      north { set room [expr {[$core yMax] - [$box yMax]}] }
+      east  { set room [expr {[$core xMax] - [$box xMax]}] }
+      west  { set room [expr {[$box xMin] - [$core xMin]}] }
+    }
+    foreach other [concat $srams $partitions] {
+      if {$other eq $sram} {
+        continue
+      }
+      set near [$other getBBox]
+      if {$direction in {south north} && ([$near xMax] <= [$box xMin] || [$near xMin] >= [$box xMax])} {
+        continue
+      }
+      if {$direction in {east west} && ([$near yMax] <= [$box yMin] || [$near yMin] >= [$box yMax])} {
+        continue
+      }
+      switch $direction {
+        south { set gap [expr {[$box yMin] - [$near yMax]}] }
+        north { set gap [expr {[$near yMin] - [$box yMax]}] }
+        east  { set gap [expr {[$near xMin] - [$box xMax]}] }
+        west  { set gap [expr {[$box xMin] - [$near xMax]}] }
+      }
+      if {$gap >= 0} {
+        set room [expr {min($room, $gap)}]
+      }
+    }
+    if {[um $room] < 40.0 - 0.01} {
+      lappend facing "[$sram getName] [$sram getOrient] [format %.1f [um $room]] um"
     }
   }
   result [expr {[llength $srams] > 0 && [llength $facing] == 0}] sram_orientation \
-    "[llength $srams] SRAMs, wrong: $facing"
+    "[llength $srams] SRAMs, pins facing under 40 um of core: $facing"
 
   if {$level eq "dqm_port"} {
     check_partition_pins
@@ -276,6 +301,12 @@ proc check_top_layout {partitions srams} {
     }
     set previous $box
   }
+  # Outline of 5:1, within 2%
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  result [expr {abs($aspect / 5.0 - 1.0) <= 0.02}] outline \
+    [format "die %.1f x %.1f um, %.2f:1 (5:1 within 2%%)" [um [$die dx]] [um [$die dy]] $aspect]
+
   set corridor [um [expr {[$previous yMin] - [$core yMin]}]]
   set strip [um [expr {[$core yMax] - [$previous yMax]}]]
   result $row_ok partition_row "channels $channels um, all R0 in one row"

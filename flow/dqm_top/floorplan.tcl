@@ -32,23 +32,27 @@ set sram_height [height_of $cfg]
 set port_y [snap_up [expr {$core_margin_y + $corridor_height}] $partition_y_step]
 set core_height [snap_up [expr {$port_y - $core_margin_y + $port_height + $strip_height}] $row_height]
 
-# West region: wide enough for its SRAM rows, the south row with the ingress
-# pins east of it, and for its share of the top's own area at the target
-# utilization. The corridor, strip and channels count as the top's own area.
-set north_row [expr {[width_of $bucket] + $sram_channel + [width_of $cfg]}]
-set ingress_pins [llength [port_names {in_* drop_* tod_*}]]
-set ingress_gap [expr {2 * $sram_halo + $ingress_pins * $ingress_pin_pitch}]
-set south_row [expr {[width_of $admit] + $sram_channel + [width_of $drops] + $ingress_gap}]
+# Width: the die area that the outline may take sets the die's width, and
+# the west region takes what the row of partitions leaves. It must hold the
+# two upright SRAMs with their channel and a flat SRAM east of them.
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set partition_row [expr {4 * ($port_width + $partition_channel) + $partition_channel}]
+set port_x [expr {floor(($die_area / $die_height - $core_margin_x - $partition_row + $partition_channel) / $gcell_size) * $gcell_size}]
+set west_width [expr {$port_x - $partition_channel - $core_margin_x}]
+set die_width [expr {2 * $core_margin_x + $west_width + $partition_row}]
+set upright_width [height_of $bucket]
+set west_needed [expr {2 * $upright_width + $upright_channel + $sram_channel + max([width_of $cfg], [width_of $drops]) + $sram_halo}]
+if {$west_width < $west_needed} {
+  error [format "floorplan: west region %.2f um wide, its SRAMs need %.2f um" $west_width $west_needed]
+}
 set sram_area 0.0
 foreach sram [list $cfg $bucket $admit $drops] {
   set sram_area [expr {$sram_area + [width_of $sram] * [height_of $sram]}]
 }
-set partition_row [expr {4 * ($port_width + $partition_channel) + $partition_channel}]
-set outside_area [expr {$partition_row * $core_height - 4 * $port_width * $port_height}]
-set area_width [expr {(($cell_area + $sram_area) / $utilization - $outside_area) / $core_height}]
-set west_width [expr {[snap_up [expr {$core_margin_x + max($north_row, $south_row, $area_width) + $partition_channel}] $gcell_size] - $partition_channel - $core_margin_x}]
-puts [format "floorplan: west region %.2f um wide (SRAM rows %.2f and %.2f, area %.2f)" \
-  $west_width $north_row $south_row $area_width]
+set own_area [expr {($west_width + $partition_row) * $core_height - 4 * $port_width * $port_height}]
+puts [format "floorplan: die %.2f x %.2f um (%.0f um2, %.2f:1), west region %.2f um wide, own area %.0f um2 at %.1f%%" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $west_width $own_area \
+  [expr {100.0 * ($cell_area + $sram_area) / $own_area}]]
 
 set core_width [expr {$west_width + $partition_row}]
 set core_llx $core_margin_x
@@ -64,17 +68,25 @@ initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_urx $die_ury] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 
-# SRAMs along the north and south edges of the west region, pins facing in.
-# The configuration SRAM and the drop counters sit at the east end, next to
-# the dispatcher and the drop merger.
-place_macro -macro_name [$bucket getName] -orientation R0 -exact \
-  -location [list $core_llx [expr {$core_ury - $sram_height}]]
-place_macro -macro_name [$cfg getName] -orientation R0 -exact \
-  -location [list [expr {$core_llx + [width_of $bucket] + $sram_channel}] [expr {$core_ury - $sram_height}]]
-place_macro -macro_name [$admit getName] -orientation MX -exact \
-  -location [list $core_llx $core_lly]
-place_macro -macro_name [$drops getName] -orientation MX -exact \
-  -location [list [expr {$core_llx + [width_of $admit] + $sram_channel}] $core_lly]
+# SRAMs
+# The two long SRAMs stand upright against the north edge at the region's
+# west side, facing each other across a channel of logic: the bucket state
+# at the west edge and the admit counters east of it. The configuration SRAM
+# and the drop counters lie flat east of them, facing each other across the
+# middle of the region, the configuration SRAM lifted clear of the corridor,
+# whose trunks and chains enter beneath it. The region's east side, next to
+# partition 0's hop pins, is left to the dispatcher and the drop merger.
+set bucket_x $core_llx
+set admit_x [expr {$bucket_x + $upright_width + $upright_channel}]
+set flat_x [expr {$admit_x + $upright_width + $sram_channel}]
+place_macro -macro_name [$bucket getName] -orientation R90 -exact \
+  -location [list $bucket_x [expr {$core_ury - [width_of $bucket]}]]
+place_macro -macro_name [$admit getName] -orientation R270 -exact \
+  -location [list $admit_x [expr {$core_ury - [width_of $admit]}]]
+place_macro -macro_name [$cfg getName] -orientation MX -exact \
+  -location [list $flat_x [expr {$port_y + $sram_halo}]]
+place_macro -macro_name [$drops getName] -orientation R0 -exact \
+  -location [list $flat_x [expr {$core_ury - $sram_height}]]
 foreach sram [list $cfg $bucket $admit $drops] {
   $sram setPlacementStatus FIRM
   add_halo $sram $sram_halo
@@ -89,14 +101,19 @@ foreach partition $partitions {
 }
 
 # The channels carry only the hop wires, so the row pieces beside the
-# partitions go. Their rails would also miss every TopMetal1 strap.
+# partitions go. Rows in the corridor and the north strip stay, for the
+# ingress and egress stages, repeaters and clock buffers.
 cut_rows -halo_width_x $row_cut_halo -halo_width_y $row_cut_halo
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_area_east [expr {round($west_urx * $dbu)}]
+set partition_low [expr {round($port_y * $dbu)}]
+set partition_high [expr {round(($port_y + $port_height) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $row_area_east} {
+  if {[$box xMin] >= $row_area_east && [$box yMax] > $partition_low && [$box yMin] < $partition_high} {
     odb::dbRow_destroy $row
   }
 }
+
+

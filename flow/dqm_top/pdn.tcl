@@ -13,9 +13,29 @@ set core_llx [microns [[[ord::get_db_block] getCoreArea] xMin]]
 set west_width [expr {$west_urx - $core_llx}]
 
 # The regular Metal5 straps give the strip a VDD strap only, so one VSS strap
-# is added over the strip's top VSS rail.
-set core_height [microns [[[ord::get_db_block] getCoreArea] dy]]
-set strip_strap_offset [expr {floor($core_height / (2 * $row_height)) * 2 * $row_height - 2 * $row_height}]
+# is added over the strip's lowest VSS rail that clears the partitions. The
+# feeder next to the partitions' north edge is then of the other net than the
+# corridor's feeder next to their south edge.
+set core_lly [microns [[[ord::get_db_block] getCoreArea] yMin]]
+set partition_top 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $partition_pattern [$inst getName]]} {
+    set partition_top [expr {max($partition_top, [lindex [instance_box $inst] 3])}]
+  }
+}
+set strip_strap_offset [snap_up [expr {$partition_top - $core_lly + $metal5_strap_width}] [expr {2 * $row_height}]]
+
+# Upright SRAMs
+# Their Metal4 supply bars run across the column, along the Metal5 straps, so
+# upright TopMetal1 straps cross them instead and reach them by stacked vias.
+# Between the vias Metal5 stays free for the hop wires to partition 0. The
+# core grid stays off the column, and each strap is run on past the column's
+# inner end to the nearest Metal5 strap of its net below.
+define_pdn_grid -name sram_upright -macro -cells {RM_IHPSG13_.*} -orient {R90 R270 MXR90 MYR90} \
+  -grid_over_boundary -halo 0
+add_pdn_stripe -grid sram_upright -layer TopMetal1 -width $upright_strap_width \
+  -pitch $upright_strap_pitch -offset $upright_strap_offset
+add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
 
 define_pdn_grid -name core -pins $grid_pin_layers
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
@@ -81,14 +101,192 @@ proc supply_boxes {net_name layer} {
   return $boxes
 }
 
-# The upright straps of the west region end where the feeders begin
-set feeder_start 0
+# Straps that pdngen adds east of the west region
+# The corridor's and the strip's Metal5 straps are cut off until their
+# feeders are drawn below, and pdngen joins such parts to a TopMetal1 strap
+# of its own wherever it finds room, even across a partition joint of the
+# other net. Those straps and their vias go.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set west_end_dbu [expr {[[$block getCoreArea] xMin] + round($west_width * $dbu)}]
+set removed 0
 foreach net_name {VDD VSS} {
-  foreach box [supply_boxes $net_name $feeder_layer] {
-    if {[lindex $box 2] <= $west_end} {
-      set feeder_start [expr {max($feeder_start, [lindex $box 2] + $feeder_spacing)}]
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMin] < $west_end_dbu} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set top_layer [[expr {[$box getTechVia] ne "NULL" ? [$via getTopLayer] : [[$via getViaParams] getTopLayer]}] getName]
+      } else {
+        set top_layer [[$box getTechLayer] getName]
+      }
+      if {$top_layer eq "TopMetal1"} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
     }
   }
+}
+foreach net_name {VDD VSS} {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    set kept 0
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] >= $west_end_dbu} {
+        odb::dbBox_destroy $box
+        incr removed
+      } else {
+        incr kept
+      }
+    }
+    if {$kept == 0} {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+puts "pdn: $removed shapes and pins of pdngen's own on TopMetal1 east of the west region removed"
+
+# Upright SRAM straps run on to the core grid
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set upright_layer [$tech findLayer TopMetal1]
+set upright_below [$tech findLayer Metal5]
+set upright_cut [$tech findLayer TopVia1]
+set upright_cut_size [$upright_cut getWidth]
+set upright_enclosure [expr {round(0.61 * $dbu)}]
+# Wide straps need more than the layer's minimum spacing
+set upright_spacing [expr {round($upright_clearance * $dbu)}]
+
+proc upright_via {width height} {
+  global block tech upright_below upright_cut upright_layer upright_cut_size upright_enclosure
+  set columns [expr {($width - 2 * $upright_enclosure + $upright_cut_size) / (2 * $upright_cut_size)}]
+  set rows [expr {($height - 2 * $upright_enclosure + $upright_cut_size) / (2 * $upright_cut_size)}]
+  set name upright_via_${rows}x${columns}
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set params [odb::dbViaParams]
+  $params setBottomLayer $upright_below
+  $params setCutLayer $upright_cut
+  $params setTopLayer $upright_layer
+  $params setXCutSize $upright_cut_size
+  $params setYCutSize $upright_cut_size
+  $params setXCutSpacing $upright_cut_size
+  $params setYCutSpacing $upright_cut_size
+  $params setXBottomEnclosure [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  $params setYBottomEnclosure [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  $params setXTopEnclosure $upright_enclosure
+  $params setYTopEnclosure $upright_enclosure
+  $params setNumCutRows $rows
+  $params setNumCutCols $columns
+  set via [odb::dbVia_create $block $name]
+  $via setViaGenerateRule [$tech findViaGenerateRule viagen56]
+  $via setViaParams $params
+  return $via
+}
+
+set core_centre_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set extensions 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inward [expr {([$box yMin] + [$box yMax]) / 2 > $core_centre_y ? -1 : 1}]
+  set edge [expr {$inward < 0 ? [$box yMin] : [$box yMax]}]
+  foreach net_name {VDD VSS} other_name {VSS VDD} {
+    set net [$block findNet $net_name]
+    set joined 0
+    set metal5 [supply_boxes $net_name $upright_below]
+    foreach strap [supply_boxes $net_name $upright_layer] {
+      lassign $strap llx lly urx ury
+      if {$llx < [$box xMin] || $urx > [$box xMax] || $lly < [$box yMin] - 1 || $ury > [$box yMax] + 1} {
+        continue
+      }
+      set best {}
+      foreach target $metal5 {
+        lassign $target target_llx target_lly target_urx target_ury
+        if {$target_llx > $llx || $target_urx < $urx} {
+          continue
+        }
+        set distance [expr {$inward > 0 ? $target_lly - $edge : $edge - $target_ury}]
+        if {$distance > 0 && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $target_lly $target_ury]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      lassign $best distance target_lly target_ury
+
+      # No extension across a TopMetal1 shape of the other net, nor one
+      # that leaves a gap under the spacing to a shape of its own net
+      set low [expr {$inward > 0 ? $ury : $target_lly}]
+      set high [expr {$inward > 0 ? $target_ury : $lly}]
+      set clear 1
+      foreach other [supply_boxes $other_name $upright_layer] {
+        lassign $other other_llx other_lly other_urx other_ury
+        if {$other_urx + $upright_spacing > $llx && $other_llx - $upright_spacing < $urx &&
+            $other_ury + $upright_spacing > $low && $other_lly - $upright_spacing < $high} {
+          set clear 0
+          break
+        }
+      }
+      foreach own [supply_boxes $net_name $upright_layer] {
+        lassign $own own_llx own_lly own_urx own_ury
+        set gap [expr {max($own_llx - $urx, $llx - $own_urx)}]
+        if {$own ne $strap && $gap > 0 && $gap < $upright_spacing &&
+            $own_ury + $upright_spacing > $low && $own_lly - $upright_spacing < $high} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+
+      # A strap of the same net that already lands on the target has its vias
+      set landed 0
+      foreach own [supply_boxes $net_name $upright_layer] {
+        lassign $own own_llx own_lly own_urx own_ury
+        if {$own ne $strap && $own_urx > $llx && $own_llx < $urx && $own_ury > $target_lly && $own_lly < $target_ury} {
+          set landed 1
+          break
+        }
+      }
+      set wire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $wire $upright_layer $llx $low $urx $high STRIPE
+      if {!$landed} {
+        set via [upright_via [expr {$urx - $llx}] [expr {$target_ury - $target_lly}]]
+        odb::dbSBox_create $wire $via [expr {($llx + $urx) / 2}] [expr {($target_lly + $target_ury) / 2}] STRIPE
+      }
+      incr joined
+    }
+    if {$joined < $upright_joints_needed} {
+      error "pdn: only $joined $net_name straps of [$inst getName] reach the core grid"
+    }
+    incr extensions $joined
+  }
+}
+puts "pdn: $extensions upright SRAM straps run on to the core grid"
+
+# Each band's feeders begin east of the last upright strap of the west
+# region that crosses the band
+proc band_start {band_low band_high} {
+  global feeder_layer feeder_spacing west_end
+  set start 0
+  foreach net_name {VDD VSS} {
+    foreach box [supply_boxes $net_name $feeder_layer] {
+      lassign $box llx lly urx ury
+      if {$urx <= $west_end && $ury > $band_low && $lly < $band_high} {
+        set start [expr {max($start, $urx + $feeder_spacing)}]
+      }
+    }
+  }
+  return $start
 }
 set feeder_end [$core xMax]
 
@@ -150,17 +348,25 @@ proc feeder_via {rows} {
 
 proc add_feeders {band_low band_high} {
   global block feeder_layer below_layer feeder_spacing feeder_width via_block_pitch
-  global cut_size cut_pitch via_columns enclosure_below enclosure_above feeder_start feeder_end
+  global cut_size cut_pitch via_columns enclosure_below enclosure_above feeder_end
+  set feeder_start [band_start $band_low $band_high]
 
-  # Metal5 straps of each net that run through the band
+  # Metal5 straps of each net that run through the band: the longest sets
+  # the order of the feeders, and every piece takes vias. Where an SRAM at
+  # the west region's corner cuts the core straps, its own grid's straps
+  # join the feeders to the west region.
   set straps {}
+  array set pieces {}
   foreach net_name {VDD VSS} {
     set best {}
+    set pieces($net_name) {}
     foreach box [supply_boxes $net_name $below_layer] {
       lassign $box llx lly urx ury
-      if {$lly >= $band_low - $enclosure_above && $ury <= $band_high + $enclosure_above && $urx > $feeder_start \
-          && ($best eq "" || $urx - $llx > [lindex $best 2] - [lindex $best 0])} {
-        set best $box
+      if {$lly >= $band_low - $enclosure_above && $ury <= $band_high + $enclosure_above && $urx > $feeder_start} {
+        lappend pieces($net_name) $box
+        if {$best eq "" || $urx - $llx > [lindex $best 2] - [lindex $best 0]} {
+          set best $box
+        }
       }
     }
     if {$best eq ""} {
@@ -185,51 +391,57 @@ proc add_feeders {band_low band_high} {
     set upper_bottom [expr {$lower_top + $feeder_spacing}]
   }
   set ranges [list \
-    [list [lindex $lower 0] [lindex $lower 1] [expr {max($band_low, $lower_top - $feeder_width)}] $lower_top] \
-    [list [lindex $upper 0] [lindex $upper 1] $upper_bottom [expr {min($band_high, $upper_bottom + $feeder_width)}]]]
+    [list [lindex $lower 0] [expr {max($band_low, $lower_top - $feeder_width)}] $lower_top] \
+    [list [lindex $upper 0] $upper_bottom [expr {min($band_high, $upper_bottom + $feeder_width)}]]]
 
   foreach range $ranges {
-    lassign $range net_name below low high
+    lassign $range net_name low high
     set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
     set own_straps [supply_boxes $net_name $feeder_layer]
     set net [$block findNet $net_name]
     set wire [odb::dbSWire_create $net ROUTED]
-
-    # Cut rows that fit in both metals, centred between their limits
-    set cut_low [expr {max($low + $enclosure_above, [lindex $below 1] + $enclosure_below)}]
-    set cut_high [expr {min($high - $enclosure_above, [lindex $below 3] - $enclosure_below)}]
-    set rows [expr {min(4, ($cut_high - $cut_low + $cut_size) / $cut_pitch)}]
-    if {$rows < 1} {
-      error "pdn: no room for vias under the $net_name feeder at [microns $low] um"
-    }
-    set via [feeder_via $rows]
-    set via_y [expr {($cut_low + $cut_high) / 2}]
     set via_half [expr {($via_columns * $cut_pitch - $cut_size) / 2 + $enclosure_above}]
 
     set blocks 0
     foreach piece [free_pieces $feeder_start $feeder_end $low $high [supply_boxes $other $feeder_layer] $feeder_spacing] {
       lassign $piece from to
-      set via_from [expr {max($from, [lindex $below 0]) + $via_half}]
-      set via_to [expr {min($to, [lindex $below 2]) - $via_half}]
+      set sites {}
+      foreach below $pieces($net_name) {
+        # Cut rows that fit in both metals, centred between their limits
+        set cut_low [expr {max($low + $enclosure_above, [lindex $below 1] + $enclosure_below)}]
+        set cut_high [expr {min($high - $enclosure_above, [lindex $below 3] - $enclosure_below)}]
+        set rows [expr {min(4, ($cut_high - $cut_low + $cut_size) / $cut_pitch)}]
+        set via_from [expr {max($from, [lindex $below 0]) + $via_half}]
+        set via_to [expr {min($to, [lindex $below 2]) - $via_half}]
+        if {$rows >= 1 && $via_to >= $via_from} {
+          lappend sites [list [feeder_via $rows] [expr {($cut_low + $cut_high) / 2}] $via_from $via_to]
+        }
+      }
 
-      # A piece beyond the end of the Metal5 strap would stand alone
-      if {$via_to < $via_from} {
+      # A piece with no Metal5 strap under it would stand alone
+      if {[llength $sites] == 0} {
         continue
       }
       odb::dbSBox_create $wire $feeder_layer $from $low $to $high STRIPE
 
       # No block under an upright strap of the same net, which has its own vias
-      for {set x $via_from} {$x <= $via_to} {incr x $via_block_pitch} {
-        set span [list [expr {$x - $via_half}] [expr {$x + $via_half}]]
-        if {[free_pieces {*}$span $low $high $own_straps $feeder_spacing] ne [list $span]} {
-          continue
+      foreach site $sites {
+        lassign $site via via_y via_from via_to
+        for {set x $via_from} {$x <= $via_to} {incr x $via_block_pitch} {
+          set span [list [expr {$x - $via_half}] [expr {$x + $via_half}]]
+          if {[free_pieces {*}$span $low $high $own_straps $feeder_spacing] ne [list $span]} {
+            continue
+          }
+          odb::dbSBox_create $wire $via $x $via_y STRIPE
+          incr blocks
         }
-        odb::dbSBox_create $wire $via $x $via_y STRIPE
-        incr blocks
       }
     }
-    puts [format "pdn: %s feeder from %.2f to %.2f um, y %.2f to %.2f um, %d via blocks of %d cuts" \
-      $net_name [microns $feeder_start] [microns $feeder_end] [microns $low] [microns $high] $blocks [expr {$rows * $via_columns}]]
+    if {$blocks == 0} {
+      error "pdn: no via under the $net_name feeder at [microns $low] um"
+    }
+    puts [format "pdn: %s feeder from %.2f to %.2f um, y %.2f to %.2f um, %d via blocks" \
+      $net_name [microns $feeder_start] [microns $feeder_end] [microns $low] [microns $high] $blocks]
   }
 }
 

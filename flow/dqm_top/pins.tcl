@@ -2,11 +2,10 @@
 # on the south edge of the west region, egress of port p above partition p
 
 lassign [instance_box $bucket] bucket_llx bucket_lly bucket_urx bucket_ury
-lassign [instance_box $admit] admit_llx admit_lly admit_urx admit_ury
-lassign [instance_box $drops] drops_llx drops_lly drops_urx drops_ury
+lassign [instance_box $cfg] cfg_llx cfg_lly cfg_urx cfg_ury
 
 # From south to north: the chains, which run on along the corridor, then the
-# clocks and resets, the TAP and the APB
+# clocks and resets, the TAP and the APB, below the upright bucket SRAM
 set west_pins {}
 foreach scan_input [port_names {scan_in*}] {
   lappend west_pins $scan_input [string map {scan_in scan_out} $scan_input]
@@ -15,10 +14,16 @@ set west_pins [concat $west_pins \
   [port_names {scan_en test_clk clk rst_n}] \
   [port_names {tck trst_n tms tdi tdo}] \
   [port_names {pclk presetn}] [port_names {apb_*}]]
-spread_pins $west_pins Metal3 west [expr {$admit_ury + $sram_halo}] [expr {$bucket_lly - $sram_halo}]
+spread_pins $west_pins Metal3 west [expr {$core_lly + $sram_halo}] [expr {$bucket_lly - $sram_halo}]
 
-spread_pins [port_names {in_* drop_* tod_*}] Metal2 south \
-  [expr {$drops_urx + $sram_halo}] [expr {$west_urx - $sram_halo}]
+# Ingress enters the region from the south below the upright SRAMs, where
+# the dispatcher's input stage sits. Drops and time enter below the
+# configuration SRAM, nearer partition 0, whose hop pins the drop merger and
+# the time register serve.
+spread_pins [port_names {in_*}] Metal2 south \
+  [expr {$bucket_urx + $sram_halo}] [expr {$cfg_llx - $sram_halo}]
+spread_pins [port_names {drop_* tod_*}] Metal2 south \
+  $cfg_llx [expr {$cfg_urx + $sram_halo}]
 
 # Egress pins sit above the partition's own egress pins, across the north strip
 foreach partition $partitions {

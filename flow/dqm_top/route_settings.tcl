@@ -6,12 +6,13 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # Partition inputs on nets longer than this get a diode beside their pin
-set partition_diode_span 300.0
+set partition_diode_span 150.0
 
 # ECO
-# Sign-off counts the port budgets from a mean clock arrival up to 0.11 ns
-# later than the flow's, so the ECO keeps that much setup in hand.
-set eco_setup_margin 0.15
+# Sign-off counts the port budgets from a mean clock arrival later than the
+# flow's, by up to 0.12 ns on the time inputs of the second floorplan, so the
+# ECO keeps more than that in hand.
+set eco_setup_margin 0.35
 # Hold margin of the capture-mode repair, against a flow that reads capture
 # hold about 0.025 ns better than sign-off
 set test_hold_margin 0.05

@@ -3,23 +3,27 @@
 set uses_partition 1
 
 # floorplan
-set utilization 0.62
 set sram_halo 20.0
 set sram_channel 40.0
+# Logic between the two upright SRAMs, whose pin rows face each other
+set upright_channel 145.0
 # Rows stop short of macros and partitions, so no Metal1 rail abuts an
 # obstruction.
 set row_cut_halo 0.96
 # Partition edges stay on the global router's 7.2 um cells, and the
 # partition's bottom also on the Metal3 tracks (0.42 um), hence steps of 50.4.
 set gcell_size 7.2
-set partition_channel 21.6
+set partition_channel 14.4
 set partition_y_step 50.4
 set corridor_height 46.0
 set strip_height 20.0
+# The outline takes the die area that the specification allows, less a
+# margin for rounding, at the height that the partitions, the corridor and
+# the strip need. Its width, and with it the west region, follows.
+set die_area 5330000.0
 set core_margin_x 4.80
 set core_margin_y 3.78
 set row_height 3.78
-set ingress_pin_pitch 0.96
 set sram_roles {
   cfg    u_cfg_ram*
   bucket u_bucket_ram*
@@ -49,6 +53,13 @@ set metal4_strap_width 2.0
 set metal4_strap_pitch 60.0
 set metal4_strap_offset 10.0
 set grid_pin_layers TopMetal1
+# Upright SRAMs' own TopMetal1 straps, and how many of each net must reach
+# the core grid
+set upright_strap_width 4.0
+set upright_strap_pitch 20.0
+set upright_strap_offset 3.0
+set upright_joints_needed 3
+set upright_clearance 3.0
 
 # scan
 set scan_clocks {clk pclk}
@@ -72,5 +83,11 @@ set scan_in_delay_cell sg13g2_dlygate4sd3_1
 set split_tie_cells 1
 
 # placement
-set place_density 0.70
+# The west region holds about 350,000 um2 of cells beside its SRAMs, so the
+# placer packs it tighter than the stock density and spills less into the
+# corridor and the strip
+set place_density 0.90
+# A reset net along the strip, 1.9 mm between two buffers, read 2.509 ns of
+# slew in sign-off against 2.507 while the flow saw it within the limit
+set max_wire_length 1000.0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
