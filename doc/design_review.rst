@@ -293,8 +293,10 @@ table.
      - medium
      - ``check_ir`` repeats the analysis on the new outline in both modes at
        1.25 times the larger power, with the feeders as drawn.
-     - ``check_ir`` at dqm_top
-     - see the run record of the second floorplan
+     - ``check_ir`` at dqm_top: 18.2 mV (func) and 22.5 mV (shift) against
+       9.6 mV, worst in the logic channel between the upright SRAMs and at
+       the bucket SRAM, which are fed around the columns
+     - open
    * - F6
      - The shift-stagger rule counts rising edges only. With a 50% test clock
        a group's falling edge comes within 1.5 ns of the next group's rising

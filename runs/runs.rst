@@ -33,6 +33,11 @@ run    level, stage                   WNS (ns)  TNS (ns)   hold (ns)  overflow  
 11     dqm_top, sign-off (no DRC)     +0.101    --         +0.016     --        --     403,510     all pass but lvs and levels (partition)
 14     dqm_port, sign-off             +0.030    --         +0.065     --        0      455,536     PASS (dqm_port_full7), rebuilt from empty
 14     dqm_top, sign-off              +0.116    --         +0.068     --        0      405,678     PASS with DRC (dqm_top_full8)
+17     dqm_top, global route          --        --         --         12%       --     --          5.0:1, admit SRAM on the corridor entrance
+17     dqm_top, global route          --        --         --         6%        --     --          5.09:1, 437 nets over 253 tracks at port 0
+17     dqm_top, route                 +0.142    0          0.053      0         0      --          5.27:1, first arrangement, bands blocked
+17     dqm_top, route                 +0.039    0          0.050      0         0      --          5.27:1, second arrangement (committed)
+17     dqm_top, sign-off (layout)     +0.078    --         +0.049     --        --     406,070     slack, electrical, antenna, grid pass
 =====  =============================  ========  =========  =========  ========  =====  ==========  ========================================
 
 
@@ -368,3 +373,79 @@ its last step (the top's mutants), ends on
 SIGNOFF PASS with the figures of ``dqm_port_full10`` (#28 proved, its step
 at 9.8 s); the survivors are #9, #20, #29, #31 and #104.
 
+Run 17: the second top floorplan, at the die-area limit
+--------------------------------------------------------
+
+The locked limits gained a die-area goal of 5,340,000 um2 for the top, the
+5:1 outline at 62% of every level. The first floorplan (5,904,983 um2,
+5.8:1) held the two 784 um SRAMs flat, side by side with the short ones, in
+a west region 1,406 um wide. In the second the long SRAMs stand upright
+(R90 and R270), which the LEF's symmetry allows. Their Metal4 supply bars
+then run across the column, parallel to the Metal5 straps, so each upright
+SRAM gets TopMetal1 straps of its own with stacked vias to the bars, and
+those straps run on to the nearest Metal5 strap of their net beyond the
+column. Layouts were built at eight threads and judged at global route and
+by sign-off's layout and timing checks.
+
+=====  =====================  ================================  ============================================
+try    outline                arrangement                       result
+=====  =====================  ================================  ============================================
+A      5,160 x 1,032, 5.0:1   bucket upright at the west edge,  global route fails, 12% of the die over
+                              admit upright at the east side    capacity, 673% at the corridor's entrance
+                              on the corridor                   under the admit SRAM
+B      5,218 x 1,024, 5.09:1  A with the admit SRAM lifted,     global route fails: 437 nets must cross
+                              14.4 um channels, density 0.85    253 tracks out of the west region
+C      5,297 x 1,005, 5.27:1  A lifted, at the die-area limit   routes only with the bands next to
+                                                                partition 0 blocked; two to three antenna
+                                                                misses at partition 0 and 3 inputs
+D      5,297 x 1,005, 5.27:1  both long SRAMs upright at the    routes with no violation; committed
+                              west side, facing each other,
+                              short SRAMs flat east of them
+=====  =====================  ================================  ============================================
+
+In A to C the admit SRAM stood between the logic and partition 0's hop
+pins. The placer drew the dispatcher's enqueue registers, the drop merger's
+skid registers and the rate check's adder rows around it into the corridor
+and the strip (about 1,200 cells under partition 0 in C), and their wires
+then crossed bands of 120 to 400 tracks. Blocking the bands only moved the
+spill further east, and fencing the logic into the west region pushed the
+placer's and repairs' own buffers out by the thousand, since they join no
+fence. D leaves the region's east side to logic and needs no blockage.
+
+The rest were fixes found on the way, each at its cause:
+
+* The partition's abstract covered TopMetal1 with one obstruction over its
+  own supply-strap pins, which the router counted as 112 shorts at the top.
+  The abstract now obstructs only the gaps between the straps.
+* pdngen joined the corridor's and the strip's Metal5 straps, cut off until
+  the feeders are drawn, to TopMetal1 straps of its own, and one of them
+  crossed a VSS joint of partition 1 (a VDD-VSS short). Those straps and pins
+  are removed before the feeders.
+* The drop-counter SRAM at the region's north edge cut the strip's Metal5
+  straps from the west region, which left 2,000 pins of the strip cut off
+  (sign-off's grid check). The strip's feeders now start over the SRAM's
+  east end and take vias onto its own straps.
+* Tie cells that the route stage's repairs re-split left the partition
+  diodes on old nets, and three tied inputs of partition 3 broke the antenna
+  rule (ratio up to 337 against 200). The diodes now go in after the repairs.
+* A reset net along the strip, 1.9 mm between two buffers, read 2.509 ns of
+  slew against 2.507 in sign-off while the flow saw it within the limit. The
+  placement bounds unbuffered wires at 1 mm.
+* The time input ``tod_valid`` missed setup by up to 0.022 ns in sign-off
+  (two hold buffers on a 500 um path). Drop and time pins moved under the
+  configuration SRAM, nearer the time register, and the ECO keeps 0.35 ns
+  of setup in hand.
+
+With D, sign-off's layout and timing checks on the top (run ``fp_t15``,
+``--only`` placement, grid, antenna, routing, macros, parasitics,
+electrical, slack, clocks and goals) pass: die 5,325,826 um2 within the
+goal, setup +0.078 ns, hold +0.049 ns. The outline is 5.27:1 and the top's
+own area 55% used, both listed as misses (design review R3a, F1, F2).
+
+Sign-off's design check then failed the bench: the checks added this round
+for the SRAMs' ``A_MEN``, the shift group gates, the skewed reset releases
+and the walk bound reached inside the design, which sign-off's bench may
+not. They moved to ``tests/probes``, which ``make test`` builds in and
+sign-off's build leaves out. The faults that only they catch (the shift
+group enables, a partition's credit delay, a dropped ``A_MEN`` guard)
+therefore count as survivors in sign-off's mutant draw.
