@@ -449,3 +449,13 @@ not. They moved to ``tests/probes``, which ``make test`` builds in and
 sign-off's build leaves out. The faults that only they catch (the shift
 group enables, a partition's credit delay, a dropped ``A_MEN`` guard)
 therefore count as survivors in sign-off's mutant draw.
+
+``make checks`` on this layout passes the chain, TAP, BIST and reset
+simulations, flat timing, the clock tree and the shift edges, and fails the
+top's utilization (55.9%) and IR: 18.2 mV (func VDD) and 22.5 mV (shift
+VDD) against the top's 9.6 mV share, worst in the logic channel between the
+upright SRAMs and at the bucket SRAM (design review F5). A trial layout
+with Metal5 straps across the upright SRAMs in line with the core grid's
+left the drop at 20.6 mV (func VDD) and 20.3 mV (shift VDD), so that is not
+the cure. The feed of the west region from its one tap is the likelier
+cause, and was not tried. The trial was not kept.
