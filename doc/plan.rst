@@ -294,15 +294,17 @@ gap between the two.
 The west region holds the top's four SRAMs, each with its pins facing its
 logic. The two 784 um SRAMs stand upright (rotated by 90 degrees) against the
 north edge at the region's west side, facing each other across a channel of
-logic 150 um wide: the bucket state at the west edge and the admit counters
+logic 145 um wide: the bucket state at the west edge and the admit counters
 east of it. The configuration SRAM and the drop counters lie flat east of
 them, facing each other across the middle of the region: the drop counters
 along the north edge, and the configuration SRAM flipped to face north and
 lifted by the corridor's height plus a halo, so that the corridor's trunks
 and chains enter beneath it. The region's east side, next to partition 0's
-hop pins, holds the dispatcher, the drop merger and the BIST controller with
-no macro in between, and the south pocket under the upright SRAMs the ingress
-stage, the TAP and the APB slave. Every SRAM has a halo of at least 20 um and
+hop pins, is left to logic with no macro in between. In the routed top the
+placer put the rate check and the drop merger there, the dispatcher, the
+counters, the BIST controller and the TAP across the middle, and the APB
+slave in the south pocket under the upright SRAMs (medians of each unit's
+cell positions). Every SRAM has a halo of at least 20 um and
 at least 40 um to the next SRAM, because closer stacks of these macros failed
 global routing.
 
