@@ -38,6 +38,8 @@ run    level, stage                   WNS (ns)  TNS (ns)   hold (ns)  overflow  
 17     dqm_top, route                 +0.142    0          0.053      0         0      --          5.27:1, first arrangement, bands blocked
 17     dqm_top, route                 +0.039    0          0.050      0         0      --          5.27:1, second arrangement (committed)
 17     dqm_top, sign-off (layout)     +0.078    --         +0.049     --        --     406,070     slack, electrical, antenna, grid pass
+17     dqm_port, sign-off             +0.030    --         +0.065     --        0      455,536     PASS (dqm_port_full13), bench of 146b7df
+17     dqm_top, sign-off              +0.078    --         +0.049     --        0      406,070     PASS with DRC (dqm_top_full9), 5.33 mm2
 =====  =============================  ========  =========  =========  ========  =====  ==========  ========================================
 
 
@@ -436,7 +438,7 @@ The rest were fixes found on the way, each at its cause:
   configuration SRAM, nearer the time register, and the ECO keeps 0.35 ns
   of setup in hand.
 
-With D, sign-off's layout and timing checks on the top (run ``fp_t15``,
+With D, sign-off's layout and timing checks on the top (a run with
 ``--only`` placement, grid, antenna, routing, macros, parasitics,
 electrical, slack, clocks and goals) pass: die 5,325,826 um2 within the
 goal, setup +0.078 ns, hold +0.049 ns. The outline is 5.27:1 and the top's
@@ -459,3 +461,11 @@ with Metal5 straps across the upright SRAMs in line with the core grid's
 left the drop at 20.6 mV (func VDD) and 20.3 mV (shift VDD), so that is not
 the cure. The feed of the west region from its one tap is the likelier
 cause, and was not tried. The trial was not kept.
+
+The full runs on the committed layout and bench both end on SIGNOFF PASS:
+``dqm_port_full13`` with the figures of ``dqm_port_full12``, and
+``dqm_top_full9`` (die 5,325,826 um2 within its goal, setup +0.078 ns, hold
++0.049 ns, DRC in 5,107 s, mutants 93.3% / 95% with #23, #24 and #106
+surviving, coverage 99.4% / 97.7%, 163.3 mW, IR 0.16% at the workload's
+power). A CI run on a clean clone of a77e483 passed every step in 39
+minutes and rebuilt the top's routed database bit for bit.
