@@ -41,6 +41,11 @@ define_pdn_grid -name core -pins $grid_pin_layers
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $metal4_strap_width \
   -pitch $metal4_strap_pitch -offset $metal4_strap_offset
+# The regular VDD straps stop 45 um short of the west region's east end, and
+# the logic and clock buffers next to partition 0 hung on that much Metal1
+# rail. One more VDD strap stands at the end.
+add_pdn_stripe -grid core -layer Metal4 -width $metal4_strap_width \
+  -pitch $metal4_strap_pitch -offset [expr {$west_width - $metal4_end_inset}] -nets VDD -number_of_straps 1
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width \
   -pitch $metal5_strap_pitch -offset $metal5_strap_offset
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width \
@@ -273,6 +278,149 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: $extensions upright SRAM straps run on to the core grid"
 
+# Column bridges
+# An upright SRAM column cuts the core grid's Metal5 straps, so the logic
+# between the two columns and the bucket SRAM were fed only from below the
+# columns, through two straps, which gave the top's worst IR drop. Metal5
+# bridges therefore cross each column from a TopMetal1 strap of the core
+# grid on one side to one on the other, or from the die's edge. Each runs
+# along a row of the column's stacked vias of its own net, whose pads join
+# it to the column's straps, and the rows of the other net's vias leave room
+# for a bridge of 4 um between them.
+proc via_boxes {net_name layer} {
+  global block
+  set boxes {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] eq $layer} {
+          lappend boxes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc overlaps {box boxes gap} {
+  lassign $box llx lly urx ury
+  foreach other $boxes {
+    lassign $other other_llx other_lly other_urx other_ury
+    if {$other_urx + $gap > $llx && $other_llx - $gap < $urx && $other_ury + $gap > $lly && $other_lly - $gap < $ury} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set bridge_half [expr {round($metal5_strap_width * $dbu) / 2}]
+set bridge_spacing [expr {round(1.0 * $dbu)}]
+set bridge_pitch [expr {round($upright_bridge_pitch * $dbu)}]
+set core_box [$block getCoreArea]
+set bridges 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} other_name {VSS VDD} {
+    set net [$block findNet $net_name]
+
+    # Core straps of the net on each side that run the column's length
+    set west_strap {}
+    set east_strap {}
+    foreach strap [supply_boxes $net_name $upright_layer] {
+      lassign $strap llx lly urx ury
+      if {$lly > [$box yMin] || $ury < [$box yMax] - $upright_strap_reach * $dbu} {
+        continue
+      }
+      if {$urx <= [$box xMin] && ($west_strap eq "" || $urx > [lindex $west_strap 2])} {
+        set west_strap $strap
+      }
+      if {$llx >= [$box xMax] && ($east_strap eq "" || $llx < [lindex $east_strap 0])} {
+        set east_strap $strap
+      }
+    }
+    if {$west_strap eq "" && [$box xMin] - [$core_box xMin] < 50 * $dbu} {
+      set from [$box xMin]
+    } elseif {$west_strap ne ""} {
+      set from [lindex $west_strap 0]
+    } else {
+      error "pdn: no $net_name strap west of [$inst getName] for its bridges"
+    }
+    if {$east_strap eq "" && [$core_box xMax] - [$box xMax] < 50 * $dbu} {
+      set to [$box xMax]
+    } elseif {$east_strap ne ""} {
+      set to [lindex $east_strap 2]
+    } else {
+      error "pdn: no $net_name strap east of [$inst getName] for its bridges"
+    }
+
+    # Rows of the net's stacked vias over the column
+    set rows {}
+    foreach pad [via_boxes $net_name $upright_below] {
+      lassign $pad llx lly urx ury
+      if {$llx >= [$box xMin] && $urx <= [$box xMax] && $lly >= [$box yMin] && $ury <= [$box yMax]} {
+        lappend rows [expr {($lly + $ury) / 2}]
+      }
+    }
+    set rows [lsort -unique -integer $rows]
+
+    set blocked [concat [supply_boxes $other_name $upright_below] [via_boxes $other_name $upright_below]]
+    set own_straps [supply_boxes $net_name $upright_below]
+    set own_cuts [via_boxes $net_name $upright_cut]
+    set last -Inf
+    set placed 0
+    foreach centre $rows {
+      if {$centre - $last < $bridge_pitch} {
+        continue
+      }
+      set bridge [list $from [expr {$centre - $bridge_half}] $to [expr {$centre + $bridge_half}]]
+      if {[overlaps $bridge $blocked $bridge_spacing]} {
+        continue
+      }
+
+      # A strap of its own net either overlaps the bridge or keeps clear of it
+      set notch 0
+      foreach own $own_straps {
+        if {[overlaps $bridge [list $own] $bridge_spacing] && ![overlaps $bridge [list $own] 0]} {
+          set notch 1
+          break
+        }
+      }
+      if {$notch} {
+        continue
+      }
+      set wire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $wire $upright_below {*}$bridge STRIPE
+      foreach strap [list $west_strap $east_strap] {
+        if {$strap eq ""} {
+          continue
+        }
+        lassign $strap strap_llx strap_lly strap_urx strap_ury
+        if {[overlaps [list $strap_llx [lindex $bridge 1] $strap_urx [lindex $bridge 3]] $own_cuts $bridge_spacing]} {
+          continue
+        }
+        set via [upright_via [expr {$strap_urx - $strap_llx}] [expr {2 * $bridge_half}]]
+        odb::dbSBox_create $wire $via [expr {($strap_llx + $strap_urx) / 2}] $centre STRIPE
+      }
+      set last $centre
+      incr placed
+    }
+    if {$placed == 0} {
+      error "pdn: no $net_name bridge across [$inst getName]"
+    }
+    puts [format "pdn: %d %s bridges across %s from %.2f to %.2f um" $placed $net_name [$inst getName] [microns $from] [microns $to]]
+    incr bridges $placed
+  }
+}
+
 # Each band's feeders begin east of the last upright strap of the west
 # region that crosses the band
 proc band_start {band_low band_high} {
@@ -346,9 +494,9 @@ proc feeder_via {rows} {
   return $via
 }
 
-proc add_feeders {band_low band_high} {
+proc add_feeders {band_low band_high {outer_from_west 0}} {
   global block feeder_layer below_layer feeder_spacing feeder_width via_block_pitch
-  global cut_size cut_pitch via_columns enclosure_below enclosure_above feeder_end
+  global cut_size cut_pitch via_columns enclosure_below enclosure_above feeder_end west_end core
   set feeder_start [band_start $band_low $band_high]
 
   # Metal5 straps of each net that run through the band: the longest sets
@@ -394,16 +542,65 @@ proc add_feeders {band_low band_high} {
     [list [lindex $lower 0] [expr {max($band_low, $lower_top - $feeder_width)}] $lower_top] \
     [list [lindex $upper 0] $upper_bottom [expr {min($band_high, $upper_bottom + $feeder_width)}]]]
 
+  # The outer feeder of the corridor runs on west under the whole west
+  # region, whose straps of its net drop into it, so that it is fed from the
+  # region's tap through TopMetal1 rather than through the region's Metal5.
+  # The region's straps of the other net end above it.
+  set outer_net ""
+  if {$outer_from_west} {
+    lassign [lindex $ranges 0] outer_net outer_low outer_high
+    set floor [expr {$outer_high + $feeder_spacing}]
+    set inner_net [lindex $ranges 1 0]
+    set trimmed 0
+    foreach wire [[$block findNet $inner_net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box xMin] >= $west_end || [$box yMin] >= $floor} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set top [expr {[$box getTechVia] ne "NULL" ? [$via getTopLayer] : [[$via getViaParams] getTopLayer]}]
+          if {$top eq $feeder_layer} {
+            error "pdn: an $inner_net via to TopMetal1 at [microns [lindex [$box getViaXY] 1]] um lies under the corridor's outer feeder"
+          }
+          continue
+        }
+        if {[$box getTechLayer] ne $feeder_layer} {
+          continue
+        }
+        if {[$box yMax] <= $floor} {
+          error "pdn: an $inner_net TopMetal1 strap lies wholly in the corridor's outer feeder"
+        }
+        odb::dbSBox_create $wire $feeder_layer [$box xMin] $floor [$box xMax] [$box yMax] STRIPE
+        odb::dbSBox_destroy $box
+        incr trimmed
+      }
+    }
+    # pdngen made the straps pins too
+    foreach bpin [[$block findBTerm $inner_net] getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $feeder_layer || [$box xMin] >= $west_end || [$box yMin] >= $floor} {
+          continue
+        }
+        odb::dbBox_create $bpin $feeder_layer [$box xMin] $floor [$box xMax] [$box yMax]
+        odb::dbBox_destroy $box
+      }
+    }
+    puts [format "pdn: %d %s straps of the west region end at %.2f um, above the corridor's %s feeder" \
+      $trimmed $inner_net [microns $floor] $outer_net]
+  }
+
   foreach range $ranges {
     lassign $range net_name low high
     set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set start [expr {$net_name eq $outer_net ? [$core xMin] : $feeder_start}]
     set own_straps [supply_boxes $net_name $feeder_layer]
     set net [$block findNet $net_name]
     set wire [odb::dbSWire_create $net ROUTED]
     set via_half [expr {($via_columns * $cut_pitch - $cut_size) / 2 + $enclosure_above}]
 
     set blocks 0
-    foreach piece [free_pieces $feeder_start $feeder_end $low $high [supply_boxes $other $feeder_layer] $feeder_spacing] {
+    foreach piece [free_pieces $start $feeder_end $low $high [supply_boxes $other $feeder_layer] $feeder_spacing] {
       lassign $piece from to
       set sites {}
       foreach below $pieces($net_name) {
@@ -441,11 +638,11 @@ proc add_feeders {band_low band_high} {
       error "pdn: no via under the $net_name feeder at [microns $low] um"
     }
     puts [format "pdn: %s feeder from %.2f to %.2f um, y %.2f to %.2f um, %d via blocks" \
-      $net_name [microns $feeder_start] [microns $feeder_end] [microns $low] [microns $high] $blocks]
+      $net_name [microns $start] [microns $feeder_end] [microns $low] [microns $high] $blocks]
   }
 }
 
-add_feeders [$core yMin] [expr {$partition_low - $feeder_spacing}]
+add_feeders [$core yMin] [expr {$partition_low - $feeder_spacing}] 1
 add_feeders [expr {$partition_high + $feeder_spacing}] [$core yMax]
 
 # Partition joints

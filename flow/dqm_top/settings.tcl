@@ -52,6 +52,7 @@ set topmetal1_strap_offset 20.0
 set metal4_strap_width 2.0
 set metal4_strap_pitch 60.0
 set metal4_strap_offset 10.0
+set metal4_end_inset 2.0
 set grid_pin_layers TopMetal1
 # Upright SRAMs' own TopMetal1 straps, and how many of each net must reach
 # the core grid
@@ -60,6 +61,10 @@ set upright_strap_pitch 20.0
 set upright_strap_offset 3.0
 set upright_joints_needed 3
 set upright_clearance 3.0
+# Metal5 bridges across each column, one every so many um of each net, and
+# how far short of the column's top a core strap may end and still serve
+set upright_bridge_pitch 40.0
+set upright_strap_reach 10.0
 
 # scan
 set scan_clocks {clk pclk}
