@@ -27,3 +27,11 @@ SYNTH_CELL_MODELS = $(SYNTH) -e "read_liberty $(1); write_cell_models $(2)"
 
 # Netlist simulation: $(1) top module, $(2) files and options
 SIM_RUN = $(SIM) sim --top $(1) -nospecify --threads $(THREADS) $(2)
+
+# Netlist simulation with routed delays: $(1) top module, $(2) files and options,
+# $(3) min or max of the SDF triples, $(4) SDF files as SCOPE=FILE, $(5) report of timing violations.
+# Negative limits act, because the kit's models route data and clock through
+# their check's delayed nets. Wire delays to a scope's ports are kept, where
+# the top's SDF ends at the partitions' pins.
+SIM_RUN_TIMED = $(SIM) sim --top $(1) --threads $(THREADS) -sdf_mtm $(3) $(foreach sdf,$(4),-sdf $(3):$(sdf)) \
+  -sdf_port_wires -neg_tchk -tchk_report $(5) $(2)
