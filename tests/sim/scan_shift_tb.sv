@@ -97,6 +97,7 @@ module scan_shift_tb;
     int         longest = 0;
     string      vcd_file;
     int         window_start;
+    real        strobe_ns = 0.0;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length%0d=%%d", chain), chain_length[chain])
@@ -107,6 +108,13 @@ module scan_shift_tb;
     end
     rounds = longest + MARGIN;
     window_start = longest + 10;
+
+    // With routed delays, partition 3's chains reach scan_out later than half
+    // a test_clk period after their edge, so timed runs strobe scan_out up to
+    // 5 ns after the falling edge (+strobe_ns). scan_in still changes there.
+    if ($value$plusargs("strobe_ns=%f", strobe_ns) && (strobe_ns < 0.0 || strobe_ns >= 5.0)) begin
+      fail($sformatf("strobe_ns %.3f is outside 0 to 5", strobe_ns));
+    end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic [31:0] state = 32'h9E37_79B9 ^ (32'(chain + 1) * 32'h0101_0101);
@@ -149,10 +157,15 @@ module scan_shift_tb;
         $dumpflush;
       end
       for (int chain = 0; chain < CHAINS; chain++) begin
-        unloaded[chain][round] = scan_out[chain];
         scan_in[chain] = pattern[chain][round];
       end
-      repeat (5) begin
+      #(strobe_ns);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        unloaded[chain][round] = scan_out[chain];
+      end
+      #(5.0 - strobe_ns) test_clk = 1;
+      #5 test_clk = 0;
+      repeat (4) begin
         #5 test_clk = 1;
         #5 test_clk = 0;
       end
