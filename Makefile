@@ -283,6 +283,7 @@ signoff: final
 	$(MAKE) checks
 
 # The project's own checks of what sign-off does not measure
+include tests/bsdl/bsdl.mk
 include tests/checks.mk
 include tests/formal/formal.mk
 

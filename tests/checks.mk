@@ -42,9 +42,10 @@ check_scan_shift: $(SIM_DIR)/chains.f
 	$(call netlist_sim,check_scan_shift,$(SIM_DIR)/scan_shift.log,scan_shift_tb,\
 	  $(SIM_SOURCES) $(SIM_NETLISTS) tests/sim/scan_shift_tb.sv -f $(SIM_DIR)/chains.f +vcd=$(SIM_DIR)/shift.vcd)
 
-check_tap_netlist: $(SIM_NETLISTS)
+# Every instruction, held to the BSDL's opcodes, registers and cell order
+check_tap_netlist: $(SIM_NETLISTS) $(BSDL_FACTS)
 	$(call netlist_sim,check_tap_netlist,$(SIM_DIR)/tap.log,tap_bist_tb,\
-	  $(SIM_SOURCES) $(SIM_NETLISTS) tests/sim/tap_bist_tb.sv +test=tap)
+	  $(SIM_SOURCES) $(SIM_NETLISTS) tests/sim/tap_bist_tb.sv +test=tap +bsdl=$(BSDL_FACTS))
 
 check_bist_netlist: $(SIM_NETLISTS)
 	$(call netlist_sim,check_bist_netlist,$(SIM_DIR)/bist.log,tap_bist_tb,\

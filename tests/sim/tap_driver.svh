@@ -1,14 +1,8 @@
 // TAP master tasks for the netlist testbenches
 
-localparam logic [3:0] EXTEST = 4'b0000;
-localparam logic [3:0] IDCODE = 4'b0001;
-localparam logic [3:0] SAMPLE = 4'b0010;
-localparam logic [3:0] SCAN = 4'b1000;
+// Opcodes of the BIST run. The tap run takes every opcode from the BSDL.
 localparam logic [3:0] BIST_START = 4'b1001;
 localparam logic [3:0] BIST_STATUS = 4'b1010;
-localparam logic [3:0] BYPASS = 4'b1111;
-
-localparam int BOUNDARY_LENGTH = 353;
 
 // tms and tdi change on the falling edge, and tdo, which the TAP drives from
 // the falling edge, is read at the rising edge
