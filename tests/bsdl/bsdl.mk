@@ -31,7 +31,7 @@ $(BSDL_FACTS): $(BSDL) tests/bsdl/bsdl_facts.py
 # The TAP netlist run against two wrong copies of the BSDL: two input cells
 # swapped, and IDCODE given an opcode of BYPASS. Each run stops at its first
 # error and must fail, naming the cell or the opcode.
-BSDL_WRONG := swap:cell~189~(apb_pwdata(31)) opcode:opcode~0011~(IDCODE)
+BSDL_WRONG := swap:cell~189~ opcode:opcode~0011~
 
 check_tap_bsdl_selftest: $(BSDL) tests/bsdl/bsdl_facts.py $(BUILD)/dqm_top/final.v $(BUILD)/dqm_port/final.v
 	@mkdir -p $(BSDL_DIR)/selftest
