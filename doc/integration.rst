@@ -1,43 +1,188 @@
 Uelzen-DQM integration notes
 ============================
 
-Uelzen-DQM is delivered as one hard block, ``dqm_top``, with the four
-``dqm_port`` partitions placed inside it. The chip integrates ``dqm_top``
-only. The partition's views come with it for checking the block's own timing
-and power.
+Uelzen-DQM is delivered as one hard block, ``dqm_top``, in IHP SG13G2 at
+1.2 V. The four ``dqm_port`` partitions and the sixteen SRAMs are placed
+inside it, so the chip integrates ``dqm_top`` only. The partition's views
+come with it for checking the block's own timing and power. The routed die is
+5,296.8 x 1,005.5 um (5,325,826 um2), with the west region, the row of four
+partitions, a corridor along the south edge and a strip along the north edge.
+The buffer manager connects on the south edge under the west region, the four
+MACs on the north edge above their partitions, and clocks, resets, APB and
+test on the west edge.
+
+Both levels of this release end on SIGNOFF PASS, the partition in run
+``dqm_port_full13`` and the top, with its DRC and LVS, in run
+``dqm_top_full9`` (layout of 56da073). The project's own checks (``make
+checks``) were run on the same routed levels. Below, a figure marked as a
+requirement comes from the specification or the locked limits, and every
+measured figure names the run or check that produced it.
 
 Views
 -----
 
-Every view is built by ``make`` from the repository.
+The views of both levels are written by ``make handoff`` into
+``build/handoff/dqm_top/`` and ``build/handoff/dqm_port/``. Each folder has
+a manifest that lists every file with its size and SHA-256, and the manifest
+is the record of what was handed over.
 
-=============== ===================================== =====================================
-view            dqm_top                               dqm_port
-=============== ===================================== =====================================
-GDS             merged with SRAMs and partitions      merged with its three SRAMs
-LEF             abstract, pins and obstructions       abstract, TopMetal1 supply straps
-Liberty         slow (1.08 V, 125 C), typical         same corners
-                (1.20 V, 25 C), fast (1.32 V), from
-                the routed block in the func mode
-netlist         Verilog, routed, partitions as        Verilog, routed
-                instances
-SPEF            per corner, from the routed block     per corner
-SDC             one per mode: func, bist, capture,    func, bist, capture, shift
-                shift
-=============== ===================================== =====================================
+=================== ======================================= =====================================
+view                dqm_top                                 dqm_port
+=================== ======================================= =====================================
+GDS                 merged with the SRAMs and partitions    merged with its three SRAMs
+LEF                 abstract with pins and obstructions     abstract, TopMetal1 supply straps as
+                                                            pins, obstructions between them
+Liberty             slow (1.08 V, 125 C), typical           the same three corners, from the
+                    (1.20 V, 25 C) and fast (1.32 V,        extracted partition in the func mode
+                    -40 C), from the routed block
+netlist             routed Verilog, partitions as           routed Verilog, and a copy with
+                    instances, and a copy with supply pins  supply pins
+SPEF                slow, typical and fast                  slow, typical and fast
+SDC                 one per mode: func, bist, capture,      the same four modes
+                    shift
+DEF                 routed                                  routed
+=================== ======================================= =====================================
 
-The block's routing stops at TopMetal1. TopMetal2 over the block is free for
-the chip grid, which must keep 5 um between TopMetal2 lines wider than 5 um
-that run side by side for over 50 um.
+The SPEF files come from one extraction with the kit's nominal rules. The
+slow and fast files scale its capacitance by 1.12 and 0.88, as sign-off does,
+and every via takes its resistance from the technology LEF.
 
-Supply taps
------------
+Pins
+----
 
-The chip grid feeds each rail of the block at five taps on its centerline,
-from TopMetal2 down to the block's TopMetal1 straps: one at the centre of the
-west region and one at the centre of each partition. The coordinates below
-are those of the routed top (die 5,296.8 um by 1,005.5 um), each the centre
-of the 10 um square pin on the TopMetal1 strap nearest the point.
+.. include:: pin_table.rst
+
+The table is written from the routed top by a script and checked against it
+by ``make check_pin_table``. Every functional input and output has a budget
+in every mode. The clock and reset pins have none (their timing is in
+Clocks and modes and in Resets), and ``scan_en`` is held constant in capture
+and shift. The boundary-scan cells of the egress ports
+stand in the north strip above each partition, and the others in the west
+region.
+
+Clocks and modes
+----------------
+
+The chip supplies every clock at the block's west-edge pins. The block has no
+PLL or divider of its own, and ``clk``, ``pclk`` and ``tck`` are asynchronous
+to each other.
+
+============ ========== ========= ====================================================
+clock        frequency  period    drives
+============ ========== ========= ====================================================
+``clk``      156.25 MHz 6.4 ns    the core and all four partitions, in func and bist
+``pclk``     50 MHz     20 ns     the APB slave, in func and bist
+``tck``      10 MHz     100 ns    the TAP and the boundary-scan register, in every mode
+``test_clk`` 100 MHz    10 ns     every ``clk`` and ``pclk`` flop, in capture and shift
+============ ========== ========= ====================================================
+
+These periods are requirements. The block is timed with 0.2 ns of setup and
+0.05 ns of hold uncertainty on every clock and 5% on-chip variation, so the
+chip's jitter on each clock must stay within that uncertainty. Port budgets
+count from the mean clock arrival at the block's registers, which sign-off
+measured in run ``dqm_top_full9``:
+
+============ ============ ============ ============
+clock        slow (ns)    typical (ns) fast (ns)
+============ ============ ============ ============
+``clk``      3.90         2.45         1.63
+``pclk``     0.77         0.48         0.32
+``tck``      4.59         2.93         2.02
+``test_clk`` 3.86         2.40         1.58
+============ ============ ============ ============
+
+Over all 18,777 ``clk`` flops of both levels the insertion is at most 4.47 ns
+and the skew 0.34 ns at the slow corner (``check_clock_tree``, func), against
+the plan's 5.1 ns and 0.7 ns.
+
+The block has four modes:
+
+========= =================== ===================================================
+mode      clocks              entered by
+========= =================== ===================================================
+func      clk, pclk, tck      the default after the resets
+bist      clk, pclk, tck      a write of 1 to bit 0 of ``BIST_CTRL``, or the TAP's
+                              ``BIST_START``; it ends by itself with a core reset
+capture   test_clk, tck       the TAP's ``SCAN`` instruction, with ``scan_en`` low
+shift     test_clk, tck       the TAP's ``SCAN`` instruction, with ``scan_en`` high
+========= =================== ===================================================
+
+The clock muxes switch on test mode and are not glitch-free. ``clk``,
+``pclk`` and ``test_clk`` must therefore be stopped while test mode changes.
+In every mode the clocks that the mode leaves out are held low.
+
+Entering test mode
+~~~~~~~~~~~~~~~~~~
+
+Test mode lasts while ``SCAN`` (code ``1000``) is the current instruction.
+The instruction register shifts in bit 0 first.
+
+1. Hold ``trst_n`` high and stop ``clk``, ``pclk`` and ``test_clk``.
+2. From Test-Logic-Reset, clock ``tms`` 0, 1, 1, 0, 0 to reach Shift-IR.
+3. Shift ``1000`` in bit 0 first, that is ``tdi`` 0, 0, 0, 1, with ``tms``
+   high on the last bit, then clock ``tms`` 1 (Update-IR) and 0
+   (Run-Test/Idle). Test mode is set on the falling ``tck`` edge in
+   Update-IR.
+4. Start ``test_clk``. In test mode the reset synchronisers are bypassed, so
+   ``rst_n`` and ``presetn`` reach the flops directly. Hold them high except
+   where a pattern drives them, and change them only between ``test_clk``
+   edges.
+5. Give at least one ``test_clk`` edge with ``scan_en`` low before the first
+   shift, then shift with ``scan_en`` high and capture with it low (see Scan
+   chains).
+6. To leave, stop ``test_clk`` and then load another instruction, pulse
+   ``trst_n`` low, or hold ``tms`` high for five ``tck`` cycles.
+
+Resets
+------
+
+Each reset is asserted low and asynchronously, and released through a
+synchroniser on its own clock. Each partition synchronises ``rst_n`` once
+more, so the partitions may leave reset a cycle apart.
+
+=========== ======= ========= ================================================================
+reset       clock   minimum   what it does when asserted alone
+=========== ======= ========= ================================================================
+``rst_n``   clk     200 ns    resets the core: dispatcher, lists, counter pipelines, drop path
+                              and BIST controller. Lists become empty and the handles queued
+                              at that moment are not returned. ``CONTROL.ingress_enable``
+                              clears. An APB access in flight completes with
+                              ``apb_pslverr``. A running BIST is abandoned, and the SRAMs'
+                              contents are then undefined.
+``presetn`` pclk    200 ns    resets the APB slave only. An access in flight is abandoned, and
+                              a write that had reached the core may or may not have been made.
+                              The core keeps queueing.
+``trst_n``  tck     200 ns    puts the TAP in Test-Logic-Reset, which ends test mode and selects
+                              ``IDCODE``. The core and a running BIST are not touched.
+=========== ======= ========= ================================================================
+
+The 200 ns is a requirement and holds with all three clocks running. It is
+two ``tck`` periods, ten ``pclk`` periods and 31 ``clk`` periods. A shorter
+pulse is not supported. Memories are not cleared by any reset.
+
+After ``rst_n`` rises, ``tod_ready`` rises within 4 ``clk`` cycles, and
+``in_ready`` within 40 cycles once ``CONTROL.ingress_enable`` is set. These
+are specified figures. Software must write the flow configuration and the
+buckets before it sets ``CONTROL.ingress_enable``. After ``presetn`` rises an
+access may start at once, and after ``trst_n`` rises the TAP is in
+Test-Logic-Reset.
+
+Power
+-----
+
+The block routes on Metal1 to TopMetal1 and draws nothing on TopMetal2
+(0 um of TopMetal2 wire in sign-off ``dqm_top_full9``, and no TopMetal2
+shape in the routed DEF). TopMetal2 belongs to the chip. Over the block the
+chip's TopMetal2 keeps the kit's rules, at least 2.00 um of space (TM2.b)
+and, as the kit recommends, 5.00 um between lines of which one is wider than
+5 um where they run side by side for over 50 um (TM2.bR). The block adds no
+TopMetal2 density towards the kit's global minimum of 25% (TM2.c).
+
+The chip grid feeds each rail at five taps on the block's centerline, one
+over the centre of the west region and one over the centre of each
+partition, from TopMetal2 by TopVia2 onto the block's TopMetal1 straps. The
+taps are 10 um square TopMetal1 pin shapes, and the coordinates below are
+their centres in the routed top, from its south-west corner.
 
 ===== ================ ============ ============ =========
 tap   over             VDD x (um)   VSS x (um)   y (um)
@@ -49,10 +194,75 @@ tap   over             VDD x (um)   VSS x (um)   y (um)
 4     partition 3      4,735.2      4,695.2      502.7
 ===== ================ ============ ============ =========
 
-Origin is the block's south-west corner.
+The supply pins also contain the west region's TopMetal1 straps (13 shapes of
+VDD and 12 of VSS, 10 um wide), which the chip grid may take as well.
+
+The static IR limit is 2% of 1.2 V per rail from the chip grid to any cell,
+at 1.25 times the larger of full-load and shift power. It is split between
+the levels, because a cell in a partition sees the top's drop at the
+partition's pins plus its own. Sign-off measures at the workload's own power,
+so its locked figure is each share divided by 1.25.
+
+========= ============== ================== ========================
+level     share          at 1.2 V           locked sign-off figure
+========= ============== ================== ========================
+dqm_port  1.2%           14.4 mV            0.96%
+dqm_top   0.8%           9.6 mV             0.64%
+========= ============== ================== ========================
+
+The shares are requirements. The project's check (``check_ir``) feeds each
+level at its taps only, at 1.25 times the larger power, with the shift
+activity from the chain simulation. Sign-off feeds every TopMetal1 shape of
+the supply pins at the workload's power. Measured:
+
+========================================= ============= ============= ============= =============
+run                                       func VDD      func VSS      shift VDD     shift VSS
+========================================= ============= ============= ============= =============
+dqm_port, ``check_ir``                    11.06 mV      10.52 mV      10.30 mV      10.45 mV
+                                          0.92%         0.88%         0.86%         0.87%
+dqm_top, ``check_ir``                     18.20 mV      17.09 mV      22.47 mV      18.19 mV
+                                          1.52%         1.42%         1.87%         1.52%
+dqm_port, sign-off ``dqm_port_full13``    5.38 mV       5.65 mV       --            --
+                                          0.45%         0.47%
+dqm_top, sign-off ``dqm_top_full9``       1.96 mV       1.31 mV       --            --
+                                          0.16%         0.11%
+========================================= ============= ============= ============= =============
+
+The partition holds its share in both runs. The top holds its locked figure
+in sign-off but is about twice over its share in the project's check (see
+Known limitations). The workload's power is 163.3 mW for the whole block and
+32.8 mW for one partition (sign-off, typical corner, func). The project's
+check analysed the top at 27.4 mW of its own logic and a partition at
+32.7 mW, both 1.25 times the func power of the workload.
+
+Test interface
+--------------
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``0001``. ``tdo`` changes on the falling edge of ``tck``. The board
+drives ``tms`` and ``tdi`` on the falling edge and samples ``tdo`` on the
+rising one (budgets in the pin table).
+
+================ ====== ===================================================
+instruction      code   data register
+================ ====== ===================================================
+``EXTEST``       0000   boundary scan, drives the outputs from its cells
+``IDCODE``       0001   identification, 32 bits, 0x0D0A_0001
+``SAMPLE``       0010   boundary scan (SAMPLE/PRELOAD)
+``SCAN``         1000   bypass, and test mode while it is current
+``BIST_START``   1001   bypass, and BIST starts at Run-Test/Idle
+``BIST_STATUS``  1010   18 bits, ``{done, running, fail[15:0]}``, ``fail[0]`` first
+``BYPASS``       1111   bypass, as is every unused code
+================ ====== ===================================================
+
+The identification code 0x0D0A_0001 has version 0, part number 0xD0A0 and a
+manufacturer field of zero.
 
 Boundary scan
--------------
+~~~~~~~~~~~~~
 
 The boundary-scan register has 353 cells, 164 input cells followed by 189
 output cells. Cell 0 is next to ``tdi`` and cell 352 next to ``tdo``. Within
@@ -88,58 +298,77 @@ cells   port                  direction
 
 In Shift-DR the first bit out on ``tdo`` is cell 352, and to load a pattern
 the value for cell 352 is shifted in first. The clocks, the resets, the TAP
-pins, ``test_clk`` and the scan pins have no cells. The instruction register
-is 4 bits and captures ``0001``.
+pins, ``test_clk`` and the scan pins have no cells. The BSDL description of
+the block, ``dqm_top.bsd``, is delivered beside these notes.
+
+``check_tap_netlist`` ran IDCODE, BYPASS, the 353-cell register and EXTEST on
+all 189 outputs on the routed netlists, and passed.
 
 Scan chains
------------
+~~~~~~~~~~~
 
 There are 20 chains, four per shift group, on ``scan_in[19:0]`` and
 ``scan_out[19:0]`` at the west edge. Group ``g`` uses bits ``4g`` to
-``4g + 3``.
+``4g + 3``. The lengths were traced in the routed netlists by
+``check_scan_shift``, 18,860 flops in all.
 
-===== ============ ===========================
-group logic        ``scan_in``/``scan_out`` bits
-===== ============ ===========================
-0     top          3:0
-1     partition 0  7:4
-2     partition 1  11:8
-3     partition 2  15:12
-4     partition 3  19:16
-===== ============ ===========================
+===== ============ ======= ================================ ====================
+group logic        bits    flops per chain                  load (test_clk)
+===== ============ ======= ================================ ====================
+0     top          3:0     850, 850, 850, 850               4,250 cycles
+1     partition 0  7:4     966, 966, 966, 967               4,835 cycles
+2     partition 1  11:8    966, 966, 966, 967               4,835 cycles
+3     partition 2  15:12   966, 966, 966, 967               4,835 cycles
+4     partition 3  19:16   966, 966, 966, 967               4,835 cycles
+===== ============ ======= ================================ ====================
 
 In shift the groups take one ``test_clk`` edge in turn, top first, so every
-chain moves one bit per five ``test_clk`` cycles. A chain of ``L`` flops
-needs ``5 L`` cycles to load, and the tester applies ``scan_in`` and reads
-``scan_out`` of group ``g`` around that group's edge. In capture every group
-takes every edge.
+chain moves one bit per five cycles and a chain of ``L`` flops needs ``5 L``
+cycles to load. A full load takes 967 rounds, 4,835 cycles or 48.35 us at
+100 MHz. A one-hot ring on ``test_clk`` opens the groups' clock gates. It has
+no reset, and every edge with ``scan_en`` low loads it so that group 0 takes
+the first edge after ``scan_en`` rises. The sequence per pattern is then:
 
-Entering test mode
-------------------
+1. With ``scan_en`` low, give at least one ``test_clk`` edge.
+2. Raise ``scan_en``. Edge ``5k + 1`` of the shift clocks group 0, edge
+   ``5k + 2`` group 1, and so on to group 4 at edge ``5k + 5``.
+3. Apply ``scan_in`` of group ``g`` before that group's edge and read its
+   ``scan_out`` after it, within the budgets of the pin table.
+4. Lower ``scan_en`` for the capture edges, where every group takes every
+   edge.
 
-Test mode is set by the TAP's ``SCAN`` instruction (code ``1000``) and lasts
-while it is the current instruction. The clock muxes are switched by test
-mode and are not glitch-free, so ``clk``, ``pclk`` and ``test_clk`` must be
-stopped while it changes.
+The group edges reach their flops at least 9.27 ns apart at the slow corner
+(``check_shift_edges``, group 4 to group 0 of the next round), against the
+required 1.5 ns. ``check_scan_shift`` shifted a pattern through all 20 chains
+with the real sequencer on the routed netlists, 1,031 rounds, and passed.
 
-1. Hold ``trst_n`` high and stop ``clk``, ``pclk`` and ``test_clk``.
-2. From Test-Logic-Reset, clock ``tms`` 0, 1, 1, 0, 0 to reach Shift-IR.
-3. Shift ``0001`` into ``tdi``, bit 0 first, with ``tms`` high on the last
-   bit, then ``tms`` 1 (Update-IR) and 0 (Run-Test/Idle). Test mode is set
-   at Update-IR.
-4. Start ``test_clk``. In test mode ``rst_n`` and ``presetn`` reach the flops
-   directly, so hold them high except where a pattern drives them.
-5. Shift with ``scan_en`` high and capture with it low.
-6. To leave, stop ``test_clk`` and then load another instruction, pulse
-   ``trst_n``, or hold ``tms`` high for five ``tck`` cycles.
+BIST
+~~~~
+
+BIST runs March C- over all sixteen SRAMs. It is started by writing 1 to bit
+0 of ``BIST_CTRL``, or by loading ``BIST_START`` and going to
+Run-Test/Idle. The controller starts on the rising edge of that request, so
+staying in Run-Test/Idle does not start it again. A start while BIST runs is
+ignored.
+
+The controller stops ingress, holds every ``deq_ready`` low and drains every
+list to the drop port, each descriptor counted as a drop. Once the datapath
+has been idle for 32 cycles it tests the memories, and at the end it resets
+the core as ``rst_n`` does, except for the result. The result stays readable
+in ``STATUS`` (bit 8 running, bit 9 done) and ``BIST_FAIL`` over APB, and in
+``BIST_STATUS`` through the TAP.
+
+With empty lists BIST takes 2,663 ``clk`` cycles (17.0 us) from
+``BIST_START`` at Run-Test/Idle to the core reset, measured on the routed
+netlists by ``check_bist_netlist``, which passed with no fail bit. The March
+elements themselves take 2,560 of those cycles, ten operations on each of
+the 256 addresses. With descriptors queued the
+drain adds time, which depends on the lists and on ``drop_ready``.
 
 Software sequence after BIST
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-BIST is started by writing 1 to bit 0 of ``BIST_CTRL`` or by the TAP's
-``BIST_START``. The block stops ingress, drains every list to the drop port
-and tests all sixteen SRAMs. At the end it resets the core, and the memories
-then hold test patterns. Software then:
+The memories hold test patterns after BIST, so software then:
 
 1. Polls ``STATUS`` until bit 9 (BIST done) is set. An access that meets the
    core reset at the end of BIST completes with ``apb_pslverr`` and is
@@ -154,3 +383,40 @@ then hold test patterns. Software then:
 ``CONTROL.ingress_enable`` comes out of every core reset clear, including the
 reset at the end of BIST, so ``in_ready`` stays low until software has
 rewritten the configuration and opened ingress.
+
+Known limitations
+-----------------
+
+- The outline is 5.27:1 against 5:1, and the top's own area is 55.9% used
+  against 62% (``check_utilization``, listed as a known miss). The die takes
+  the die-area goal (5,325,826 of 5,340,000 um2) at the height that the
+  partitions, corridor and strip need. A 5:1 outline within that area leaves
+  the west region too narrow for its SRAMs and logic, and three such
+  floorplans failed global routing.
+- The top's static IR drop in the project's check is 18.2 mV in func and
+  22.5 mV in shift against its 9.6 mV share, worst in the logic channel
+  between the upright SRAMs and at the bucket SRAM, which are fed around
+  the SRAM columns from the west region's one tap. Sign-off's IR check,
+  which feeds every TopMetal1 shape of the supply pins, passes at 0.16%. A chip grid
+  that also lands on the west region's TopMetal1 straps comes closer to
+  sign-off's feed, but no analysis has been made with the chip grid as the
+  chip will draw it, and no fix was tried in this release.
+- A burst of minimum frames to one port holds the other ports below rate.
+  The bench's ``burst`` run measures 108 cycles per enqueue on port 1 against
+  105 (sign-off ``dqm_top_full9``).
+- Faults that survive the mutant runs: #9, #20, #29, #31 and #104 in the
+  partition (``dqm_port_full13``), and #23, #24 and #106 at the top
+  (``dqm_top_full9``). #23 and #24 are the shift group enables, which only
+  the gate probe of ``make test`` catches. #106 (the TAP's test-mode flop
+  without reset) ends test mode at the next falling ``tck`` edge instead of
+  at the fall of ``trst_n``, which no pin shows while every clock is stopped
+  during a test-mode change, as required above.
+- The netlist simulations run on the kit's functional cell models without
+  delays. Timing rests on static timing and on sign-off.
+- ``make signoff`` was not run on a clean checkout into an empty build for
+  this release. The layouts were built from the committed files over the
+  previous build folder, and the rebuild reproduced the routed databases
+  exactly.
+- The testbench's own weak points (the ``throughput`` run paced by the
+  dispatcher rather than the walk, and checks that reach inside the design
+  and so run in ``make test`` only) are listed in Uelzen-DQM, Open.
