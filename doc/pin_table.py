@@ -134,8 +134,8 @@ def read_sdc_clocks(path):
     relations = []
     stack = []
     for raw in Path(path).read_text().splitlines():
-        line = raw.split("#", 1)[0].strip() if raw.lstrip().startswith("#") else raw.strip()
-        if not line:
+        line = raw.strip()
+        if not line or line.startswith("#"):
             continue
 
         # Branches on the functional modes
