@@ -285,6 +285,7 @@ signoff: final
 # The project's own checks of what sign-off does not measure
 include tests/bsdl/bsdl.mk
 include tests/checks.mk
+include doc/pin_table.mk
 include tests/formal/formal.mk
 include tests/sim/sdf.mk
 
