@@ -284,6 +284,7 @@ signoff: final
 
 # The project's own checks of what sign-off does not measure
 include tests/checks.mk
+include tests/timing_model.mk
 include tests/formal/formal.mk
 
 # Commands of tools/tools.mk, for a check that they are installed
