@@ -286,6 +286,7 @@ signoff: final
 include tests/bsdl/bsdl.mk
 include tests/checks.mk
 include doc/pin_table.mk
+include tests/timing_model.mk
 include tests/formal/formal.mk
 include tests/sim/sdf.mk
 
