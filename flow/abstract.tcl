@@ -1,4 +1,4 @@
-# Abstract and timing view of the partition for the top, one corner a session
+# Abstract and timing views of a level, one corner a session
 #
 # With several corners loaded the fast view takes the slow corner's
 # clock-to-output, which hides hold misses at the top, so each corner is
@@ -47,46 +47,87 @@ if {$corner eq "slow"} {
   # The level's TopMetal1 holds only its supply straps, which are pins. The
   # abstract covers the whole layer with one obstruction all the same, which
   # the router at the top reads as a short against every strap. The
-  # obstruction is written again as the gaps between the straps, each kept
+  # obstruction is written again as the area outside the straps, each kept
   # a spacing clear of them.
+  #
+  # The partition's straps run the height of its core, so each clears its
+  # whole column. At the top the feeders, the upright SRAM straps and the
+  # partitions' straps share TopMetal1 with the pins, which are the west
+  # region's straps and the 10 um tap squares on the partitions' straps.
+  # Each pin there clears only its own box and the spacing round it.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set strap_layer [[ord::get_db_tech] findLayer TopMetal1]
   set clearance [$strap_layer getSpacing]
-  set straps {}
+  set die [$block getDieArea]
+  set clears {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
       continue
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] eq $strap_layer} {
-          lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        if {[$box getTechLayer] ne $strap_layer} {
+          continue
         }
+        if {$uses_partition} {
+          set low [expr {max([$die yMin], [$box yMin] - $clearance)}]
+          set high [expr {min([$die yMax], [$box yMax] + $clearance)}]
+        } else {
+          set low [$die yMin]
+          set high [$die yMax]
+        }
+        lappend clears [list [expr {[$box xMin] - $clearance}] $low [expr {[$box xMax] + $clearance}] $high]
       }
     }
   }
-  if {[llength $straps] == 0} {
+  if {[llength $clears] == 0} {
     error "abstract: no supply strap of $level on TopMetal1"
   }
-  set die [$block getDieArea]
-  set gaps {}
-  set from [$die xMin]
-  foreach strap [lsort -integer -index 0 $straps] {
-    lassign $strap low high
-    if {$low > $from} {
-      lappend gaps [list $from $low]
-    }
-    set from [expr {max($from, $high)}]
+
+  # Free y ranges of each x slab between the cleared boxes' edges, and
+  # neighbouring slabs with the same ranges joined into one
+  set edges [list [$die xMin] [$die xMax]]
+  foreach clear $clears {
+    lassign $clear llx lly urx ury
+    lappend edges [expr {max([$die xMin], min([$die xMax], $llx))}] [expr {max([$die xMin], min([$die xMax], $urx))}]
   }
-  if {$from < [$die xMax]} {
-    lappend gaps [list $from [$die xMax]]
+  set edges [lsort -integer -unique $edges]
+  set columns {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set taken {}
+    foreach clear $clears {
+      lassign $clear llx lly urx ury
+      if {$llx < $right && $urx > $left} {
+        lappend taken [list $lly $ury]
+      }
+    }
+    set free {}
+    set from [$die yMin]
+    foreach range [lsort -integer -index 0 $taken] {
+      lassign $range low high
+      if {$low > $from} {
+        lappend free [list $from $low]
+      }
+      set from [expr {max($from, $high)}]
+    }
+    if {$from < [$die yMax]} {
+      lappend free [list $from [$die yMax]]
+    }
+    if {[llength $columns] > 0 && [lindex $columns end 1] == $left && [lindex $columns end 2] eq $free} {
+      lset columns end 1 $right
+    } else {
+      lappend columns [list $left $right $free]
+    }
   }
   set gap_rects {}
-  foreach gap $gaps {
-    lassign $gap low high
-    lappend gap_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($low) / $dbu}] \
-      [expr {double([$die yMin]) / $dbu}] [expr {double($high) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  foreach column $columns {
+    lassign $column left right free
+    foreach range $free {
+      lassign $range low high
+      lappend gap_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] \
+        [expr {double($low) / $dbu}] [expr {double($right) / $dbu}] [expr {double($high) / $dbu}]]
+    }
   }
 
   set file [open $views/$level.lef]
