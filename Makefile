@@ -285,6 +285,7 @@ signoff: final
 # The project's own checks of what sign-off does not measure
 include tests/checks.mk
 include tests/formal/formal.mk
+include flow/handoff.mk
 
 # Commands of tools/tools.mk, for a check that they are installed
 tool-commands:

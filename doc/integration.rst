@@ -9,7 +9,10 @@ and power.
 Views
 -----
 
-Every view is built by ``make`` from the repository.
+Every view is built by ``make`` from the repository. ``make handoff-views``
+gathers both levels' views from the routed build into ``build/handoff``,
+checks each LEF's pins against the routed DEF and writes a manifest with the
+size and SHA-256 sum of every file.
 
 =============== ===================================== =====================================
 view            dqm_top                               dqm_port
