@@ -289,6 +289,7 @@ include doc/pin_table.mk
 include tests/timing_model.mk
 include tests/formal/formal.mk
 include tests/sim/sdf.mk
+include flow/handoff.mk
 
 # Commands of tools/tools.mk, for a check that they are installed
 tool-commands:
