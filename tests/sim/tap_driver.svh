@@ -1,6 +1,8 @@
 // TAP master tasks for the netlist testbenches
 
-// Opcodes of the BIST run. The tap run takes every opcode from the BSDL.
+// Opcodes of the scan shift and BIST runs. The tap run takes every opcode
+// from the BSDL.
+localparam logic [3:0] SCAN = 4'b1000;
 localparam logic [3:0] BIST_START = 4'b1001;
 localparam logic [3:0] BIST_STATUS = 4'b1010;
 
