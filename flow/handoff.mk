@@ -27,19 +27,20 @@ handoff-copy-$(1): $(BUILD)/$(1)/final.v
 	  cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && \
 	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$(1)/final_$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done)
 
-# Abstract and timing models, one corner a session as for the top's own
-# views of the partition
-handoff-abstract-$(1):
-	$$(call stage,$(BUILD)/$(1)/handoff/abstract.stamp,flow/abstract.tcl flow/common.tcl flow/$(1)/settings.tcl \
-	  constraints/$(1).sdc $(BUILD)/$(1)/eco.odb $(3),,\
+# Abstract and timing models from the sign-off parasitics, one corner a
+# session. The top's partition is timed from the partition views that its
+# layout used.
+handoff-abstract-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/final_$(corner).spef)
+	$$(call stage,$(BUILD)/$(1)/handoff/abstract.stamp,flow/handoff/views.tcl flow/common.tcl flow/$(1)/settings.tcl \
+	  constraints/$(1).sdc $(BUILD)/$(1)/eco.odb $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/final_$(corner).spef) $(3),,\
 	  $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib),\
 	  mkdir -p $(HANDOFF)/$(1) && \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    start=$$$$(date +%s); \
-	    LEVEL=$(1) THREADS=$(THREADS) DQM_MODE=func BUILD=$(BUILD)/$(1) CORNER=$$$$corner ABSTRACT_STAGE=eco \
-	    VIEWS_DIR=$(BUILD)/$(1)/handoff IN_ODB=$(BUILD)/$(1)/eco.odb $(2) \
-	    $$(PNR) -exit flow/abstract.tcl > $(BUILD)/$(1)/handoff/abstract_$$$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/handoff/abstract_$$$$corner.log; exit 1; }; \
+	    LEVEL=$(1) THREADS=$(THREADS) DQM_MODE=func BUILD=$(BUILD)/$(1) CORNER=$$$$corner \
+	    VIEWS_DIR=$(BUILD)/$(1)/handoff IN_ODB=$(BUILD)/$(1)/eco.odb SPEF_FILE=$(BUILD)/$(1)/final_$$$$corner.spef $(2) \
+	    $$(PNR) -exit flow/handoff/views.tcl > $(BUILD)/$(1)/handoff/views_$$$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/handoff/views_$$$$corner.log; exit 1; }; \
 	    echo "$(1) $$$$corner corner: $$$$(( $$$$(date +%s) - start )) s"; \
 	    cp $(BUILD)/$(1)/handoff/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/; \
 	  done && \
