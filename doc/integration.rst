@@ -45,7 +45,15 @@ DEF                 routed                                  routed
 
 The SPEF files come from one extraction with the kit's nominal rules. The
 slow and fast files scale its capacitance by 1.12 and 0.88, as sign-off does,
-and every via takes its resistance from the technology LEF.
+and every via takes its resistance from the technology LEF. The Liberty views
+of both levels are timed on the same SPEF files, one corner at a time.
+
+A Liberty view cannot hold a ``set_max_delay -ignore_clock_latency``. The
+arcs of a port path under such a bound (the resets, the scan inputs into
+``pclk`` and the boundary-scan captures on ``tck``) still count the clock
+latency that the bound leaves out, and at the slow corner the top's view
+shows 0.5 to 4.7 ns more slack on them than the routed block. These paths
+must be timed on the routed block with its SPEF.
 
 Pins
 ----

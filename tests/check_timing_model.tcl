@@ -10,8 +10,10 @@ source [file join [file dirname [info script]] check_common.tcl]
 # folded into its arcs at the slew and load of the characterization. Each
 # moves a port path by a few picoseconds, and timed on the parasitics that
 # the model was written from, the routed top and the model agree within
-# 10 ps on every clk and pclk port path. 25 ps leaves room for that and
-# still catches a table that is stale or misread by far less than a gate.
+# 10 ps on all but a few clk and pclk port paths. The worst are the scan
+# inputs, whose port nets carry about 0.11 pF of wire to the first hold
+# buffer. 25 ps leaves room for that and still catches a table that is stale
+# or misread by far less than a gate.
 set tolerance 0.025
 
 proc env_or {name default} {
@@ -43,12 +45,132 @@ proc corner_libraries {corner} {
 proc read_top_sdc {} {
   global root_dir
   set ::env(DQM_MODE) func
-  read_sdc [require_file $root_dir/constraints/dqm_top.sdc]
+  record_latency_bounds {
+    read_sdc [require_file $root_dir/constraints/dqm_top.sdc]
+  }
   set_propagated_clock [all_clocks]
 }
 
-# Worst slack of every port path, by port and the clock at its end.
-# Clock sources are left out, since their paths are the clock's own.
+# A timing model cannot hold a set_max_delay -ignore_clock_latency, so the
+# model's arcs for a path under such a bound carry the clock latency that the
+# bound leaves out (about 4 ns on the tck captures of the pins). The SDC's
+# path delays are recorded while it is read, and every path that the timer
+# reports as bounded by a path delay is matched against them by its start
+# and end, taking the match of the highest SDC priority.
+proc record_latency_bounds {body} {
+  set ::path_delays {}
+  foreach command {set_max_delay set_min_delay} {
+    rename ::$command ::bound_$command
+    proc ::$command args [string map [list @COMMAND@ $command] {
+      record_latency_bound @COMMAND@ $args
+      ::bound_@COMMAND@ {*}$args
+    }]
+  }
+  set status [catch {uplevel 1 $body} message]
+  foreach command {set_max_delay set_min_delay} {
+    rename ::$command {}
+    rename ::bound_$command ::$command
+  }
+  if {$status} {
+    return -code error $message
+  }
+}
+
+proc record_latency_bound {command arguments} {
+  set text "$command $arguments"
+  for {set level [expr {[info frame] - 1}]} {$level > 0} {incr level -1} {
+    set frame [info frame $level]
+    if {[dict exists $frame cmd] && [regexp "^$command\\s" [dict get $frame cmd]]} {
+      set text [dict get $frame cmd]
+      break
+    }
+  }
+  set bound [dict create kind [dict get {set_max_delay max set_min_delay min} $command] text $text \
+    ignores_latency [expr {"-ignore_clock_latency" in $arguments}] priority 0 from {} to {}]
+  for {set at 0} {$at < [llength $arguments]} {incr at} {
+    set argument [lindex $arguments $at]
+    switch -- $argument {
+      -from - -rise_from - -fall_from { set side from }
+      -to - -rise_to - -fall_to { set side to }
+      -through - -rise_through - -fall_through {
+        error "cannot match the paths of '$text', which has $argument"
+      }
+      default { continue }
+    }
+    incr at
+    foreach object [lindex $arguments $at] {
+      if {![regexp {_p_(Clock|Port|Pin|Instance)$} $object -> type]} {
+        error "cannot resolve '$object' in '$text'"
+      }
+      set name [expr {$type eq "Clock" ? [get_property $object name] : [get_full_name $object]}]
+      dict lappend bound $side [list $type $name]
+
+      # SDC priority: a pin, port or instance ahead of a clock, -from ahead of -to
+      set weight [dict get {from {Clock 8 Port 64 Pin 64 Instance 64} to {Clock 4 Port 32 Pin 32 Instance 32}} $side $type]
+      dict set bound priority [expr {[dict get $bound priority] | $weight}]
+    }
+  }
+  lappend ::path_delays $bound
+}
+
+# Text of the latency bound that a path lies under, or "" where it lies
+# under none
+proc path_latency_bound {path kind} {
+  if {![$path is_path_delay]} {
+    return ""
+  }
+  set ends {}
+  foreach side {from to} point {startpoint endpoint} {
+    set pin [get_property $path $point]
+    set clock [get_property $path ${point}_clock]
+    set instance ""
+    catch {set instance [get_full_name [get_cells -quiet -of_objects $pin]]}
+    dict set ends $side [dict create \
+      Clock [expr {$clock eq "" ? "" : [get_property $clock name]}] \
+      Port [get_full_name $pin] Pin [get_full_name $pin] Instance $instance]
+  }
+  set chosen {}
+  foreach bound $::path_delays {
+    if {[dict get $bound kind] ne $kind} {
+      continue
+    }
+    if {$chosen ne "" && [dict get $bound priority] <= [dict get $chosen priority]} {
+      continue
+    }
+    set matches 1
+    foreach side {from to} {
+      set objects [dict get $bound $side]
+      if {[llength $objects] == 0} {
+        continue
+      }
+      set found 0
+      foreach object $objects {
+        lassign $object type name
+        if {[dict get $ends $side $type] eq $name} {
+          set found 1
+          break
+        }
+      }
+      set matches [expr {$matches && $found}]
+    }
+    if {$matches} {
+      set chosen $bound
+    }
+  }
+  if {$chosen eq ""} {
+    error "the path from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]\
+      is bounded by a path delay that matches none of the SDC's"
+  }
+  if {![dict get $chosen ignores_latency]} {
+    return ""
+  }
+  return [dict get $chosen text]
+}
+
+# Worst slack of every port path, by port and the clock at its end, over
+# the paths that lie under no latency bound. A pair whose every path lies
+# under one is returned apart, with that bound. Clock sources are left out,
+# since their paths are the clock's own.
 proc port_slacks {kind} {
   set clock_sources {}
   foreach clock [all_clocks] {
@@ -58,6 +180,7 @@ proc port_slacks {kind} {
   }
 
   set slacks [dict create]
+  set bounded [dict create]
   foreach direction {input output} {
     set ports [expr {$direction eq "input" ? [all_inputs] : [all_outputs]}]
     foreach port $ports {
@@ -76,13 +199,21 @@ proc port_slacks {kind} {
         set clock [get_property $path endpoint_clock]
         set clock_name [expr {$clock eq "" ? "unclocked" : [get_property $clock name]}]
         set key [list $name $clock_name]
-        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
-          dict set slacks $key $slack
+        set bound [path_latency_bound $path $kind]
+        if {$bound eq ""} {
+          if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+            dict set slacks $key $slack
+          }
+        } elseif {![dict exists $bounded $key] || $slack < [lindex [dict get $bounded $key] 0]} {
+          dict set bounded $key [list $slack $bound]
         }
       }
     }
   }
-  return $slacks
+  foreach key [dict keys $slacks] {
+    dict unset bounded $key
+  }
+  return [list $slacks $bounded]
 }
 
 # One model instance, every pin wired to a wrapper port of the same name
@@ -166,10 +297,16 @@ proc model_sdc_empty {command arguments} {
   return 0
 }
 
-proc save_slacks {slacks path} {
+# One line a pair: port, clock and slack, and for a pair under a latency
+# bound the bound's command as a fourth field
+proc save_slacks {slacks bounded path} {
   set file [open $path.part w]
   dict for {key slack} $slacks {
     puts $file [format "%s %s %.4f" {*}$key $slack]
+  }
+  dict for {key entry} $bounded {
+    lassign $entry slack bound
+    puts $file [list {*}$key [format %.4f $slack] $bound]
   }
   close $file
   file rename -force $path.part $path
@@ -178,18 +315,23 @@ proc save_slacks {slacks path} {
 proc load_slacks {path} {
   set file [open [require_file $path]]
   set slacks [dict create]
+  set bounded [dict create]
   foreach line [split [read $file] \n] {
     if {[string trim $line] eq ""} {
       continue
     }
-    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+    if {[catch {llength $line} fields] || $fields ni {3 4} || ![string is double -strict [lindex $line 2]]} {
       close $file
       error "cannot parse '$line' in $path"
     }
-    dict set slacks [lrange $line 0 1] [lindex $line 2]
+    if {$fields == 3} {
+      dict set slacks [lrange $line 0 1] [lindex $line 2]
+    } else {
+      dict set bounded [lrange $line 0 1] [lrange $line 2 3]
+    }
   }
   close $file
-  return $slacks
+  return [list $slacks $bounded]
 }
 
 run_check check_timing_model {
@@ -201,18 +343,19 @@ run_check check_timing_model {
     read_db [require_file $build_dir/dqm_top/eco.odb]
     read_spef [require_file $build_dir/dqm_top/final_$corner.spef]
     read_top_sdc
-    set slacks [port_slacks $kind]
+    lassign [port_slacks $kind] slacks bounded
     if {[dict size $slacks] == 0} {
       error "no $check_name path at a port of the routed top ($corner)"
     }
-    save_slacks $slacks $slack_file
-    puts [format "SLACKS %s: %d port and clock pairs of the routed top, %s %s" $slack_file [dict size $slacks] $check_name $corner]
+    save_slacks $slacks $bounded $slack_file
+    puts [format "SLACKS %s: %d port and clock pairs of the routed top and %d under a latency bound, %s %s" \
+      $slack_file [dict size $slacks] [dict size $bounded] $check_name $corner]
     exit 0
   }
 
   # Model in a wrapper
   set model_lib [file normalize [env_or MODEL_LIB $build_dir/handoff/dqm_top/dqm_top_$corner.lib]]
-  set routed [load_slacks $slack_file]
+  lassign [load_slacks $slack_file] routed routed_bounded
   if {[dict size $routed] == 0} {
     error "no routed port path in $slack_file"
   }
@@ -234,14 +377,23 @@ run_check check_timing_model {
   link_design dqm_top_wrapper
 
   set ::env(DQM_MODE) func
-  set skipped [model_sdc [require_file $root_dir/constraints/dqm_top.sdc]]
+  record_latency_bounds {
+    set skipped [model_sdc [require_file $root_dir/constraints/dqm_top.sdc]]
+  }
   set_propagated_clock [all_clocks]
   figure [format "model %s: %d SDC commands on the top's internal objects left out" [file tail $model_lib] $skipped]
 
-  set model [port_slacks $kind]
+  set model [lindex [port_slacks $kind] 0]
   if {[dict size $model] == 0} {
     error "no $check_name path at a port of the model ($corner)"
   }
+
+  # Pairs that the routed top has under a latency bound only
+  dict for {key entry} $routed_bounded {
+    puts [format "NOT COMPARED %s (%s): %s" {*}$key [lindex $entry 1]]
+  }
+  figure [format "not compared %s %s: %d port and clock pairs whose every path lies under a set_max_delay or set_min_delay -ignore_clock_latency" \
+    $check_name $corner [dict size $routed_bounded]]
 
   # Table
   set failures {}
@@ -250,6 +402,9 @@ run_check check_timing_model {
   figure [format "%-20s %-10s %10s %10s %10s" port clock routed model difference]
   foreach key [lsort -dictionary [lsort -unique [concat [dict keys $routed] [dict keys $model]]]] {
     lassign $key port clock
+    if {[dict exists $routed_bounded $key]} {
+      continue
+    }
     if {![dict exists $model $key]} {
       figure [format "%-20s %-10s %10.3f %10s %10s" $port $clock [dict get $routed $key] - -]
       lappend failures "$port ($clock): $check_name path in the routed top only"

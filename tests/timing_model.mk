@@ -26,13 +26,18 @@ $(TIMING_MODEL_LOGS)/routed_%.txt: $(BUILD)/dqm_top/eco.odb $(BUILD)/dqm_top/fin
 timing_model_run = status=0; CORNER=$(1) TIMING_VIEW=model MODEL_LIB=$(2) SLACK_FILE=$(TIMING_MODEL_LOGS)/routed_$(1).txt \
   THREADS=$(THREADS) BUILD=$(BUILD) timeout 1800 $(PNR) -exit tests/check_timing_model.tcl > $(3) 2>&1 || status=$$?
 
-# The full table stays in the log, make shows the summary and the verdict
-check_timing_model: $(TIMING_MODEL_LOGS)/routed_slow.txt $(TIMING_MODEL_LOGS)/routed_fast.txt
+# The models are the hand-off views, which handoff-abstract-dqm_top writes
+# from the routed levels when they are missing or stale
+TIMING_MODELS := handoff-abstract-dqm_top
+
+# The full table and the pairs left out stay in the log, make shows the
+# summary and the verdict
+check_timing_model: $(TIMING_MODEL_LOGS)/routed_slow.txt $(TIMING_MODEL_LOGS)/routed_fast.txt $(TIMING_MODELS)
 	@failed=0; \
 	for corner in slow fast; do \
 	  log=$(TIMING_MODEL_LOGS)/model_$$corner.log; \
 	  $(call timing_model_run,$$corner,$(TIMING_MODEL_DIR)/dqm_top_$$corner.lib,$$log); \
-	  grep -hE '^FIGURE (model|setup|hold) ' $$log | cut -c8- || true; \
+	  grep -hE '^FIGURE (model|setup|hold|not compared) ' $$log | cut -c8- || true; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^CHECK' $$log | tail -n 1 | cut -d' ' -f3)" = PASS ]; then \
 	    grep '^CHECK' $$log | tail -n 1; \
 	  else \
@@ -47,7 +52,8 @@ check_timing_model: $(TIMING_MODEL_LOGS)/routed_slow.txt $(TIMING_MODEL_LOGS)/ro
 # check passes on the unchanged model, and the check must fail naming it.
 SELFTEST_DIR := $(TIMING_MODEL_LOGS)/selftest
 
-check_timing_model_selftest: $(TIMING_MODEL_LOGS)/routed_slow.txt $(TIMING_MODEL_LOGS)/routed_fast.txt tests/timing_model_selftest.py
+check_timing_model_selftest: $(TIMING_MODEL_LOGS)/routed_slow.txt $(TIMING_MODEL_LOGS)/routed_fast.txt $(TIMING_MODELS) \
+  tests/timing_model_selftest.py
 	@mkdir -p $(SELFTEST_DIR)
 	@failed=0; \
 	for test in slow:setup:0.3 fast:delay:-0.3; do \
