@@ -212,12 +212,16 @@ $(eval $(call layout_stage,dqm_port,setup,synth,synth-dqm_port,$(BUILD)/dqm_port
 $(eval $(call layout_stage,dqm_top,setup,synth,synth-dqm_top abstract-dqm_port,$(BUILD)/dqm_top/synth.v $(PORT_VIEW_FILES)))
 $(foreach level,dqm_port dqm_top,$(foreach i,2 3 4 5 6 7,$(eval $(call layout_stage,$(level),$(word $(i),$(LAYOUT_STAGES)),$(word $(i),x $(LAYOUT_STAGES)),$(word $(i),x $(LAYOUT_STAGES))-$(level),$(BUILD)/$(level)/$(word $(i),x $(LAYOUT_STAGES)).odb))))
 
-abstract-dqm_port: $(PORT_ABSTRACT_STAGE)-dqm_port
+# From the routed partition they are timed on its sign-off parasitics.
+PORT_SPEF_FILES := $(if $(filter eco,$(PORT_ABSTRACT_STAGE)),$(foreach corner,slow typ fast,$(BUILD)/dqm_port/final_$(corner).spef))
+
+abstract-dqm_port: $(PORT_ABSTRACT_STAGE)-dqm_port $(PORT_SPEF_FILES)
 	$(call stage,$(BUILD)/dqm_port/abstract.stamp,$(wildcard flow/*.tcl flow/dqm_port/*.tcl) constraints/dqm_port.sdc \
-	  $(BUILD)/dqm_port/$(PORT_ABSTRACT_STAGE).odb,PORT_ABSTRACT_STAGE=$(PORT_ABSTRACT_STAGE),$(PORT_VIEW_FILES),\
+	  $(BUILD)/dqm_port/$(PORT_ABSTRACT_STAGE).odb $(PORT_SPEF_FILES),PORT_ABSTRACT_STAGE=$(PORT_ABSTRACT_STAGE),$(PORT_VIEW_FILES),\
 	  for corner in slow typ fast; do \
 	    LEVEL=dqm_port THREADS=$(THREADS) DQM_MODE=func BUILD=$(BUILD)/dqm_port CORNER=$$corner \
 	    ABSTRACT_STAGE=$(PORT_ABSTRACT_STAGE) IN_ODB=$(BUILD)/dqm_port/$(PORT_ABSTRACT_STAGE).odb \
+	    $(if $(PORT_SPEF_FILES),SPEF_FILE=$(BUILD)/dqm_port/final_$$corner.spef) \
 	    $(PNR) -exit flow/abstract.tcl > $(BUILD)/dqm_port/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/dqm_port/abstract_$$corner.log; exit 1; }; \
 	  done)
@@ -277,10 +281,14 @@ signoff-early: synth
 	signoff run signoff/dqm_port.toml --early $(call early_input,dqm_port)
 	signoff run signoff/dqm_top.toml --early $(call early_input,dqm_top)
 
+# RELEASE=1 applies the release bars, under which nothing may stay open
+RELEASE ?=
+signoff_flags = -j $(THREADS) $(if $(RELEASE),--release)
+
 signoff: final
-	signoff run signoff/dqm_port.toml
-	signoff run signoff/dqm_top.toml
-	$(MAKE) checks
+	signoff run signoff/dqm_port.toml $(signoff_flags)
+	signoff run signoff/dqm_top.toml $(signoff_flags)
+	$(MAKE) -k checks
 
 # The project's own checks of what sign-off does not measure
 include tests/bsdl/bsdl.mk

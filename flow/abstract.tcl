@@ -32,6 +32,13 @@ source $platform/setRC.tcl
 
 if {$stage in {place}} {
   estimate_parasitics -placement
+} elseif {[info exists ::env(SPEF_FILE)]} {
+  # The routed level's views are timed on the parasitics that sign-off and
+  # the flat checks use. On an extraction of this session, with other rules
+  # and no corner scaling, the views read a partition's outputs some tenths
+  # of a ns early at slow, and flat timing of the top then missed an output.
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF_FILE)
 } else {
   set_propagated_clock [all_clocks]
 

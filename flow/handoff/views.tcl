@@ -1,9 +1,8 @@
 # Hand-off abstract and timing view of a level, one corner a session
 #
 # The block is signed off on the parasitics of final_CORNER.spef, so the
-# views handed to the chip are timed on the same files. The top's own layout
-# keeps the partition views of flow/abstract.tcl, because a change to that
-# script reruns the layout of both levels.
+# views handed to the chip are timed on the same files, as are the partition
+# views of flow/abstract.tcl that the top's layout uses.
 #
 # With several corners loaded the fast view takes the slow corner's
 # clock-to-output, which hides hold misses, so each corner is written by a
