@@ -45,6 +45,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "cts: $small_clocks clock nets without a tree buffered"
 
+if {[file exists $flow_dir/$level/cts_finish.tcl]} {
+  source $flow_dir/$level/cts_finish.tcl
+}
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_flow_sdc

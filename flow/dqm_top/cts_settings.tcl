@@ -22,3 +22,6 @@ set clock_root_patterns {
 # Sign-off wants a buffer between every port and its logic. Without this the
 # repairs after the tree hung the TAP's reset synchroniser on trst_n.
 set_opt_config -keep_port_buffers 1
+
+# Inverters between the clock pin and the root mux
+set clock_chain_inverter sg13g2_inv_8
