@@ -91,8 +91,12 @@ check_bist_netlist_timed: $(foreach corner,$(SDF_CORNERS),check_bist_netlist_tim
 check_scan_shift_timed_%: $(SIM_DIR)/chains.f sdf
 	$(call timed_sim,check_scan_shift,scan_shift_tb,$*,$(TIMED_SOURCES) tests/sim/scan_shift_tb.sv -f $(SIM_DIR)/chains.f +strobe_ns=3)
 
-check_tap_netlist_timed_%: sdf
-	$(call timed_sim,check_tap_netlist,tap_bist_tb,$*,$(TIMED_SOURCES) tests/sim/tap_bist_tb.sv +test=tap)
+# The timed TAP run checks every instruction, and the boundary register's
+# order at every sixteenth cell and the last of each kind; the delay-free run
+# checks every cell.
+check_tap_netlist_timed_%: sdf $(BSDL_FACTS)
+	$(call timed_sim,check_tap_netlist,tap_bist_tb,$*,$(TIMED_SOURCES) tests/sim/tap_bist_tb.sv +test=tap \
+	  +bsdl=$(BSDL_FACTS) +cell_stride=16)
 
 check_bist_netlist_timed_%: sdf
 	$(call timed_sim,check_bist_netlist,tap_bist_tb,$*,$(TIMED_SOURCES) tests/sim/tap_bist_tb.sv +test=bist)

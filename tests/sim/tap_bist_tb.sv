@@ -385,6 +385,8 @@ module tap_bist_tb;
     end
   endtask
 
+  int cell_stride = 1;
+
   task automatic check_tap();
     string        path;
     int           length;
@@ -398,6 +400,12 @@ module tap_bist_tb;
     end
     read_facts(path);
     tod_counting = 0;
+
+    // The timed runs walk every cell_stride-th cell and the last, since a
+    // walk through all 353 cells takes tens of minutes with delays
+    if (!$value$plusargs("cell_stride=%d", cell_stride) || cell_stride < 1) begin
+      cell_stride = 1;
+    end
 
     // DEVICE_ID is the register after reset
     if (idcode_bits.len() == 32) begin
@@ -435,7 +443,9 @@ module tap_bist_tb;
     entry = opcode_of("SAMPLE");
     load(entry);
     foreach (input_cells[index]) begin
-      check_input_cell(input_cells[index]);
+      if (index % cell_stride == 0 || index == input_cells.size() - 1) begin
+        check_input_cell(input_cells[index]);
+      end
     end
     in_valid = 0;
     in_data = 72'h5A_1234_5678_9ABC_DEF0_13;
@@ -466,7 +476,9 @@ module tap_bist_tb;
       error("EXTEST does not assert extest");
     end
     foreach (output_cells[index]) begin
-      check_output_cell(output_cells[index]);
+      if (index % cell_stride == 0 || index == output_cells.size() - 1) begin
+        check_output_cell(output_cells[index]);
+      end
     end
 
     // Leaving EXTEST gives the pins back to the core
