@@ -22,9 +22,13 @@ Views
 -----
 
 The views of both levels are written by ``make handoff`` into
-``build/handoff/dqm_top/`` and ``build/handoff/dqm_port/``. Each folder has
-a manifest that lists every file with its size and SHA-256, and the manifest
-is the record of what was handed over.
+``build/handoff/dqm_top/`` and ``build/handoff/dqm_port/``, and
+``build/handoff/MANIFEST`` lists every file with its size and SHA-256 and
+the commit it was built from. The manifest is the record of what was handed
+over. Before it is written, ``check_handoff_pins`` holds each LEF's pins to
+the routed DEF (names, directions, layers, shapes and sides, written to
+``build/handoff/pins.csv``) and ``check_handoff_sdc`` reads each mode's SDC
+alone on the routed block.
 
 =================== ======================================= =====================================
 view                dqm_top                                 dqm_port
@@ -33,10 +37,11 @@ GDS                 merged with the SRAMs and partitions    merged with its thre
 LEF                 abstract with pins and obstructions     abstract, TopMetal1 supply straps as
                                                             pins, obstructions between them
 Liberty             slow (1.08 V, 125 C), typical           the same three corners, from the
-                    (1.20 V, 25 C) and fast (1.32 V,        extracted partition in the func mode
+                    (1.20 V, 25 C) and fast (1.32 V,        routed partition in the func mode
                     -40 C), from the routed block
 netlist             routed Verilog, partitions as           routed Verilog, and a copy with
                     instances, and a copy with supply pins  supply pins
+                    (not run through LVS here)
 SPEF                slow, typical and fast                  slow, typical and fast
 SDC                 one per mode: func, bist, capture,      the same four modes
                     shift
@@ -54,6 +59,11 @@ arcs of a port path under such a bound (the resets, the scan inputs into
 latency that the bound leaves out, and at the slow corner the top's view
 shows 0.5 to 4.7 ns more slack on them than the routed block. These paths
 must be timed on the routed block with its SPEF.
+
+``check_timing_model`` times the routed top and a wrapper around its
+Liberty view with the same constraints and compares the worst slack of
+every port and clock pair, setup at slow and hold at fast, within 25 ps.
+The pairs under such a bound are listed by it and not compared.
 
 Pins
 ----
@@ -306,11 +316,26 @@ cells   port                  direction
 
 In Shift-DR the first bit out on ``tdo`` is cell 352, and to load a pattern
 the value for cell 352 is shifted in first. The clocks, the resets, the TAP
-pins, ``test_clk`` and the scan pins have no cells. The BSDL description of
-the block, ``dqm_top.bsd``, is delivered beside these notes.
+pins, ``test_clk`` and the scan pins have no cells.
 
-``check_tap_netlist`` ran IDCODE, BYPASS, the 353-cell register and EXTEST on
-all 189 outputs on the routed netlists, and passed.
+The BSDL description of the block is doc/dqm_top.bsd, generated from the RTL
+by tests/bsdl/bsdl.py (``make check_bsdl`` fails when the two differ). It
+numbers the cells from ``tdo``, as the standard does, so its cell ``n`` is
+cell ``352 - n`` of the table above: ``apb_pslverr`` is its cell 0 and
+``in_valid`` its cell 352. Input cells are BC_4 and output cells BC_1
+(``output2``). PRELOAD shares SAMPLE's code ``0010``, and the ten unused
+codes act as BYPASS. The ports without cells are declared ``linkage``. The
+chip's own BSDL must map the block's ports to package pins and account for
+those ports, and the manufacturer field of the IDCODE is zero, not a JEDEC
+code.
+
+``check_tap_netlist`` holds the routed netlists to the BSDL: the instruction
+register's length and capture, the register and length of each of the 16
+codes, the IDCODE after reset, and the order of every cell (each input bit
+driven alone and found under SAMPLE at the BSDL's position, and a one walked
+through the output cells under PRELOAD and EXTEST). It reads the BSDL, not
+the RTL, and its self-test (``check_tap_bsdl_selftest``) fails it with two
+cells swapped and with a wrong opcode.
 
 Scan chains
 ~~~~~~~~~~~

@@ -337,13 +337,27 @@ column, and each of those straps runs on past the column's inner end to the
 nearest Metal5 strap of its net, with a via there unless a core strap of the
 same net already lands on it.
 
+Because the columns cut the core's Metal5 straps, the logic between the two
+upright SRAMs was at first fed only from below the columns, and the project's
+IR check read 18 to 22 mV there against the top's 9.6 mV. Metal5 bridges
+(4 um, about one every 40 um of each net) now cross each column from a core
+TopMetal1 strap on one side to one on the other, or from the die's edge.
+Each runs along a row of the column's stacked vias of its own net, whose
+pads join it to the column's straps, and the other net's rows leave 6.6 um
+between them for it. One more VDD strap on Metal4 stands at the west
+region's east end, where the regular straps stopped 45 um short of the
+partition channel.
+
 The chip grid taps each rail five times on the block's centerline: at the
 centre of the west region and at the centre of each partition, on the
 TopMetal1 straps nearest that point. Every partition copy is fed at the same
 point of its own grid. The corridor and the north strip are fed from the west
 region by a pair of wide horizontal TopMetal1 straps each, in the corridor
 20 um a rail (about 4.5 ohm over 4.4 mm), in the strip about 10 um, and their
-load counts in the top's share. The drop counters along the west region's
+load counts in the top's share. The corridor's outer (VSS) feeder runs on
+under the whole west region, where the region's VSS straps drop into it and
+its VDD straps end above it, so it takes its supply from the west tap over
+TopMetal1 rather than through the region's Metal5. The drop counters along the west region's
 north edge cut the strip's core Metal5 straps, so the strip's feeders start
 over the SRAM's east end and take their supply through its own Metal5
 straps.

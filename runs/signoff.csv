@@ -24,16 +24,16 @@ dqm_top,bench_insert_cycles_at_tail_end,17
 dqm_top,bench_port1_cycles_per_enqueue,108
 dqm_top,bench_workload_end_ns,148426
 dqm_top,bench_workload_start_ns,108106
-dqm_top,cell_area_um2,406070
+dqm_top,cell_area_um2,405792
 dqm_top,core_area_um2,5.2762e+06
 dqm_top,die_area_um2,5.32583e+06
-dqm_top,excepted_endpoints,5054
+dqm_top,excepted_endpoints,5038
 dqm_top,exceptions,27
-dqm_top,hold_slack_ns,0.04938
+dqm_top,hold_slack_ns,0.064987
 dqm_top,max_delays_ns,36.4
 dqm_top,period_ns,6.4
-dqm_top,power_mw,163.27
-dqm_top,setup_slack_ns,0.077914
+dqm_top,power_mw,162.87
+dqm_top,setup_slack_ns,0.083451
 dqm_top,synth_cells,14688
 dqm_top,timed_endpoints,37040
-dqm_top,wire_length_um,1.57117e+06
+dqm_top,wire_length_um,1.56269e+06
