@@ -293,10 +293,12 @@ table.
      - medium
      - ``check_ir`` repeats the analysis on the new outline in both modes at
        1.25 times the larger power, with the feeders as drawn.
-     - ``check_ir`` at dqm_top: 18.2 mV (func) and 22.5 mV (shift) against
-       9.6 mV, worst in the logic channel between the upright SRAMs and at
-       the bucket SRAM, which are fed around the columns
-     - open
+     - ``check_ir`` at dqm_top, after Metal5 bridges across the SRAM
+       columns, a VDD strap at the west region's east end and the corridor's
+       VSS feeder run on under the region: 6.55 / 9.01 mV (func VDD / VSS)
+       and 8.31 / 6.18 mV (shift) against 9.6 mV (it read 18.2 and 22.5 mV
+       before)
+     - fixed
    * - F6
      - The shift-stagger rule counts rising edges only. With a 50% test clock
        a group's falling edge comes within 1.5 ns of the next group's rising

@@ -469,3 +469,58 @@ The full runs on the committed layout and bench both end on SIGNOFF PASS:
 surviving, coverage 99.4% / 97.7%, 163.3 mW, IR 0.16% at the workload's
 power). A CI run on a clean clone of a77e483 passed every step in 39
 minutes and rebuilt the top's routed database bit for bit.
+
+Run 18: the west region's power grid, the partition views and release 1.0
+-------------------------------------------------------------------------
+
+The project's IR check of the top read 18.2 mV (func VDD) and 22.5 mV
+(shift VDD) against its 9.6 mV share. A map of the drop by 100 um bins
+showed where: the logic channel between the upright SRAMs sat at a flat
+21 mV, so its own grid was sound but its feed was not. The columns cut the
+core's Metal5 straps, and the channel and the bucket SRAM were fed only from
+below the columns through two 4 um straps. Metal5 bridges now cross each
+column along a row of its own stacked vias (the other net's rows leave
+6.6 um for a 4 um bridge), from a core TopMetal1 strap on one side to one on
+the other. That left two smaller spots: the cells at the region's east end
+hung on up to 58 um of Metal1 rail, since the regular VDD straps on Metal4
+stopped 45 um short of the partition channel, and the corridor's VSS feeder
+took its supply through the region's Metal5. One more VDD strap stands at
+the region's end, and the corridor's VSS feeder runs on under the whole
+region, where the VSS straps drop into it and the VDD straps end above it.
+
+=====================  ============  ============  ============  ============
+check_ir, dqm_top      func VDD      func VSS      shift VDD     shift VSS
+=====================  ============  ============  ============  ============
+before (56da073)       18.20 mV      17.09 mV      22.47 mV      18.19 mV
+bridges only           13.66 mV      12.72 mV       8.35 mV       8.66 mV
+all three (b93b31b)     6.55 mV       9.01 mV       8.31 mV       6.18 mV
+=====================  ============  ============  ============  ============
+
+On that layout flat timing missed ``deq_ready[3]`` by 0.100 ns at slow while
+the top's own view passed. The partition's views for the top were timed on
+an extraction of their own session, with other rules and no corner scaling,
+which read the partition's outputs early. Written from the routed
+partition's sign-off SPEF, they show its clock tree 0.07 ns later, and the
+top's ECO then closed the path (flat +0.023 ns). The partition's layout
+rebuilt bit for bit.
+
+The tree builder then gave the top 5.295 ns of flat insertion against the
+5.1 ns limit: the chain of six single-load inverters from the ``clk`` pin to
+the root mux had one inv_1 on 0.07 pF of wire, 0.36 ns alone, and the root
+mux was reached at 1.26 ns against 0.75 ns before. A hook after the tree
+sizes that chain at inv_8. Since every register hangs below it, the skew
+does not change.
+
+=====================================  =============  =============
+flat checks, slow corner               before         after (b93b31b)
+=====================================  =============  =============
+clock insertion / skew                 5.295 / 0.368  4.521 / 0.330
+setup (flat)                           +0.023 ns      +0.091 ns
+hold (flat, fast)                      +0.051 ns      +0.065 ns
+=====================================  =============  =============
+
+The first release run of the top on the bridged layout (``dqm_top_rel2``,
+before the clock-chain hook) passed every check but ``record``, whose
+``excepted_endpoints`` read 5,038 against 5,054 recorded. The figures were
+written again by run ``dqm_top_record3`` on the final layout. The
+partition's release run ``dqm_port_rel1`` ended on SIGNOFF PASS.

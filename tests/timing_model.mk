@@ -67,7 +67,7 @@ check_timing_model_selftest: $(TIMING_MODEL_LOGS)/routed_slow.txt $(TIMING_MODEL
 	    || { echo "CHECK check_timing_model_selftest FAIL: no pin to change in $$model"; failed=1; continue; }; \
 	  log=$(SELFTEST_DIR)/changed_$$corner.log; \
 	  $(call timing_model_run,$$corner,$$changed,$$log); \
-	  grep -h '^CHECK' $$log | tail -n 1; \
+	  echo "changed copy: $$(grep -h '^CHECK' $$log | tail -n 1 | cut -d' ' -f2-)"; \
 	  if [ $$status -ne 0 ] && [ "$$(grep '^CHECK' $$log | tail -n 1 | cut -d' ' -f3)" = FAIL: ] \
 	     && grep -F "FAILING $$pin (" $$log; then \
 	    echo "$$corner: $$kind of $$pin moved by $$shift ns, seen to fail"; \
