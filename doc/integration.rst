@@ -11,12 +11,12 @@ The buffer manager connects on the south edge under the west region, the four
 MACs on the north edge above their partitions, and clocks, resets, APB and
 test on the west edge.
 
-Both levels of this release end on SIGNOFF PASS, the partition in run
-``dqm_port_full13`` and the top, with its DRC and LVS, in run
-``dqm_top_full9`` (layout of 56da073). The project's own checks (``make
-checks``) were run on the same routed levels. Below, a figure marked as a
-requirement comes from the specification or the locked limits, and every
-measured figure names the run or check that produced it.
+Both levels of release 1.0 end on SIGNOFF PASS under the release bars, in
+the runs of ``make signoff RELEASE=1`` on a clean checkout (Uelzen-DQM
+release 1.0), and the project's own checks (``make checks``) were run on the
+same routed levels. Below, a figure marked as a requirement comes from the
+specification or the locked limits, and every measured figure names the run
+or check that produced it.
 
 Views
 -----
@@ -97,20 +97,20 @@ clock        frequency  period    drives
 These periods are requirements. The block is timed with 0.2 ns of setup and
 0.05 ns of hold uncertainty on every clock and 5% on-chip variation, so the
 chip's jitter on each clock must stay within that uncertainty. Port budgets
-count from the mean clock arrival at the block's registers, which sign-off
-measured in run ``dqm_top_full9``:
+count from the mean clock arrival at the block's port registers, which
+sign-off measured in the release run of the top:
 
 ============ ============ ============ ============
 clock        slow (ns)    typical (ns) fast (ns)
 ============ ============ ============ ============
-``clk``      3.90         2.45         1.63
-``pclk``     0.77         0.48         0.32
-``tck``      4.59         2.93         2.02
-``test_clk`` 3.86         2.40         1.58
+``clk``      4.10         2.55         1.68
+``pclk``     0.62         0.39         0.27
+``tck``      4.14         2.63         1.81
+``test_clk`` 4.22         2.62         1.72
 ============ ============ ============ ============
 
-Over all 18,777 ``clk`` flops of both levels the insertion is at most 4.47 ns
-and the skew 0.34 ns at the slow corner (``check_clock_tree``, func), against
+Over all 18,777 ``clk`` flops of both levels the insertion is at most 4.52 ns
+and the skew 0.33 ns at the slow corner (``check_clock_tree``, func), against
 the plan's 5.1 ns and 0.7 ns.
 
 The block has four modes:
@@ -189,7 +189,7 @@ Power
 -----
 
 The block routes on Metal1 to TopMetal1 and draws nothing on TopMetal2
-(0 um of TopMetal2 wire in sign-off ``dqm_top_full9``, and no TopMetal2
+(no net above TopMetal1 in the release run of the top, and no TopMetal2
 shape in the routed DEF). TopMetal2 belongs to the chip. Over the block the
 chip's TopMetal2 keeps the kit's rules, at least 2.00 um of space (TM2.b)
 and, as the kit recommends, 5.00 um between lines of which one is wider than
@@ -238,20 +238,21 @@ run                                       func VDD      func VSS      shift VDD 
 ========================================= ============= ============= ============= =============
 dqm_port, ``check_ir``                    11.06 mV      10.52 mV      10.30 mV      10.45 mV
                                           0.92%         0.88%         0.86%         0.87%
-dqm_top, ``check_ir``                     18.20 mV      17.09 mV      22.47 mV      18.19 mV
-                                          1.52%         1.42%         1.87%         1.52%
-dqm_port, sign-off ``dqm_port_full13``    5.38 mV       5.65 mV       --            --
+dqm_top, ``check_ir``                     6.55 mV       9.01 mV       8.31 mV       6.18 mV
+                                          0.55%         0.75%         0.69%         0.52%
+dqm_port, sign-off (release run)          5.38 mV       5.65 mV       --            --
                                           0.45%         0.47%
-dqm_top, sign-off ``dqm_top_full9``       1.96 mV       1.31 mV       --            --
-                                          0.16%         0.11%
+dqm_top, sign-off (release run)           1.37 mV       1.23 mV       --            --
+                                          0.11%         0.10%
 ========================================= ============= ============= ============= =============
 
-The partition holds its share in both runs. The top holds its locked figure
-in sign-off but is about twice over its share in the project's check (see
-Known limitations). The workload's power is 163.3 mW for the whole block and
+Both levels hold their shares in both runs. Within the west region the
+chip grid's one tap feeds the logic between the upright SRAMs over Metal5
+bridges across the SRAM columns, and the corridor's VSS feeder runs under the
+whole region. The workload's power is 162.9 mW for the whole block and
 32.8 mW for one partition (sign-off, typical corner, func). The project's
-check analysed the top at 27.4 mW of its own logic and a partition at
-32.7 mW, both 1.25 times the func power of the workload.
+check analysed the top at 1.25 times the func power of its own logic and a
+partition at 32.7 mW.
 
 Test interface
 --------------
@@ -370,7 +371,7 @@ the first edge after ``scan_en`` rises. The sequence per pattern is then:
 4. Lower ``scan_en`` for the capture edges, where every group takes every
    edge.
 
-The group edges reach their flops at least 9.27 ns apart at the slow corner
+The group edges reach their flops at least 9.28 ns apart at the slow corner
 (``check_shift_edges``, group 4 to group 0 of the next round), against the
 required 1.5 ns. ``check_scan_shift`` shifted a pattern through all 20 chains
 with the real sequencer on the routed netlists, 1,031 rounds, and passed.
@@ -421,35 +422,29 @@ Known limitations
 -----------------
 
 - The outline is 5.27:1 against 5:1, and the top's own area is 55.9% used
-  against 62% (``check_utilization``, listed as a known miss). The die takes
-  the die-area goal (5,325,826 of 5,340,000 um2) at the height that the
-  partitions, corridor and strip need. A 5:1 outline within that area leaves
-  the west region too narrow for its SRAMs and logic, and three such
+  against 62% (``check_utilization`` fails, listed as a known miss). The die
+  takes the die-area goal (5,325,826 of 5,340,000 um2) at the height that
+  the partitions, corridor and strip need. A 5:1 outline within that area
+  leaves the west region too narrow for its SRAMs and logic, and three such
   floorplans failed global routing.
-- The top's static IR drop in the project's check is 18.2 mV in func and
-  22.5 mV in shift against its 9.6 mV share, worst in the logic channel
-  between the upright SRAMs and at the bucket SRAM, which are fed around
-  the SRAM columns from the west region's one tap. Sign-off's IR check,
-  which feeds every TopMetal1 shape of the supply pins, passes at 0.16%. A chip grid
-  that also lands on the west region's TopMetal1 straps comes closer to
-  sign-off's feed, but no analysis has been made with the chip grid as the
-  chip will draw it, and no fix was tried in this release.
 - A burst of minimum frames to one port holds the other ports below rate.
   The bench's ``burst`` run measures 108 cycles per enqueue on port 1 against
-  105 (sign-off ``dqm_top_full9``).
+  105 (sign-off, every run of this release).
 - Faults that survive the mutant runs: #9, #20, #29, #31 and #104 in the
-  partition (``dqm_port_full13``), and #23, #24 and #106 at the top
-  (``dqm_top_full9``). #23 and #24 are the shift group enables, which only
-  the gate probe of ``make test`` catches. #106 (the TAP's test-mode flop
-  without reset) ends test mode at the next falling ``tck`` edge instead of
-  at the fall of ``trst_n``, which no pin shows while every clock is stopped
-  during a test-mode change, as required above.
-- The netlist simulations run on the kit's functional cell models without
-  delays. Timing rests on static timing and on sign-off.
-- ``make signoff`` was not run on a clean checkout into an empty build for
-  this release. The layouts were built from the committed files over the
-  previous build folder, and the rebuild reproduced the routed databases
-  exactly.
+  partition, and #23, #24 and #106 at the top. #23 and #24 are the shift
+  group enables, which only the gate probe of ``make test`` catches. #106
+  (the TAP's test-mode flop without reset) ends test mode at the next
+  falling ``tck`` edge instead of at the fall of ``trst_n``, which no pin
+  shows while every clock is stopped during a test-mode change, as required
+  above.
+- The timed netlist simulations take the cells' and the wires' delays from
+  SDF at slow and fast, each partition copy annotated at its own scope, but
+  not the top's wires into the partitions' pins (728 nets, up to 157 ps at
+  slow), and no on-chip derate. The timed TAP run checks the boundary order
+  at every sixteenth cell, the delay-free run at every cell.
+- The top's Liberty view cannot hold the latency-free bounds (see Views).
+- The netlists with supply pins have not been through LVS here, and the
+  BSDL has not been read by an independent BSDL checker.
 - The testbench's own weak points (the ``throughput`` run paced by the
   dispatcher rather than the walk, and checks that reach inside the design
-  and so run in ``make test`` only) are listed in Uelzen-DQM, Open.
+  and so run in ``make test`` only) are listed in the README under Open.
