@@ -524,3 +524,11 @@ before the clock-chain hook) passed every check but ``record``, whose
 ``excepted_endpoints`` read 5,038 against 5,054 recorded. The figures were
 written again by run ``dqm_top_record3`` on the final layout. The
 partition's release run ``dqm_port_rel1`` ended on SIGNOFF PASS.
+
+``make signoff RELEASE=1 THREADS=8`` on a clean checkout of 67fb3f9 into an
+empty build folder then took 89.6 minutes: it laid out both levels (the
+routed databases and DEF equal the work's bit for bit), ended on SIGNOFF
+PASS at both levels under the release bars, and ran every project check, of
+which only the top's utilization failed (55.87%). ``make handoff`` wrote the
+31 views and the manifest in 6 s. A CI run on a clean clone of 8730298
+passed every step in 35.5 minutes, beside other work.
