@@ -123,6 +123,10 @@ Known limitations
   limit.
 - The netlist with supply pins has not been through LVS here, and the BSDL
   has not been read by an independent BSDL checker.
+- The release runs leave out the kit's extra DRC rules at this size. The
+  released top passed them in run ``dqm_top_drc_extra`` (main and extra
+  rules, 3,728 s), and the partition, whose layout is unchanged, in run
+  ``dqm_port_full13``.
 
 Rebuilding
 ----------

@@ -532,3 +532,5 @@ PASS at both levels under the release bars, and ran every project check, of
 which only the top's utilization failed (55.87%). ``make handoff`` wrote the
 31 views and the manifest in 6 s. A CI run on a clean clone of 8730298
 passed every step in 35.5 minutes, beside other work.
+The kit's extra DRC rules, which release runs leave out at this size, passed
+on the released top in run ``dqm_top_drc_extra`` (``--only drc``, 3,728 s).
