@@ -258,8 +258,19 @@ module dqm_port #(
   logic [7:0]  key_flow;
   logic        decide_grant;
   logic        commit_grant;
-  logic        insert_holds_node;
+  logic [1:0]  insert_holds_nodes;
+  logic [8:0]  pending_count;
   logic        insert_idle;
+  logic        append_request;
+  logic [7:0]  append_node;
+  logic [47:0] append_word;
+  logic        append_link;
+  logic [7:0]  append_previous;
+  logic        append_grant;
+  logic        pending_read_request;
+  logic [7:0]  pending_read_address;
+  logic        pending_read_grant;
+  logic        pending_data_valid;
 
   dqm_port_insert u_insert (
     .clk                 (clk),
@@ -280,6 +291,17 @@ module dqm_port #(
     .drop_request        (insert_drop_request),
     .drop_data           (insert_drop_data),
     .drop_grant          (insert_drop_grant),
+    .append_request      (append_request),
+    .append_node         (append_node),
+    .append_word         (append_word),
+    .append_link         (append_link),
+    .append_previous     (append_previous),
+    .append_grant        (append_grant),
+    .pending_read_request (pending_read_request),
+    .pending_read_address (pending_read_address),
+    .pending_read_grant  (pending_read_grant),
+    .pending_data_valid  (pending_data_valid),
+    .pending_data        (link_word),
     .cache_full          (cache_full),
     .cache_last_deadline (cache_last_deadline),
     .front_valid         (front_valid),
@@ -292,7 +314,8 @@ module dqm_port #(
     .key_flow            (key_flow),
     .decide_grant        (decide_grant),
     .commit_grant        (commit_grant),
-    .holds_node          (insert_holds_node),
+    .holds_nodes         (insert_holds_nodes),
+    .pending_count       (pending_count),
     .idle                (insert_idle)
   );
 
@@ -356,6 +379,16 @@ module dqm_port #(
     .pop_address         (pop_address),
     .pop_grant           (pop_grant),
     .pop_data_valid      (pop_data_valid),
+    .append_request      (append_request),
+    .append_node         (append_node),
+    .append_word         (append_word),
+    .append_link         (append_link),
+    .append_previous     (append_previous),
+    .append_grant        (append_grant),
+    .pending_read_request (pending_read_request),
+    .pending_read_address (pending_read_address),
+    .pending_read_grant  (pending_read_grant),
+    .pending_data_valid  (pending_data_valid),
     .renew_slot          (renew_slot),
     .renew_read          (renew_read),
     .renew_read_address  (renew_read_address),
@@ -582,10 +615,10 @@ module dqm_port #(
     end
   end
 
-  // Every node is in the cache, the tail, the free pool or on its way
-  // between them
+  // Every node is in the cache, the tail, the pending list, the free pool
+  // or on its way between them
   port_nodes_conserved: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
-    ($countones(cache_occupied) + tail_count + free_count + insert_holds_node + cache_insert_valid + free_valid) == 256);
+    ($countones(cache_occupied) + tail_count + pending_count + free_count + 9'(insert_holds_nodes) + cache_insert_valid + free_valid) == 256);
 `endif
 
 endmodule

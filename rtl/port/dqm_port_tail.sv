@@ -52,6 +52,18 @@ module dqm_port_tail (
   output logic        pop_grant,
   output logic        pop_data_valid,
 
+  // Pending list
+  input  logic        append_request,
+  input  logic [7:0]  append_node,
+  input  logic [47:0] append_word,
+  input  logic        append_link,
+  input  logic [7:0]  append_previous,
+  output logic        append_grant,
+  input  logic        pending_read_request,
+  input  logic [7:0]  pending_read_address,
+  output logic        pending_read_grant,
+  output logic        pending_data_valid,
+
   // Skip renewal
   output logic        renew_slot,
   input  logic        renew_read,
@@ -89,6 +101,7 @@ module dqm_port_tail (
   localparam logic [2:0] READ_REFILL = 3'd2;
   localparam logic [2:0] READ_POP = 3'd3;
   localparam logic [2:0] READ_RENEW = 3'd4;
+  localparam logic [2:0] READ_PENDING = 3'd5;
 
   localparam logic [47:0] MASK_ALL = {48{1'b1}};
   localparam logic [47:0] MASK_NEXT = {8'hff, 40'd0};
@@ -140,6 +153,14 @@ module dqm_port_tail (
   logic        refill_read_busy;
   logic [7:0]  refill_address;
   logic        boundary_busy;
+
+  // Pending list writes
+  logic        append1_pending;
+  logic [7:0]  append1_address;
+  logic [47:0] append1_word;
+  logic        append2_pending;
+  logic [7:0]  append2_address;
+  logic [7:0]  append2_next;
 
   // Walker
   logic        walk_active;
@@ -214,16 +235,31 @@ module dqm_port_tail (
   logic choose_refill;
   logic choose_push;
   logic choose_pop;
+  logic choose_append1;
+  logic choose_append2;
+  logic choose_pending;
+  logic boundary_slot;
 
+  // Pending words belong to nodes outside the list, so their accesses never
+  // meet a boundary, walk or free-list access on one word. Their own order
+  // holds because an append is taken only with both of its writes done and
+  // the pending read waits for them.
   assign slot_free = !(walk_active && !walk_read);
   assign choose_write1 = slot_free && write1_pending;
   assign choose_write2 = slot_free && !write1_pending && write2_pending;
   assign choose_refill = slot_free && !write1_pending && !write2_pending && refill_read_pending;
-  assign choose_push = slot_free && !boundary_busy && push_request;
-  assign choose_pop = slot_free && !boundary_busy && !push_request && pop_request;
+  assign boundary_slot = slot_free && !write1_pending && !write2_pending && !refill_read_pending;
+  assign choose_append1 = boundary_slot && append1_pending;
+  assign choose_append2 = boundary_slot && !append1_pending && append2_pending;
+  assign choose_push = boundary_slot && !append1_pending && !append2_pending && !boundary_busy && push_request;
+  assign choose_pop = boundary_slot && !append1_pending && !append2_pending && !boundary_busy && !push_request && pop_request;
+  assign choose_pending = boundary_slot && !append1_pending && !append2_pending && !(!boundary_busy && (push_request || pop_request))
+                          && enable && pending_read_request;
 
   assign push_grant = choose_push;
   assign pop_grant = choose_pop;
+  assign pending_read_grant = choose_pending;
+  assign append_grant = enable && append_request && !append1_pending && !append2_pending;
 
   logic        port_link_men;
   logic        port_link_wen;
@@ -248,9 +284,9 @@ module dqm_port_tail (
       port_skip_din <= 48'd0;
       read_kind <= READ_NONE;
     end else begin
-      port_link_men <= choose_write1 || choose_write2 || choose_refill || choose_push || choose_pop;
-      port_link_wen <= choose_write1 || choose_write2 || choose_push;
-      port_link_mask <= choose_write1 ? MASK_ALL : MASK_NEXT;
+      port_link_men <= choose_write1 || choose_write2 || choose_refill || choose_append1 || choose_append2 || choose_push || choose_pop || choose_pending;
+      port_link_wen <= choose_write1 || choose_write2 || choose_append1 || choose_append2 || choose_push;
+      port_link_mask <= (choose_write1 || choose_append1) ? MASK_ALL : MASK_NEXT;
       if (choose_write1) begin
         port_link_address <= write1_address;
         port_link_din <= write1_link;
@@ -259,6 +295,14 @@ module dqm_port_tail (
         port_link_din <= {write2_next, 40'd0};
       end else if (choose_refill) begin
         port_link_address <= refill_address;
+      end else if (choose_append1) begin
+        port_link_address <= append1_address;
+        port_link_din <= append1_word;
+      end else if (choose_append2) begin
+        port_link_address <= append2_address;
+        port_link_din <= {append2_next, 40'd0};
+      end else if (choose_pending) begin
+        port_link_address <= pending_read_address;
       end else if (choose_push) begin
         port_link_address <= push_address;
         port_link_din <= {push_next, 40'd0};
@@ -277,6 +321,8 @@ module dqm_port_tail (
         read_kind <= READ_REFILL;
       end else if (choose_pop) begin
         read_kind <= READ_POP;
+      end else if (choose_pending) begin
+        read_kind <= READ_PENDING;
       end else begin
         read_kind <= READ_NONE;
       end
@@ -321,6 +367,35 @@ module dqm_port_tail (
 
   assign pop_data_valid = (read_kind_word == READ_POP);
   assign renew_data_valid = (read_kind_word == READ_RENEW);
+  assign pending_data_valid = (read_kind_word == READ_PENDING);
+
+  // Pending list writes: the node's own word, then its predecessor's next
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      append1_pending <= 1'b0;
+      append1_address <= 8'd0;
+      append1_word <= 48'd0;
+      append2_pending <= 1'b0;
+      append2_address <= 8'd0;
+      append2_next <= 8'd0;
+    end else begin
+      if (append_grant) begin
+        append1_pending <= 1'b1;
+        append1_address <= append_node;
+        append1_word <= append_word;
+        append2_pending <= append_link;
+        append2_address <= append_previous;
+        append2_next <= append_node;
+      end else begin
+        if (choose_append1) begin
+          append1_pending <= 1'b0;
+        end
+        if (choose_append2) begin
+          append2_pending <= 1'b0;
+        end
+      end
+    end
+  end
 
   // Boundary and walker state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -498,7 +573,7 @@ module dqm_port_tail (
     end
   end
 
-  assign idle = !walk_active && !commit_pending && !boundary_busy;
+  assign idle = !walk_active && !commit_pending && !boundary_busy && !append1_pending && !append2_pending;
 
 `ifndef SYNTHESIS
   // The checks arm at the first reset, because a simulation of the
