@@ -142,8 +142,8 @@ Port ``p`` decides expiry on the time of day ``p + 3`` cycles after
 ``tod_time`` is taken at the pins. Expiry can therefore happen up to 6 cycles
 (38.4 ns) after the deadline at the pins.
 
-A list holds at most 256 descriptors. A descriptor admitted to a full list is
-dropped with its handle. Drops of all causes (policing, full list, expiry and
+A list holds at most 256 descriptors, counting those admitted and not yet
+placed. A descriptor admitted to a full list is dropped with its handle. Drops of all causes (policing, full list, expiry and
 drain for BIST) are merged onto ``drop_*``, in no fixed order between causes,
 and each is counted in the drop counter of its flow. No handle is lost
 however long ``drop_ready`` stays low: the block stops taking descriptors
@@ -154,7 +154,17 @@ Ordering within a port
 ----------------------
 
 The list is ordered by deadline, and descriptors with equal deadlines leave
-in the order in which they were admitted. Where a dequeue, an insert and an
+in the order in which they were admitted. A port places its admitted
+descriptors into its list one at a time, in the order admitted, and a request
+returns the earliest descriptor of the list. A descriptor that is admitted but
+not yet placed can therefore be overtaken by a later deadline. Descriptor
+``k`` of a port is in the list no later than ``max(a(k) + 30, l(k-1)) + 100``
+cycles, where ``a(k)`` is the cycle in which it was taken at the ingress pins
+and ``l(k-1)`` the cycle by which the descriptor admitted to the same port
+before it was in the list. A port whose descriptors are admitted at least
+100 cycles apart thus places each within 130 cycles of its admission. A port
+offered more than it can place can hold up to 256 descriptors admitted and
+not yet placed. Where a dequeue, an insert and an
 expiry meet in one cycle, the outcome is as if the request were taken first,
 then the insert, then expiry in the next cycle. A descriptor admitted at the
 same edge at which a request is accepted is never the one returned by that
@@ -351,8 +361,11 @@ one register. The dispatcher holds four credits per port. Each partition
 returns its four initial credits after reset, 16 cycles after its own
 synchroniser releases, which is longer than any difference between the
 release of the partitions and the dispatcher. After that it returns a credit
-whenever an input buffer entry is freed: by an insert into its list, or, for a
-descriptor that finds the list full, once the drop chain has taken its handle.
+whenever an input buffer entry is freed: as soon as a free node takes the
+descriptor, whether or not the port is still placing earlier ones, or, for a
+descriptor that finds every node in use, once the drop chain has taken its
+handle. Nodes of descriptors that are taken and not yet placed count as in
+use.
 
 The credit chain is the OR of ``credit_in`` and the partition's own bit, one
 register per hop. The drop chain has a two-entry skid buffer per hop and
