@@ -143,7 +143,8 @@ Port ``p`` decides expiry on the time of day ``p + 3`` cycles after
 (38.4 ns) after the deadline at the pins.
 
 A list holds at most 256 descriptors, counting those admitted and not yet
-placed. A descriptor admitted to a full list is dropped with its handle. Drops of all causes (policing, full list, expiry and
+placed. A descriptor admitted to a full list, or to a port with 64
+descriptors not yet placed, is dropped with its handle. Drops of all causes (policing, full list, expiry and
 drain for BIST) are merged onto ``drop_*``, in no fixed order between causes,
 and each is counted in the drop counter of its flow. No handle is lost
 however long ``drop_ready`` stays low: the block stops taking descriptors
@@ -158,13 +159,13 @@ in the order in which they were admitted. A port places its admitted
 descriptors into its list one at a time, in the order admitted, and a request
 returns the earliest descriptor of the list. A descriptor that is admitted but
 not yet placed can therefore be overtaken by a later deadline. Descriptor
-``k`` of a port is in the list no later than ``max(a(k) + 30, l(k-1)) + 100``
+``k`` of a port is in the list no later than ``max(a(k) + 40, l(k-1)) + 110``
 cycles, where ``a(k)`` is the cycle in which it was taken at the ingress pins
 and ``l(k-1)`` the cycle by which the descriptor admitted to the same port
 before it was in the list. A port whose descriptors are admitted at least
-100 cycles apart thus places each within 130 cycles of its admission. A port
-offered more than it can place can hold up to 256 descriptors admitted and
-not yet placed. Where a dequeue, an insert and an
+110 cycles apart thus places each within 150 cycles of its admission. A port
+holds at most 64 descriptors admitted and not yet placed, and drops one that
+arrives while 64 wait. Where a dequeue, an insert and an
 expiry meet in one cycle, the outcome is as if the request were taken first,
 then the insert, then expiry in the next cycle. A descriptor admitted at the
 same edge at which a request is accepted is never the one returned by that

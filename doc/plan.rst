@@ -162,8 +162,15 @@ For example, three inputs send minimum frames to port 0, one every 35 cycles,
 while each of its inserts walks for about 70 cycles. Port 0 accepts each one
 within a few cycles and its pending list grows by about one node per 100
 cycles, so its credits keep coming back and port 1's descriptors behind it on
-the single ingress stream are never held. Once port 0 has all 256 nodes in
-use, counting its pending ones, its descriptors are full-list drops.
+the single ingress stream are never held.
+
+A port keeps at most 64 descriptors pending. One that arrives with 64
+waiting is dropped like a full-list drop, so a port that stays overloaded
+loses its excess rather than its order: nothing waits for more than 64
+placements, about 7,000 cycles (45 us). Short bursts above the rate fit,
+since a port at its rate places one descriptor every 100 cycles or less
+and 64 pending descriptors are the excess of four inputs sending to one
+port for over 2,000 cycles.
 
 Pending descriptors are not yet in the list, so a dequeue can return a later
 deadline ahead of one that waits, just as it could ahead of one in the input
@@ -172,7 +179,7 @@ interface states the placement bound that holds in every case, and the bench
 checks the order against it.
 
 **Full list.** A descriptor that finds 256 nodes in use, counting pending
-ones, is not accepted. It goes to the drop chain, is counted, and its credit
+ones, or 64 descriptors pending, is not accepted. It goes to the drop chain, is counted, and its credit
 is returned (see Special cases for when).
 
 Chains between partitions
@@ -433,8 +440,11 @@ every queued buffer is returned before the SRAMs are overwritten.
 **A burst to one port.** A port that is offered more than it can place
 fills its pending list and then drops, but it never holds its credits for
 longer than an accept takes. Its own descriptors wait in the pending list up
-to about 256 placements, and one whose deadline passes there is evicted once
-it is placed, since it is then the earliest of the list. A port offered at
+to 64 placements, and one whose deadline passes there is evicted once it is
+placed, since it is then the earliest of the list. While BIST drains the
+lists the renewal pass stops, so the placements of up to 64 pending
+descriptors can walk longer than at the rate. The drain waits for them, and
+BIST starts later by that much. A port offered at
 most its rate is not affected by what the others are offered. The ``burst``
 run measures port 1's enqueue rate while three inputs send to port 0.
 
@@ -852,18 +862,29 @@ measures the bound with full lists and every insert walking to the tail's
 end, at ``HEAD_DEPTH`` 16 and 48, against the limit of 105.
 
 A pending descriptor costs two more link writes at accept and one link read
-at placement. At or below the rate the key is handed over and none of them
-happens. A port offered more than its rate spends them out of the renewal
-pass's share: one accept every 15 cycles (the dispatcher's fastest pace)
-takes 14 slots a frame of the 66 that the walk leaves.
+at placement. A port at its rate hands most keys straight over, but
+descriptors that bunch on the shared ingress stream go through the pending
+list. At the dispatcher's fastest pace to one port (one accept every 13
+cycles, eight a frame) the pending accesses take 24 of the 66 slots that the
+walk leaves, and the renewal pass then gets fewer than the 30 a frame that
+the table gives it. Its pass over a full tail then takes longer, up to ten
+placements lengthen a span before it is renewed, and a walk can reach about
+82 cycles at ``HEAD_DEPTH`` 16. At the rate, with no more than one accept a
+frame, the table above holds.
 
-One placement takes the pending read (at most 8 cycles with the SRAM's two
-cycles of latency behind a boundary write or a free-list access), the
-boundary grant (at most 6), the walk (78) and the commit grant (at most 6),
-so a port places a descriptor at least every 98 cycles while it has any
-pending. The interface rounds this to 100 cycles, and adds the 30 cycles
-from the ingress pins to the partition's accept stage for a descriptor that
-finds nothing ahead of it.
+One placement from the pending list takes the pending read (up to 8 cycles
+with the SRAM's two cycles of latency behind the boundary's writes and a
+queued append), the boundary grant (up to 8, with one refill ahead of it),
+the walk (up to 82) and the commit grant (up to 6), about 104 cycles in the
+worst case. Each dequeue or expiry in between can add a refill of about 6
+cycles ahead of the boundary grant. The interface states 110 cycles a
+placement. A descriptor that finds nothing ahead of it also waits for the
+dispatcher (up to two engine operations of 13 cycles each), the enqueue
+chain (up to 5), the accept stage (up to 14 when its node comes from the
+free list) and its own placement, for which the interface adds 40 cycles.
+These are counts from the RTL, not a proof; the bench checks every dequeue's
+order against the bound and fails a run where a descriptor that the bound
+says is placed is overtaken.
 
 Time lag and expiry
 ~~~~~~~~~~~~~~~~~~~
