@@ -6,7 +6,8 @@ set link    [find_macro [dict get $sram_roles link]]
 set payload [find_macro [dict get $sram_roles payload]]
 
 # The width is that of the north row with the egress channel between its SRAMs,
-# and the height brings cells and macros to the target utilization.
+# and the height brings cells and macros to the target utilization, up to the
+# height that the top allows.
 set skip_width     [microns [[$skip getMaster] getWidth]]
 set skip_height    [microns [[$skip getMaster] getHeight]]
 set payload_width  [microns [[$payload getMaster] getWidth]]
@@ -15,6 +16,7 @@ set link_height    [microns [[$link getMaster] getHeight]]
 
 set core_width  [snap_up [expr {$skip_width + $egress_channel + $payload_width}] $site_width]
 set core_height [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_width}] $row_height]
+set core_height [expr {min($core_height, $max_core_rows * $row_height)}]
 set core_llx $core_margin_x
 set core_lly $core_margin_y
 set core_urx [expr {$core_llx + $core_width}]

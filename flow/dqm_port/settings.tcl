@@ -4,6 +4,9 @@ set uses_partition 0
 
 # floorplan
 set utilization 0.62
+# The top's die-area limit leaves the partitions 243 rows of core (918.54 um).
+# A partition whose cells need more stays at that height and runs fuller.
+set max_core_rows 243
 set sram_halo 20.0
 set egress_channel 60.0
 set core_margin_x 4.80
