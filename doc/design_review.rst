@@ -5,8 +5,10 @@ This table records the result of reviewing the plan against the requirements
 before design work began. Each finding came with a concrete failing case,
 worked through the plan step by step. Rows R1 to R11 are from the review of
 the architecture, rows S1 to S6 from a second reading of the specification
-(Uelzen-DQM plan), and rows F1 to F6 from the review of the top's second
-floorplan (upright SRAMs in a narrower west region). The fixes are in the specification and,
+(Uelzen-DQM plan), rows F1 to F6 from the review of the top's second
+floorplan (upright SRAMs in a narrower west region), and rows P1 to P11 from
+the review of the accept and place stages that fix S6, which was made on the
+written change before the RTL was changed. The fixes are in the specification and,
 where they show at the pins, in the Uelzen-DQM interface.
 
 The "covered by" column names what tests each case in the tree as it is now.
@@ -243,11 +245,13 @@ table.
        cycles an insert, so port 0 runs out of credits and holds port 1 to
        one enqueue per about 210 cycles.
      - medium
-     - None in this revision. A pending list in SRAM that returns credits on
-       arrival would cure it.
-     - ``burst`` run measures port 1's rate without a limit, 108 cycles an
-       enqueue against 105 (``bench_port1_cycles_per_enqueue``)
-     - open
+     - The partition accepts a descriptor as soon as a node is free and
+       returns its credit then. Descriptors that the place stage cannot take
+       yet wait in a pending list threaded through the link SRAM (plan,
+       Accept and place).
+     - ``burst`` run: port 1 enqueues every 105 cycles while port 0 is
+       offered three times its rate (it measured 108 before)
+     - fixed
    * - F1
      - In the second floorplan the top's own area is at 55% of 1,237,037 um2
        (685,338 um2 of cells and SRAMs), 6.6 points under 62%. 62% would need
@@ -310,3 +314,105 @@ table.
        insertion delays.
      - ``check_shift_edges`` (rising edges only)
      - open
+   * - P1
+     - The pending list holds one node X and its word is being read. An
+       append then writes ``link[X].next``, and that write can land after
+       X has been placed and its word rewritten, or after X was dequeued and
+       pushed on the free list, which links the tail or the free list into
+       the pending list.
+     - high
+     - The accept stage never writes behind a node whose read is chosen or
+       in flight, from the cycle the read is chosen to the cycle its word
+       arrives. It records the appended node in a register, which becomes
+       the next first node.
+     - ``burst`` and ``full`` runs, which keep a backlog at port 0, with the
+       node conservation assertion of the partition. How often an append met
+       a read in flight was not counted.
+     - fixed
+   * - P2
+     - The bench's model took a descriptor as placed once four later ones
+       of its port were admitted, or after 2,000 cycles. Credits now come
+       back at accept, so both rules would report false order errors.
+     - high
+     - The model uses the placement bound of the interface (Ordering within
+       a port) and allows a drop at the backlog limit.
+     - every run's order checks
+     - fixed
+   * - P3
+     - The first placement bound left out the walk of a descriptor handed
+       straight over, and the refills that rank ahead of a placement.
+     - high
+     - The plan counts each step from the RTL (Walk bound and SRAM budget)
+       and the interface states 40 cycles to the accept stage and 110 a
+       placement. These are counts, not a proof.
+     - every run's order checks, which fail where a descriptor that the
+       bound says is placed is overtaken. The bench does not print the
+       largest placement time it sees.
+     - fixed in the specification
+   * - P4
+     - Without a limit, a port offered three times its rate holds some 190
+       descriptors pending, and each waits about 19,000 cycles unsorted, for
+       milliseconds after the overload ends.
+     - high
+     - A port drops a descriptor that arrives while 64 are pending, as for
+       a full list, so no descriptor waits more than 64 placements.
+     - the model allows such drops. No run drives a port past 64 pending.
+     - fixed in the specification
+   * - P5
+     - Appends and pending reads take SRAM slots from the renewal pass, so
+       spans grow and the walk bound of 78 cycles does not hold when one
+       port takes a descriptor every 13 cycles.
+     - medium
+     - The plan gives the pending accesses and a walk of up to 82 cycles
+       at ``HEAD_DEPTH`` 16 in that case, and 110 cycles a placement.
+     - none: no run offers one port a descriptor every 13 cycles with a
+       full tail and checks the walk
+     - open
+   * - P6
+     - A placement from the pending list takes up to about 104 cycles, so a
+       backlog at a port at its rate drains only slowly.
+     - medium
+     - None in this revision. Reading the next pending word during the walk
+       would save the read's latency.
+     - none
+     - open
+   * - P7
+     - A key handed over before its payload write could reach entry 0 and
+       be dequeued with a stale handle.
+     - medium
+     - The accept stage hands over or appends only after the payload write
+       is granted.
+     - every run's handle checks
+     - fixed
+   * - P8
+     - A hand-over in the cycle a pending read is chosen or returns would
+       place a later descriptor ahead of a pending one.
+     - medium
+     - A hand-over needs the place stage idle and the pending list empty.
+       An RTL assertion checks it.
+     - RTL assertion ``insert_no_handover_past_pending`` in every run
+     - fixed
+   * - P9
+     - BIST could start with descriptors pending. Renewal stops while the
+       lists drain, so pending placements walk unrenewed spans.
+     - medium
+     - The port's idle status needs both stages idle, the pending list
+       empty and no append queued. The drain waits for the placements.
+     - ``bist`` run, which offers traffic across each start. Whether a
+       backlog stood at a start was not counted.
+     - fixed
+   * - P10
+     - An expired pending descriptor is not seen by expiry until placed.
+     - low
+     - It is the earliest of the list once placed and is evicted then. The
+       interface gives the later of the two bounds.
+     - ``full`` and ``time`` runs' expiry checks
+     - fixed in the specification
+   * - P11
+     - The RTL was frozen, and the change adds about 190 flops to a
+       partition at 65.6%.
+     - low
+     - The partition stays at the height that the top's die area allows and
+       runs at 67% after routing (plan, Area and outline).
+     - ``check_utilization``
+     - fixed

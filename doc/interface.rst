@@ -140,7 +140,8 @@ at that edge. Expiry looks at the new entry 0 from the next cycle on.
 
 Port ``p`` decides expiry on the time of day ``p + 3`` cycles after
 ``tod_time`` is taken at the pins. Expiry can therefore happen up to 6 cycles
-(38.4 ns) after the deadline at the pins.
+(38.4 ns) after the deadline at the pins, or after the descriptor is placed
+in its list (see Ordering within a port), whichever is later.
 
 A list holds at most 256 descriptors, counting those admitted and not yet
 placed. A descriptor admitted to a full list, or to a port with 64
