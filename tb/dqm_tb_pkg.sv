@@ -38,6 +38,9 @@ package dqm_tb_pkg;
   // same port have been taken, because the dispatcher holds four credits per
   // port. LATENCY_MAX only backs that rule up for a port that goes quiet.
   localparam longint LATENCY_MAX = 2000;
+  localparam longint PLACE_FIRST = 40;
+  localparam longint PLACE_EACH = 110;
+  localparam int BACKLOG_LIMIT = 64;
   localparam int EGRESS_LATENCY_MAX = 6;
 
   typedef enum int {CLASS_ADMIT, CLASS_POLICE, CLASS_UNSURE} class_t;
@@ -58,6 +61,7 @@ package dqm_tb_pkg;
     int suspect_by;
     longint suspect_cycle;
     longint out_cycle;
+    longint listed_by;
   } descriptor_t;
 
   typedef struct {
@@ -101,6 +105,7 @@ package dqm_tb_pkg;
     int live_q[PORTS][$];
     removal_t removed_q[PORTS][$];
     longint port_admitted[PORTS];
+    longint port_listed_by[PORTS];
     longint admission_count;
     int live_count;
 
@@ -281,6 +286,10 @@ package dqm_tb_pkg;
       d.suspect_cycle = 0;
       d.out_cycle = -1;
       d.port_seq = port_admitted[d.port];
+      if (kind != CLASS_POLICE) begin
+        d.listed_by = ((at_cycle + PLACE_FIRST > port_listed_by[d.port]) ? at_cycle + PLACE_FIRST : port_listed_by[d.port]) + PLACE_EACH;
+        port_listed_by[d.port] = d.listed_by;
+      end
       if (kind == CLASS_ADMIT) begin
         port_admitted[d.port]++;
         admit_frames[flow]++;
@@ -314,8 +323,7 @@ package dqm_tb_pkg;
     function bit surely_listed(int handle, longint accept_cycle);
       if (table_[handle].kind != CLASS_ADMIT) return 0;
       if (table_[handle].ingress_cycle >= accept_cycle) return 0;
-      if (port_admitted[table_[handle].port] - table_[handle].port_seq > CREDITS) return 1;
-      return accept_cycle - table_[handle].ingress_cycle > LATENCY_MAX;
+      return accept_cycle > table_[handle].listed_by;
     endfunction
 
     function void remove_live(int handle, longint out_cycle);
@@ -420,6 +428,17 @@ package dqm_tb_pkg;
       return count;
     endfunction
 
+    function int backlog_before(int handle);
+      int count;
+      int port;
+      count = 0;
+      port = table_[handle].port;
+      foreach (live_q[port][i])
+        if (table_[live_q[port][i]].ingress_cycle < table_[handle].ingress_cycle &&
+            table_[live_q[port][i]].listed_by > table_[handle].ingress_cycle) count++;
+      return count;
+    endfunction
+
     function void drop(int handle, longint seen_cycle);
       int unsigned pin_time;
       int flow;
@@ -440,6 +459,10 @@ package dqm_tb_pkg;
           if (time_after(pin_time, table_[handle].deadline)) expiry_drops++;
           else if (bist_active || seen_cycle <= bist_end_cycle) bist_drops++;
           else if (count_before(table_[handle].port, table_[handle].ingress_cycle) >= LIST_MAX) begin
+            full_drops++;
+            port_full_drops[table_[handle].port]++;
+          end
+          else if (backlog_before(handle) >= BACKLOG_LIMIT) begin
             full_drops++;
             port_full_drops[table_[handle].port]++;
           end
