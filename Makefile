@@ -103,33 +103,30 @@ bench-build: $(CELL_MODELS)
 	    $(addprefix -I,$(TOP_INC) $(BENCH_INC)) $(BENCH_SOURCES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; })
 
-# The two throughput builds start first and run beside the bench's own build
+# The builds at HEAD_DEPTH 16 and 48 start first and run beside the bench's
+# own build. Each runs the three rate runs (throughput, full and burst).
 test: $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)
 	@for depth in 16 48; do \
-	  SIM=verilator BUILD=$(BUILD) RTL_FILES="$(BENCH_SOURCES)" bash tests/run_bench.sh throughput DQM_HEAD_DEPTH=$$depth \
-	    > $(BENCH_DIR)/throughput_$$depth.log 2>&1 & \
-	  echo $$! > $(BENCH_DIR)/throughput_$$depth.pid; \
+	  SIM=verilator BUILD=$(BUILD) RTL_FILES="$(BENCH_SOURCES)" bash tests/run_bench.sh throughput,full,burst DQM_HEAD_DEPTH=$$depth \
+	    > $(BENCH_DIR)/rate_$$depth.log 2>&1 & \
+	  echo $$! > $(BENCH_DIR)/rate_$$depth.pid; \
 	done
 	@$(MAKE) --no-print-directory bench-build
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$${run//\~/ }; log=$(BENCH_DIR)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
-	  if timeout 300 $(BENCH_DIR)/Vbench $$args +period_ns=6.4 > $$log 2>&1 \
-	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    passed=$$((passed + 1)); echo "bench $$args: pass"; \
-	  else \
-	    failed=$$((failed + 1)); echo "bench $$args: FAIL"; tail -5 $$log; \
-	  fi; \
+	  test=$$(echo "$$args" | sed -n 's/.*+test=\([a-z]*\).*/\1/p'); \
+	  timeout 300 $(BENCH_DIR)/Vbench $$args +period_ns=6.4 > $$log 2>&1 || echo "BENCH FAIL: exit status $$?" >> $$log; \
+	  if bash tests/bench_verdict.sh "$$test" $$log "$$args"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	for depth in 16 48; do \
-	  log=$(BENCH_DIR)/throughput_$$depth.log; \
-	  if wait_for=$$(cat $(BENCH_DIR)/throughput_$$depth.pid) && while kill -0 $$wait_for 2> /dev/null; do sleep 2; done \
-	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
-	    passed=$$((passed + 1)); echo "throughput at HEAD_DEPTH $$depth: pass ($$(grep -h 'FIGURE' $$log | tr '\n' ' '))"; \
-	  else \
-	    failed=$$((failed + 1)); echo "throughput at HEAD_DEPTH $$depth: FAIL"; tail -5 $$log; \
-	  fi; \
+	  wait_for=$$(cat $(BENCH_DIR)/rate_$$depth.pid); \
+	  while kill -0 $$wait_for 2> /dev/null; do sleep 2; done; \
+	  for test in throughput full burst; do \
+	    if bash tests/bench_verdict.sh $$test $(BUILD)/tb/bench_DQM_HEAD_DEPTH_$$depth.custom/$$test.log "$$test at HEAD_DEPTH $$depth"; then \
+	      passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

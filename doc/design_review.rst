@@ -245,8 +245,8 @@ table.
      - medium
      - None in this revision. A pending list in SRAM that returns credits on
        arrival would cure it.
-     - ``burst`` run measures port 1's rate without a limit, 108 cycles an
-       enqueue against 105 (``bench_port1_cycles_per_enqueue``)
+     - ``burst`` run and the burst case of the ``throughput`` run hold
+       port 1 to 105 cycles per pair and fail on this RTL (111 and 112)
      - open
    * - F1
      - In the second floorplan the top's own area is at 55% of 1,237,037 um2

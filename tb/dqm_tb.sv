@@ -227,6 +227,7 @@ module dqm_tb;
   localparam int DEQ_ALWAYS = 1;
   localparam int DEQ_RANDOM = 2;
   localparam int DEQ_PACED = 3;
+  localparam int DEQ_GRID = 4;
   int deq_mode[PORTS];
   int deq_percent[PORTS];
   int deq_period[PORTS];
@@ -250,6 +251,14 @@ module dqm_tb;
   logic [15:0] drop_hold = 0;
   longint deq_accepts[PORTS];
   longint deq_last[PORTS];
+
+  // Pairs of the ports offered their rate: the cycle each request was due
+  // and taken, and the enqueue that answers it with the cycle it was offered
+  bit [PORTS-1:0] pace_watch = '0;
+  longint pace_deq_due[PORTS][$];
+  longint pace_deq_cycle[PORTS][$];
+  longint pace_enq_due[PORTS][$];
+  int pace_enq_handle[PORTS][$];
 
   // CONTROL.ingress_enable as the bench knows it: closed, being written, open
   localparam int INGRESS_CLOSED = 0;
@@ -305,13 +314,13 @@ module dqm_tb;
       if (deq_fire[p]) begin
         deq_valid[p] = 0;
         deq_fire[p] = 0;
-        deq_next[p] = cyc + deq_period[p] - 1;
+        deq_next[p] = deq_mode[p] == DEQ_GRID ? deq_next[p] + deq_period[p] : cyc + deq_period[p] - 1;
       end
       if (!deq_valid[p] && model.port_live(p) >= deq_min_live[p])
         case (deq_mode[p])
           DEQ_ALWAYS: deq_valid[p] = 1;
           DEQ_RANDOM: deq_valid[p] = chance(deq_percent[p]);
-          DEQ_PACED: deq_valid[p] = cyc >= deq_next[p];
+          DEQ_PACED, DEQ_GRID: deq_valid[p] = cyc >= deq_next[p];
           default: deq_valid[p] = 0;
         endcase
       if (deq_mode[p] == DEQ_OFF) deq_valid[p] = 0;
@@ -381,6 +390,10 @@ module dqm_tb;
       if (deq_valid[p] && deq_ready[p]) begin
         if (bist_stopped) fail($sformatf("port %0d: request accepted at cycle %0d while BIST was running", p, cyc));
         model.request(p, cyc);
+        if (pace_watch[p]) begin
+          pace_deq_due[p].push_back(deq_mode[p] == DEQ_GRID ? deq_next[p] : cyc);
+          pace_deq_cycle[p].push_back(cyc);
+        end
         deq_fire[p] = 1;
         deq_accepts[p]++;
         deq_last[p] = cyc;

@@ -34,10 +34,12 @@ package dqm_tb_pkg;
   localparam int BIST_STATUS_LENGTH = 18;
 
   // Scoreboard bounds
-  // A descriptor is certainly in its list once four later admissions to the
-  // same port have been taken, because the dispatcher holds four credits per
-  // port. LATENCY_MAX only backs that rule up for a port that goes quiet.
-  localparam longint LATENCY_MAX = 2000;
+  // Descriptor k admitted to a port is in its list by cycle
+  // max(admission + PLACE_FIRST, in-list cycle of descriptor k-1 + PLACE_EACH).
+  // A credit no longer says that, because a partition returns it when it
+  // takes the descriptor into its pending list.
+  localparam longint PLACE_FIRST = 16;
+  localparam longint PLACE_EACH = 100;
   localparam int EGRESS_LATENCY_MAX = 6;
 
   typedef enum int {CLASS_ADMIT, CLASS_POLICE, CLASS_UNSURE} class_t;
@@ -50,8 +52,8 @@ package dqm_tb_pkg;
     int unsigned deadline;
     int length;
     longint ingress_cycle;
+    longint listed_cycle;
     longint seq;
-    longint port_seq;
     class_t kind;
     bit suspect;
     bit suspect_tie;
@@ -100,7 +102,7 @@ package dqm_tb_pkg;
     descriptor_t table_[65536];
     int live_q[PORTS][$];
     removal_t removed_q[PORTS][$];
-    longint port_admitted[PORTS];
+    longint port_listed[PORTS];
     longint admission_count;
     int live_count;
 
@@ -143,6 +145,7 @@ package dqm_tb_pkg;
         counters_valid[f] = 0;
       end
       for (int h = 0; h < 65536; h++) table_[h].fate = FATE_NONE;
+      port_listed = '{default: -PLACE_EACH};
     endfunction
 
     function void error(string text);
@@ -280,11 +283,18 @@ package dqm_tb_pkg;
       d.suspect_by = 0;
       d.suspect_cycle = 0;
       d.out_cycle = -1;
-      d.port_seq = port_admitted[d.port];
+      d.listed_cycle = -1;
       if (kind == CLASS_ADMIT) begin
-        port_admitted[d.port]++;
         admit_frames[flow]++;
         admit_bytes[flow] += length;
+      end
+
+      // An unsure descriptor, and one that a full list will drop, may still
+      // hold up the placement of the next, so both count here
+      if (kind != CLASS_POLICE) begin
+        d.listed_cycle = at_cycle + PLACE_FIRST;
+        if (port_listed[d.port] + PLACE_EACH > d.listed_cycle) d.listed_cycle = port_listed[d.port] + PLACE_EACH;
+        port_listed[d.port] = d.listed_cycle;
       end
       table_[handle] = d;
       if (flow == trace_flow)
@@ -311,11 +321,15 @@ package dqm_tb_pkg;
       return time_after(table_[b].deadline, table_[a].deadline);
     endfunction
 
+    // An insert that completes at the edge of a request is not seen by it
     function bit surely_listed(int handle, longint accept_cycle);
       if (table_[handle].kind != CLASS_ADMIT) return 0;
-      if (table_[handle].ingress_cycle >= accept_cycle) return 0;
-      if (port_admitted[table_[handle].port] - table_[handle].port_seq > CREDITS) return 1;
-      return accept_cycle - table_[handle].ingress_cycle > LATENCY_MAX;
+      return table_[handle].listed_cycle < accept_cycle;
+    endfunction
+
+    // Cycle by which every queued descriptor of the port is in its list
+    function longint port_placed_by(int port);
+      return live_q[port].size() > 0 ? port_listed[port] : 0;
     endfunction
 
     function void remove_live(int handle, longint out_cycle);
@@ -376,7 +390,7 @@ package dqm_tb_pkg;
                         port, handle, table_[handle].deadline, table_[handle].suspect_by, table_[handle].suspect_cycle));
 
       // An older descriptor with the same deadline must leave first. It
-      // reached the list ahead of this one, so the credit rule is not needed.
+      // was placed ahead of this one, so the placement rule is not needed.
       foreach (live_q[port][i]) begin
         int other;
         bit tie;
@@ -467,6 +481,7 @@ package dqm_tb_pkg;
       for (int h = 0; h < 65536; h++)
         if (table_[h].fate == FATE_LIVE) table_[h].fate = FATE_RESET;
       live_count = 0;
+      port_listed = '{default: -PLACE_EACH};
       for (int f = 0; f < FLOWS; f++) counters_valid[f] = 0;
     endfunction
 

@@ -50,6 +50,12 @@
       end
   endtask
 
+  // Until the placement rule says that every queued descriptor is listed
+  task automatic wait_placed();
+    for (int p = 0; p < PORTS; p++)
+      while (cyc <= model.port_placed_by(p)) @(posedge clk);
+  endtask
+
   // Paced or back-to-back pairs: each accepted request is answered by one
   // enqueue whose deadline is later than every queued one.
   longint pair_sent[PORTS];
@@ -61,12 +67,125 @@
       @(posedge clk);
       for (int p = 0; p < PORTS; p++)
         if (deq_accepts[p] > pair_sent[p]) begin
+          int handle;
           pair_sent[p]++;
           pair_key[p] += 1000;
-          void'(send(port_flow[p], pair_key[p], 64));
+          handle = send(port_flow[p], pair_key[p], 64);
+          if (pace_enq_handle[p].size() < pace_deq_due[p].size()) begin
+            pace_enq_due[p].push_back(pace_deq_due[p][pace_enq_handle[p].size()]);
+            pace_enq_handle[p].push_back(handle);
+          end
         end
     end
   endtask
+
+  // Rate of a port offered one pair a frame
+  // A pair is done when its request and the enqueue offered for it are both
+  // taken. After the first pair of the window, pair k must be done within
+  // k + 1 frames of the first, so a port may run up to a frame late but
+  // never fall further behind. The latency of each pair through ingress
+  // varies with what is queued ahead of it, which the frame of slack
+  // absorbs. A port that falls behind by a few cycles a pair stays within
+  // it over a short window, so the cycles per pair are also taken as the
+  // slope of the pairs' done cycles, fitted over the window, and the slope
+  // must not round above PAIR_CYCLES. A fit is not moved by the latency of
+  // the first or last pair, as a span from one to the other would be.
+  localparam int PAIR_CYCLES = 105;
+
+  task automatic pace_start(bit [PORTS-1:0] ports);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        pace_deq_due[p].delete();
+        pace_deq_cycle[p].delete();
+        pace_enq_due[p].delete();
+        pace_enq_handle[p].delete();
+      end
+    pace_watch = ports;
+  endtask
+
+  function automatic longint enqueue_taken(int port, int k);
+    int handle;
+    if (k >= pace_enq_handle[port].size()) return -1;
+    handle = pace_enq_handle[port][k];
+    if (model.table_[handle].fate == FATE_NONE || model.table_[handle].ingress_cycle < pace_enq_due[port][k]) return -1;
+    return model.table_[handle].ingress_cycle;
+  endfunction
+
+  // Stop recording and let the enqueues of the watched pairs in
+  task automatic pace_stop();
+    longint start;
+    bit waiting;
+    pace_watch = '0;
+    start = cyc;
+    do begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        foreach (pace_enq_handle[p][k])
+          if (enqueue_taken(p, k) < 0) waiting = 1;
+    end while (waiting && cyc - start < 20 * PAIR_CYCLES);
+  endtask
+
+  function automatic int pace_check(string phase, int port);
+    int frames;
+    int kept;
+    int late;
+    real sum_k;
+    real sum_c;
+    real sum_kk;
+    real sum_kc;
+    real slope;
+    longint first_done;
+    frames = pace_deq_due[port].size() > pace_enq_due[port].size() ? pace_deq_due[port].size() : pace_enq_due[port].size();
+    kept = 0;
+    late = 0;
+    sum_k = 0.0;
+    sum_c = 0.0;
+    sum_kk = 0.0;
+    sum_kc = 0.0;
+    first_done = -1;
+    for (int k = 0; k < frames; k++) begin
+      longint done;
+      done = enqueue_taken(port, k);
+      if (k >= pace_deq_cycle[port].size()) done = -1;
+      else if (done >= 0 && pace_deq_cycle[port][k] > done) done = pace_deq_cycle[port][k];
+      if (k == 0) first_done = done;
+      if (done >= 0 && first_done >= 0 && done < first_done + PAIR_CYCLES * (k + 1)) begin
+        kept++;
+      end else begin
+        if (late == 0)
+          fail($sformatf("%s: port %0d, pair %0d of %0d: request due at cycle %0d taken at %0d, enqueue offered at %0d taken at %0d, first pair done at %0d",
+                         phase, port, k, frames,
+                         k < pace_deq_due[port].size() ? pace_deq_due[port][k] : -1,
+                         k < pace_deq_cycle[port].size() ? pace_deq_cycle[port][k] : -1,
+                         k < pace_enq_due[port].size() ? pace_enq_due[port][k] : -1,
+                         enqueue_taken(port, k), first_done));
+        late++;
+      end
+      if (done < 0) begin
+        sum_k = -1.0e30;
+      end else begin
+        sum_k += k;
+        sum_c += done;
+        sum_kk += real'(k) * k;
+        sum_kc += real'(k) * done;
+      end
+    end
+    if (frames < 10) begin
+      fail($sformatf("%s: port %0d: only %0d pairs watched", phase, port, frames));
+      return 999999;
+    end
+    if (sum_k < 0.0) begin
+      fail($sformatf("%s: port %0d: a pair of the window never completed", phase, port));
+      return 999999;
+    end
+    slope = (frames * sum_kc - sum_k * sum_c) / (frames * sum_kk - sum_k * sum_k);
+    pace_check = $rtoi(slope + 0.5);
+    $display("%s: port %0d kept %0d of %0d pairs to the pace of the first, %0d late, %0.2f cycles per pair",
+             phase, port, kept, frames, late, slope);
+    if (pace_check > PAIR_CYCLES)
+      fail($sformatf("%s: port %0d at %0.2f cycles per pair, limit %0d", phase, port, slope, PAIR_CYCLES));
+  endfunction
 
   // Mean cycles per completed pair over a window, largest over the ports
   task automatic measure_pairs(longint window, output int worst, output longint fewest, input bit [PORTS-1:0] ports = '1);
@@ -216,38 +335,54 @@
 
   // 2. Throughput with full lists and every insert walking to the tail's end
 
+  // The figure is the largest cycles per pair of every port offered its
+  // rate in any of the three cases below: one port asking back to back,
+  // port 0 full and flooded, and a burst to port 0. Sign-off takes it from
+  // this run, so all three are measured here. The full and burst runs
+  // repeat their own case with the checks around it.
+  localparam int FLOOD_FLOWS = 20;
+
   task automatic test_throughput();
     int worst;
-    longint fewest;
-    watchdog_ns = 800000.0;
+    int walk_paced;
+    int full_paced;
+    int burst_paced;
+    int per_enqueue;
+    int flood[3];
+    watchdog_ns = 1500000.0;
     bench_start();
     setup_port_flows(16);
+    for (int i = 0; i < 3; i++) begin
+      flood[i] = FLOOD_FLOWS + i;
+      configure_flow(flood[i], 1, 0, 8191, 65535);
+    end
+
     fill_ports(port_flow, 256, tod_time + 32'd600_000_000, 1000);
     wait_listed(256);
     wait_cycles(500);
     clear_walks();
-    for (int p = 0; p < PORTS; p++) begin
-      pair_key[p] = tod_time + 32'd600_000_000;
-      pair_sent[p] = deq_accepts[p];
-    end
-    set_deq(DEQ_ALWAYS);
-    // a MAC asks only while its list is full, so every insert walks a full list
-    deq_min_live = '{default: LIST_MAX - 1};
-    pair_run = 1;
-    fork
-      pair_feeder();
-    join_none
-    wait_cycles(2000);
-    measure_pairs(12000, worst, fewest);
-    $display("FIGURE cycles_per_pair %0d", worst);
-    if (worst > 105) fail($sformatf("throughput: %0d cycles per pair, limit 105", worst));
-    if (model.full_drops != 0) fail($sformatf("throughput: %0d full-list drops", model.full_drops));
-    pair_run = 0;
-    deq_min_live = '{default: 0};
+    back_to_back_pairs(walk_paced);
     report_walks("throughput pairs");
     measure_walk();
     insert_mid_tail(4000);
     finish_traffic();
+
+    full_pairs(flood, full_paced);
+    pair_run = 0;
+    wait_cycles(10);
+    trim_ingress();
+    finish_traffic(40000);
+
+    burst_pairs(flood, burst_paced, per_enqueue);
+    finish_traffic(60000);
+
+    worst = walk_paced;
+    if (full_paced > worst) worst = full_paced;
+    if (burst_paced > worst) worst = burst_paced;
+    $display("FIGURE throughput_cycles_per_pair %0d", walk_paced);
+    $display("FIGURE full_phase_cycles_per_pair %0d", full_paced);
+    $display("FIGURE burst_phase_cycles_per_pair %0d", burst_paced);
+    $display("FIGURE cycles_per_pair %0d", worst);
 
     // The renewal pass, timed from the walks' lengths. It runs here because
     // sign-off takes at most twelve runs.
@@ -255,6 +390,52 @@
     renewal_walks();
     report_walks("throughput");
     check_walks("throughput");
+  endtask
+
+  // Each port in turn asks back to back while the other three keep to one
+  // pair a frame. A MAC asks only while its list is full, and every key is
+  // later than all its list holds, so each insert walks to the tail's end
+  // and the port asking back to back is held to the pace of its walks. The
+  // dispatcher takes a descriptor in about 15 cycles, well inside a walk.
+  localparam int WALK_WARM = 1000;
+  localparam int WALK_WINDOW = 40 * PAIR_CYCLES;
+
+  task automatic back_to_back_pairs(output int worst);
+    int mean;
+    longint fewest;
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      pair_key[p] = tod_time + 32'd600_000_000;
+      pair_sent[p] = deq_accepts[p];
+    end
+    deq_min_live = '{default: LIST_MAX - 1};
+    pair_run = 1;
+    fork
+      pair_feeder();
+    join_none
+    for (int fast = 0; fast < PORTS; fast++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        deq_mode[p] = p == fast ? DEQ_ALWAYS : DEQ_GRID;
+        deq_period[p] = PAIR_CYCLES;
+        deq_next[p] = cyc + 26 * p;
+      end
+      wait_cycles(WALK_WARM);
+      pace_start(~(4'b1 << fast));
+      measure_pairs(WALK_WINDOW, mean, fewest, 4'b1 << fast);
+      pace_stop();
+      $display("throughput: port %0d back to back, %0d cycles per pair", fast, mean);
+      if (mean > PAIR_CYCLES) fail($sformatf("throughput: port %0d at %0d cycles per pair back to back, limit %0d", fast, mean, PAIR_CYCLES));
+      if (mean > worst) worst = mean;
+      for (int p = 0; p < PORTS; p++)
+        if (p != fast) begin
+          mean = pace_check($sformatf("throughput, port %0d back to back", fast), p);
+          if (mean > worst) worst = mean;
+        end
+    end
+    if (model.full_drops != 0) fail($sformatf("throughput: %0d full-list drops", model.full_drops));
+    pair_run = 0;
+    set_deq(DEQ_OFF);
+    deq_min_live = '{default: 0};
   endtask
 
   // Keys at random ranks of lists that are nearly full, so that walks stop
@@ -279,29 +460,72 @@
     set_deq(DEQ_OFF);
   endtask
 
-  // Inserts at the tail's end of an almost full list, paced by the credits.
-  // Port 0 gives up twelve entries, then takes ten descriptors later than
-  // all it holds. The first four go on credits already held, so the spacing
-  // of the other six is the time of one insert, which grows with the tail.
+  // Inserts at the end of a full tail, timed at the pins
+  // Port 0 gives up TAIL_INSERTS + 1 entries and waits for a renewal pass.
+  // It then takes TAIL_INSERTS keys later than all it holds and one key
+  // earlier than all. Descriptors of a port are placed one at a time in
+  // admission order, so the early key reaches the head only once every
+  // late key has walked to the tail's end, and from the first late key's
+  // admission to the request that returns the early key is at least
+  // TAIL_INSERTS walks. The MAC asks once a frame meanwhile, as at the rate.
+  localparam int TAIL_INSERTS = 20;
+
   task automatic measure_walk();
-    int handles[10];
-    longint span;
+    int first;
+    int early;
+    int tail;
+    int least;
+    int unsigned earliest;
+    int unsigned keys[$];
+    longint per_insert;
+    longint start;
     set_deq(DEQ_OFF);
     wait_cycles(200);
-    deq_min_live[0] = LIST_MAX - 11;
+    deq_min_live[0] = LIST_MAX - TAIL_INSERTS;
     deq_mode[0] = DEQ_ALWAYS;
-    while (model.port_live(0) > LIST_MAX - 12 || model.request_pending[0] || eg_valid[0] != 0) @(posedge clk);
+    while (model.port_live(0) > LIST_MAX - TAIL_INSERTS - 1 || model.request_pending[0] || eg_valid[0] != 0) @(posedge clk);
     deq_mode[0] = DEQ_OFF;
     deq_min_live[0] = 0;
-    wait_cycles(200);
-    for (int k = 0; k < 10; k++) handles[k] = send(port_flow[0], pair_key[0] + 32'(1000 * (k + 1)), 64);
-    wait_ingress_empty(20000);
-    span = model.table_[handles[9]].ingress_cycle - model.table_[handles[4]].ingress_cycle;
+    wait_cycles(1000);
+
+    tail = model.port_live(0) - HEAD_DEPTH;
+    port_keys(0, keys);
+    earliest = keys[0] - 32'd1;
+    deq_mode[0] = DEQ_GRID;
+    deq_period[0] = PAIR_CYCLES;
+    deq_next[0] = cyc + PAIR_CYCLES;
+    first = send(port_flow[0], pair_key[0] + 32'd1000, 64);
+    for (int k = 1; k < TAIL_INSERTS; k++) void'(send(port_flow[0], pair_key[0] + 32'(1000 * (k + 1)), 64));
+    early = send(port_flow[0], earliest, 64);
+    start = cyc;
+    while (model.table_[early].fate == FATE_NONE || model.table_[early].fate == FATE_LIVE) begin
+      @(posedge clk);
+      if (cyc - start > 100 * PAIR_CYCLES) break;
+    end
+    deq_mode[0] = DEQ_OFF;
+    wait_cycles(10);
+
 `ifdef DQM_HEAD_DEPTH
     $display("FIGURE head_depth %0d", `DQM_HEAD_DEPTH);
 `endif
-    $display("port 0 holds %0d entries after the tail-end inserts", model.port_live(0));
-    $display("FIGURE insert_cycles_at_tail_end %0d", (span + 2) / 5);
+    if (model.table_[early].fate != FATE_EGRESS) begin
+      fail($sformatf("tail-end inserts: the early key (handle %0d) did not leave by a request, state %s",
+                     early, model.table_[early].fate.name()));
+      return;
+    end
+    per_insert = (model.table_[early].out_cycle - model.table_[first].ingress_cycle) / TAIL_INSERTS;
+
+    // A walk over the tail takes at least one skip step of two cycles for
+    // every 24 nodes, the longest span the renewal pass lets stand
+    least = 2 * (tail / 24);
+    $display("tail-end inserts: %0d keys behind a tail of %0d nodes, first taken at cycle %0d, early key returned by the request of cycle %0d",
+             TAIL_INSERTS, tail, model.table_[first].ingress_cycle, model.table_[early].out_cycle);
+    $display("FIGURE insert_cycles_at_tail_end %0d", per_insert);
+    if (per_insert > PAIR_CYCLES)
+      fail($sformatf("tail-end inserts: %0d cycles an insert, limit %0d", per_insert, PAIR_CYCLES));
+    if (per_insert < least)
+      fail($sformatf("tail-end inserts: %0d cycles an insert, shorter than the %0d a walk over %0d nodes needs",
+                     per_insert, least, tail));
   endtask
 
   // 3. Random traffic with expiry, policing and stalls
@@ -1553,15 +1777,10 @@
       for (int p = 0; p < PORTS; p++)
         void'(send(port_flow[p], ranks[i] < depth ? held[p][ranks[i]] - 32'd1 : held[p][depth - 1] + 32'd1, 64));
 
-    // Four later admissions hold the last keys to their order in the
-    // scoreboard, since the list has taken them by then
-    for (int k = 1; k <= CREDITS; k++)
-      for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], held[p][0] - 32'(64 * k), 64));
-
     // The last keys are let into the lists before the dequeues start, so
     // that none of them is passed while it is still on its way
     wait_ingress_empty(20000);
-    wait_cycles(100);
+    wait_placed();
     for (int p = 0; p < PORTS; p++) handles[p] = model.live_q[p];
     drain(20000);
 
@@ -1600,10 +1819,8 @@
     wait_cycles(200 + 6 * (RUN_LENGTH + 3));
 
     for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], run_key - 32'd1, 64));
-    for (int k = 1; k <= CREDITS; k++)
-      for (int p = 0; p < PORTS; p++) void'(send(port_flow[p], run_key - 32'(4 * HEAD_DEPTH + 64 * k), 64));
     wait_ingress_empty(20000);
-    wait_cycles(100);
+    wait_placed();
     for (int p = 0; p < PORTS; p++) handles[p] = model.live_q[p];
     drain(20000);
 
@@ -1623,11 +1840,54 @@
 
   // 9. R4 and the full-list cases
 
+  // Port 0 is full and offered whatever ingress takes, on three flows, so
+  // its descriptors are dropped for a full list. Ports 1 to 3 must still
+  // keep every pair to its frame. The flood and the pairs are left running.
+  localparam int FULL_FRAMES = 50;
+
+  task automatic full_pairs(int flood[3], output int worst);
+    int flows[PORTS];
+    int mean;
+    longint drops;
+    flows = '{flood[0], -1, -1, -1};
+    fill_ports(flows, 256, tod_time + 32'd500_000_000, 100);
+    while (model.port_live(0) < 256) @(posedge clk);
+    drops = model.full_drops;
+    pair_sent = deq_accepts;
+    for (int p = 1; p < PORTS; p++) begin
+      pair_key[p] = tod_time + 32'd400_000_000;
+      void'(send(port_flow[p], pair_key[p], 64));
+      void'(send(port_flow[p], pair_key[p] + 1, 64));
+      deq_mode[p] = DEQ_GRID;
+      deq_period[p] = PAIR_CYCLES;
+      deq_next[p] = cyc + 30 * p;
+    end
+    pair_run = 1;
+    fork
+      pair_feeder();
+      begin
+        while (pair_run) begin
+          @(posedge clk);
+          if (in_q.size() < 3) void'(send(flood[$urandom % 3], tod_time + 32'd300_000_000, 64));
+        end
+      end
+    join_none
+    wait_cycles(1500);
+    pace_start(4'b1110);
+    wait_cycles(FULL_FRAMES * PAIR_CYCLES);
+    pace_stop();
+    worst = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      mean = pace_check("full, port 0 flooded", p);
+      if (mean > worst) worst = mean;
+    end
+    $display("full: ports 1 to 3 at %0d cycles per pair, %0d full-list drops on port 0", worst, model.full_drops - drops);
+    if (model.full_drops - drops < 20) fail("full: port 0 produced too few full-list drops");
+  endtask
+
   task automatic test_full();
     int port0_flows[3];
-    int flows[PORTS];
     int worst;
-    longint fewest;
     longint taken;
     longint start;
     watchdog_ns = 600000.0;
@@ -1685,35 +1945,9 @@
     end
     drain(10000);
 
-    // R4: port 0 full, the other ports at a 105-cycle pace
-    flows = '{port0_flows[0], -1, -1, -1};
-    fill_ports(flows, 256, tod_time + 32'd500_000_000, 100);
-    while (model.port_live(0) < 256) @(posedge clk);
-    for (int p = 1; p < PORTS; p++) begin
-      pair_key[p] = tod_time + 32'd400_000_000;
-      void'(send(port_flow[p], pair_key[p], 64));
-      void'(send(port_flow[p], pair_key[p] + 1, 64));
-      pair_sent[p] = deq_accepts[p];
-      deq_mode[p] = DEQ_PACED;
-      deq_period[p] = 105;
-      deq_next[p] = cyc + 30 * p;
-    end
-    pair_run = 1;
-    fork
-      pair_feeder();
-      begin
-        // port 0 offered at whatever rate ingress takes
-        while (pair_run) begin
-          @(posedge clk);
-          if (in_q.size() < 3) void'(send(port0_flows[$urandom % 3], tod_time + 32'd300_000_000, 64));
-        end
-      end
-    join_none
-    wait_cycles(1500);
-    measure_pairs(5250, worst, fewest, 4'b1110);
-    $display("full port 0: ports 1 to 3 at %0d cycles per pair, %0d full-list drops", worst, model.full_drops);
-    if (fewest < 49) fail($sformatf("R4: a port completed %0d pairs in 5250 cycles with port 0 full, 50 offered", fewest));
-    if (model.full_drops < 20) fail("R4: port 0 produced too few full-list drops");
+    // R4: port 0 full and flooded, the other ports at one pair a frame
+    full_pairs(port0_flows, worst);
+    $display("FIGURE full_cycles_per_pair %0d", worst);
 
     // 9a: drop_ready held low, ingress stops and nothing is lost
     drop_hold_low = 1;
@@ -1943,50 +2177,73 @@
 
   // 12. A burst to one port: three flows to port 0 and one to port 1
 
-  task automatic test_burst();
+  // Port 0 is offered three minimum frames a frame time and port 1 one, and
+  // each asks once a frame. Port 1 is offered its rate, so every one of its
+  // pairs must keep to its frame, whatever port 0 does.
+  localparam int BURST_FRAMES = 40;
+
+  task automatic burst_pairs(int flood[3], output int worst, output int per_enqueue);
     int flows[PORTS];
-    int port0_flows[3];
     longint first;
     longint count;
     longint start;
     int unsigned key0;
     int unsigned key1;
-    watchdog_ns = 300000.0;
-    bench_start();
-    setup_port_flows(210);
-    for (int i = 0; i < 3; i++) begin
-      port0_flows[i] = 220 + i;
-      configure_flow(port0_flows[i], 1, 0, 8191, 65535);
-    end
-    flows = '{port0_flows[0], port_flow[1], -1, -1};
+    flows = '{flood[0], port_flow[1], -1, -1};
     fill_ports(flows, 170, tod_time + 32'd500_000_000, 100);
     while (model.port_live(0) < 170) @(posedge clk);
     apb_expect(REG_STATUS, 32'h00C, 32'h00F);
     key0 = tod_time + 32'd500_000_000;
     key1 = key0;
-    deq_mode[0] = DEQ_PACED;
-    deq_period[0] = 105;
-    deq_next[0] = cyc;
-    deq_mode[1] = DEQ_PACED;
-    deq_period[1] = 105;
-    deq_next[1] = cyc + 50;
     start = cyc;
-    for (int slot = 0; slot < 30; slot++) begin
+    deq_mode[0] = DEQ_GRID;
+    deq_period[0] = PAIR_CYCLES;
+    deq_next[0] = start;
+    deq_mode[1] = DEQ_GRID;
+    deq_period[1] = PAIR_CYCLES;
+    deq_next[1] = start + 50;
+    pace_start(4'b0010);
+    for (int slot = 0; slot < BURST_FRAMES; slot++) begin
       key0 += 300;
       key1 += 100;
-      void'(send(port0_flows[0], key0, 64, 0, start + 105 * slot));
-      void'(send(port_flow[1], key1, 64, 0, start + 105 * slot + 17));
-      void'(send(port0_flows[1], key0 + 100, 64, 0, start + 105 * slot + 35));
-      void'(send(port0_flows[2], key0 + 200, 64, 0, start + 105 * slot + 70));
+      void'(send(flood[0], key0, 64, 0, start + PAIR_CYCLES * slot));
+      pace_enq_due[1].push_back(start + PAIR_CYCLES * slot + 17);
+      pace_enq_handle[1].push_back(send(port_flow[1], key1, 64, 0, start + PAIR_CYCLES * slot + 17));
+      void'(send(flood[1], key0 + 100, 64, 0, start + PAIR_CYCLES * slot + 35));
+      void'(send(flood[2], key0 + 200, 64, 0, start + PAIR_CYCLES * slot + 70));
     end
     count = ingress_port_count[1];
     while (ingress_port_count[1] == count) @(negedge clk);
     first = cyc;
+
+    // The dequeues of port 1 are watched for as many frames as it is offered
+    while (pace_deq_due[1].size() < BURST_FRAMES && cyc - start < 100000) @(posedge clk);
+    pace_watch = '0;
     while (in_q.size() > 0 && cyc - start < 100000) @(posedge clk);
+    pace_stop();
     count = ingress_port_count[1] - count;
-    $display("port 1: %0d enqueues from cycle %0d to %0d, port 0 holds %0d", count, first, ingress_port_last[1],
+    $display("burst: port 1 took %0d enqueues from cycle %0d to %0d, port 0 holds %0d", count, first, ingress_port_last[1],
              model.port_live(0));
-    $display("FIGURE port1_cycles_per_enqueue %0d", (ingress_port_last[1] - first + count - 2) / (count - 1));
+    per_enqueue = int'((ingress_port_last[1] - first + count - 2) / (count - 1));
+    $display("burst: port 1 at %0d cycles an enqueue", per_enqueue);
+    worst = pace_check("burst to port 0", 1);
+    set_deq(DEQ_OFF);
+  endtask
+
+  task automatic test_burst();
+    int flood[3];
+    int worst;
+    int per_enqueue;
+    watchdog_ns = 300000.0;
+    bench_start();
+    setup_port_flows(210);
+    for (int i = 0; i < 3; i++) begin
+      flood[i] = 220 + i;
+      configure_flow(flood[i], 1, 0, 8191, 65535);
+    end
+    burst_pairs(flood, worst, per_enqueue);
+    $display("FIGURE port1_cycles_per_enqueue %0d", per_enqueue);
+    $display("FIGURE burst_cycles_per_pair %0d", worst);
     finish_traffic(60000);
   endtask
 
@@ -2019,8 +2276,10 @@
     longint mark;
     longint widest;
     longint limit;
+    longint drops;
 
     // Almost full list, built by spills alone
+    drops = model.full_drops;
     key = tod_time + 32'd500_000_000;
     for (int k = 0; k < LIST_MAX - 2; k++) void'(send(port_flow[0], key - 32'(100 * k), 64));
     wait_ingress_empty(20000);
@@ -2083,6 +2342,6 @@
       fail($sformatf("renewal: an insert took %0d cycles, too short to be timed against the %0d-cycle spacing", shortest, RENEWAL_SPACING));
     if (widest > limit)
       fail($sformatf("renewal: %0d cycles of walks without a pass of the renewal, limit %0d", widest, limit));
-    if (model.full_drops != 0) fail($sformatf("renewal: %0d full-list drops", model.full_drops));
+    if (model.full_drops != drops) fail($sformatf("renewal: %0d full-list drops", model.full_drops - drops));
     finish_traffic();
   endtask

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Build the dqm_top testbench and run one test: run_bench.sh TEST [DEFINE=VALUE ...]
-# Example: tests/run_bench.sh throughput DQM_HEAD_DEPTH=16
+# Build the dqm_top testbench and run tests on one build: run_bench.sh TEST[,TEST...] [DEFINE=VALUE ...]
+# Example: tests/run_bench.sh throughput,full,burst DQM_HEAD_DEPTH=16
 # SIM is the compile command, which takes Verilator's options (default verilator).
 # The bench is built with its probes inside the design (tests/probes), which
 # sign-off's own build of the bench leaves out.
@@ -9,7 +9,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-test=${1:?usage: run_bench.sh TEST [DEFINE=VALUE ...]}
+tests=${1:?usage: run_bench.sh TEST[,TEST...] [DEFINE=VALUE ...]}
 shift
 
 defines=()
@@ -55,16 +55,20 @@ $sim --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
 }
 
 cd "$root"
-log=$build/$test.log
-status=0
-"$build/dqm_tb" "+test=$test" "+seed=${SEED:-1}" +period_ns=6.4 > "$log" 2>&1 || status=$?
+failed=0
+for test in ${tests//,/ }; do
+  log=$build/$test.log
+  status=0
+  "$build/dqm_tb" "+test=$test" "+seed=${SEED:-1}" +period_ns=6.4 > "$log" 2>&1 || status=$?
 
-# The simulator adds its own lines after $finish, each starting with "- ".
-# They stay in the log and are left out here, so that the bench's verdict
-# is the last line printed.
-grep -v '^- ' "$log"
-last=$(grep -v '^- ' "$log" | tail -n 1)
-if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
-  echo "BENCH FAIL: $test exited with $status, log in $log"
-  exit 1
-fi
+  # The simulator adds its own lines after $finish, each starting with "- ".
+  # They stay in the log and are left out here, so that the bench's verdict
+  # is the last line printed.
+  grep -v '^- ' "$log"
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    echo "BENCH FAIL: $test exited with $status, log in $log"
+    failed=1
+  fi
+done
+exit $failed
