@@ -249,8 +249,9 @@ table.
        returns its credit then. Descriptors that the place stage cannot take
        yet wait in a pending list threaded through the link SRAM (plan,
        Accept and place).
-     - ``burst`` run: port 1 enqueues every 105 cycles while port 0 is
-       offered three times its rate (it measured 108 before)
+     - ``burst`` run and the burst case of the ``throughput`` run, which
+       hold port 1 to 105 cycles per pair while port 0 is offered three
+       times its rate (111 and 112 before the change)
      - fixed
    * - F1
      - In the second floorplan the top's own area is at 55% of 1,237,037 um2

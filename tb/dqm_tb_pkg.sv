@@ -34,13 +34,15 @@ package dqm_tb_pkg;
   localparam int BIST_STATUS_LENGTH = 18;
 
   // Scoreboard bounds
-  // A descriptor is certainly in its list once four later admissions to the
-  // same port have been taken, because the dispatcher holds four credits per
-  // port. LATENCY_MAX only backs that rule up for a port that goes quiet.
-  localparam longint LATENCY_MAX = 2000;
-  localparam longint PLACE_FIRST = 40;
+  // Descriptor k admitted to a port is in its list by cycle
+  // max(admission + PLACE_FIRST, in-list cycle of descriptor k-1 + PLACE_EACH),
+  // the interface's max(a(k) + 40, l(k-1)) + 110. A credit no longer says
+  // that, because a partition returns it when it takes the descriptor into
+  // its pending list. A port drops a descriptor that arrives while
+  // PENDING_LIMIT of its own are not yet placed.
+  localparam longint PLACE_FIRST = 150;
   localparam longint PLACE_EACH = 110;
-  localparam int BACKLOG_LIMIT = 64;
+  localparam int PENDING_LIMIT = 64;
   localparam int EGRESS_LATENCY_MAX = 6;
 
   typedef enum int {CLASS_ADMIT, CLASS_POLICE, CLASS_UNSURE} class_t;
@@ -53,15 +55,14 @@ package dqm_tb_pkg;
     int unsigned deadline;
     int length;
     longint ingress_cycle;
+    longint listed_cycle;
     longint seq;
-    longint port_seq;
     class_t kind;
     bit suspect;
     bit suspect_tie;
     int suspect_by;
     longint suspect_cycle;
     longint out_cycle;
-    longint listed_by;
   } descriptor_t;
 
   typedef struct {
@@ -104,8 +105,7 @@ package dqm_tb_pkg;
     descriptor_t table_[65536];
     int live_q[PORTS][$];
     removal_t removed_q[PORTS][$];
-    longint port_admitted[PORTS];
-    longint port_listed_by[PORTS];
+    longint port_listed[PORTS];
     longint admission_count;
     int live_count;
 
@@ -148,6 +148,7 @@ package dqm_tb_pkg;
         counters_valid[f] = 0;
       end
       for (int h = 0; h < 65536; h++) table_[h].fate = FATE_NONE;
+      port_listed = '{default: -PLACE_EACH};
     endfunction
 
     function void error(string text);
@@ -285,15 +286,18 @@ package dqm_tb_pkg;
       d.suspect_by = 0;
       d.suspect_cycle = 0;
       d.out_cycle = -1;
-      d.port_seq = port_admitted[d.port];
-      if (kind != CLASS_POLICE) begin
-        d.listed_by = ((at_cycle + PLACE_FIRST > port_listed_by[d.port]) ? at_cycle + PLACE_FIRST : port_listed_by[d.port]) + PLACE_EACH;
-        port_listed_by[d.port] = d.listed_by;
-      end
+      d.listed_cycle = -1;
       if (kind == CLASS_ADMIT) begin
-        port_admitted[d.port]++;
         admit_frames[flow]++;
         admit_bytes[flow] += length;
+      end
+
+      // An unsure descriptor, and one that a full list will drop, may still
+      // hold up the placement of the next, so both count here
+      if (kind != CLASS_POLICE) begin
+        d.listed_cycle = at_cycle + PLACE_FIRST;
+        if (port_listed[d.port] + PLACE_EACH > d.listed_cycle) d.listed_cycle = port_listed[d.port] + PLACE_EACH;
+        port_listed[d.port] = d.listed_cycle;
       end
       table_[handle] = d;
       if (flow == trace_flow)
@@ -320,10 +324,15 @@ package dqm_tb_pkg;
       return time_after(table_[b].deadline, table_[a].deadline);
     endfunction
 
+    // An insert that completes at the edge of a request is not seen by it
     function bit surely_listed(int handle, longint accept_cycle);
       if (table_[handle].kind != CLASS_ADMIT) return 0;
-      if (table_[handle].ingress_cycle >= accept_cycle) return 0;
-      return accept_cycle > table_[handle].listed_by;
+      return table_[handle].listed_cycle < accept_cycle;
+    endfunction
+
+    // Cycle by which every queued descriptor of the port is in its list
+    function longint port_placed_by(int port);
+      return live_q[port].size() > 0 ? port_listed[port] : 0;
     endfunction
 
     function void remove_live(int handle, longint out_cycle);
@@ -384,7 +393,7 @@ package dqm_tb_pkg;
                         port, handle, table_[handle].deadline, table_[handle].suspect_by, table_[handle].suspect_cycle));
 
       // An older descriptor with the same deadline must leave first. It
-      // reached the list ahead of this one, so the credit rule is not needed.
+      // was placed ahead of this one, so the placement rule is not needed.
       foreach (live_q[port][i]) begin
         int other;
         bit tie;
@@ -416,6 +425,19 @@ package dqm_tb_pkg;
 
     // Drops
 
+    // Queued descriptors of the port admitted before this one that the
+    // placement bound does not yet place at its admission
+    function int pending_before(int handle);
+      int count;
+      int port;
+      count = 0;
+      port = table_[handle].port;
+      foreach (live_q[port][i])
+        if (table_[live_q[port][i]].ingress_cycle < table_[handle].ingress_cycle &&
+            table_[live_q[port][i]].listed_cycle >= table_[handle].ingress_cycle) count++;
+      return count;
+    endfunction
+
     function int count_before(int port, longint in_cycle);
       int count;
       count = 0;
@@ -425,17 +447,6 @@ package dqm_tb_pkg;
         if (removed_q[port][i].out_cycle <= in_cycle) break;
         if (removed_q[port][i].in_cycle < in_cycle) count++;
       end
-      return count;
-    endfunction
-
-    function int backlog_before(int handle);
-      int count;
-      int port;
-      count = 0;
-      port = table_[handle].port;
-      foreach (live_q[port][i])
-        if (table_[live_q[port][i]].ingress_cycle < table_[handle].ingress_cycle &&
-            table_[live_q[port][i]].listed_by > table_[handle].ingress_cycle) count++;
       return count;
     endfunction
 
@@ -462,7 +473,7 @@ package dqm_tb_pkg;
             full_drops++;
             port_full_drops[table_[handle].port]++;
           end
-          else if (backlog_before(handle) >= BACKLOG_LIMIT) begin
+          else if (pending_before(handle) >= PENDING_LIMIT) begin
             full_drops++;
             port_full_drops[table_[handle].port]++;
           end
@@ -490,6 +501,7 @@ package dqm_tb_pkg;
       for (int h = 0; h < 65536; h++)
         if (table_[h].fate == FATE_LIVE) table_[h].fate = FATE_RESET;
       live_count = 0;
+      port_listed = '{default: -PLACE_EACH};
       for (int f = 0; f < FLOWS; f++) counters_valid[f] = 0;
     endfunction
 
