@@ -61,6 +61,13 @@ repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# The repairs can split a net that ends at a partition input, and the new
+# net has no diode, so the level's diodes are placed again where missing
+if {[file exists $flow_dir/$level/partition_diodes.tcl]} {
+  set antenna_cell sg13g2_antennanp
+  source $flow_dir/$level/partition_diodes.tcl
+}
+
 # Hold in capture mode
 # In the test modes the APB flops take test_clk behind a core leaf and the
 # pclk tree, later than the tester's reference, so their inputs need hold

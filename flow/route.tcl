@@ -37,6 +37,8 @@ detailed_placement
 # input a tie cell of its own and leave a diode on the old net
 if {[file exists $flow_dir/$level/partition_diodes.tcl]} {
   source $flow_dir/$level/partition_diodes.tcl
+  global_connect
+  detailed_placement
 }
 global_route -start_incremental
 global_route -end_incremental

@@ -23,6 +23,15 @@ foreach inst [$block getInsts] {
     if {max([$net_box dx], [$net_box dy]) <= $span_limit} {
       continue
     }
+    set has_diode 0
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getMaster] eq $diode_master} {
+        set has_diode 1
+      }
+    }
+    if {$has_diode} {
+      continue
+    }
 
     # Just outside the partition's edge nearest the pin
     lassign [list [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]] pin_x pin_y
@@ -33,6 +42,11 @@ foreach inst [$block getInsts] {
       [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + [$diode_master getWidth]}] $pin_y]]
     lassign [lindex [lsort -integer -index 0 $gaps] 0] gap x y
     set name [string map {/ _ [ _ ] _ \\ {}} "[$inst getName]_[[$iterm getMTerm] getName]"]_diode
+    set base $name
+    set serial 0
+    while {[$block findInst $name] ne "NULL"} {
+      set name ${base}_[incr serial]
+    }
     set diode [odb::dbInst_create $block $diode_master $name]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
@@ -40,6 +54,4 @@ foreach inst [$block getInsts] {
     incr diodes
   }
 }
-global_connect
-detailed_placement
-puts "route: $diodes diodes at partition inputs whose nets span over $partition_diode_span um"
+puts "diodes: $diodes at partition inputs whose nets span over $partition_diode_span um"
