@@ -1993,26 +1993,55 @@
   // Skip renewal with inserts walking back to back, at the end of the
   // throughput run
 
-  // Port 0's list is held almost full, with a dequeue for every insert, and
-  // takes keys later than all it holds, one right after the other. Each
-  // insert leaves a node with span 0 at the tail's end, so every walk takes
-  // one link step more than the one before, until the renewal pass comes
-  // round the end and the walks fall back to the skip steps. From one fall
-  // to the next is one pass, which takes under 800 cycles even for a full
-  // tail, so two falls are never further apart than that and the walk that
-  // shows the second one.
-  localparam int RENEWAL_INSERTS = 90;
-  localparam int RENEWAL_SPACING = 28;
+  // Port 0's list is held almost full and takes keys later than all it
+  // holds. Each key leaves a node with span 0 at the tail's end, so every
+  // walk takes one link step more than the one before, until the renewal
+  // pass comes round the end and the walks fall back to the skip steps. From
+  // one fall to the next is one pass, which takes under 800 cycles even for a
+  // full tail, so two falls are never further apart than that and the walk
+  // that shows the second one.
+  //
+  // A credit comes back at accept, before the walk, so the walks are timed
+  // at egress instead. Each late key is followed by a marker earlier than
+  // everything queued. The marker is placed right after the key's walk and
+  // is taken as soon as it is in the cache, so from one marker's request to
+  // the next is one walk and one cache insert. A second request for each
+  // pair takes the front node, which keeps the list's length.
+  localparam int RENEWAL_PAIRS = 60;
+  localparam int RENEWAL_AHEAD = 3;
+  localparam int RENEWAL_LIST = LIST_MAX - 2 * RENEWAL_AHEAD - 2;
+  localparam int RENEWAL_START = RENEWAL_AHEAD;
+  localparam int RENEWAL_SETTLE = 10;
   localparam int RENEWAL_PASS_CYCLES = 800;
   localparam int RENEWAL_FALL = 8;
 
+  // One request on port 0
+  task automatic renewal_take(output int handle, output longint accepted);
+    longint count;
+    count = deq_accepts[0];
+    deq_mode[0] = DEQ_ALWAYS;
+    while (deq_accepts[0] == count) @(posedge clk);
+    deq_mode[0] = DEQ_OFF;
+    accepted = deq_last[0];
+    while (model.request_pending[0]) @(posedge clk);
+    handle = int'(eg_hold[0][31:16]);
+  endtask
+
   task automatic renewal_walks();
-    int handles[RENEWAL_INSERTS];
-    longint taken[RENEWAL_INSERTS];
+    int late[RENEWAL_PAIRS];
+    int marker[RENEWAL_PAIRS];
+    longint out[RENEWAL_PAIRS];
     int unsigned key;
-    int start;
+    int handle;
+    int misses;
     int falls;
+    bit found;
+    bit ready_before;
+    bit broken;
+    longint accepted;
+    longint settled;
     longint step;
+    longint slack;
     longint longest;
     longint shortest;
     longint peak;
@@ -2022,67 +2051,119 @@
 
     // Almost full list, built by spills alone
     key = tod_time + 32'd500_000_000;
-    for (int k = 0; k < LIST_MAX - 2; k++) void'(send(port_flow[0], key - 32'(100 * k), 64));
+    for (int k = 0; k < RENEWAL_LIST; k++) void'(send(port_flow[0], key - 32'(100 * k), 64));
     wait_ingress_empty(20000);
-    while (model.port_live(0) < LIST_MAX - 2) @(posedge clk);
+    while (model.port_live(0) < RENEWAL_LIST) @(posedge clk);
     wait_cycles(600 + $urandom % 1000);
 
-    // Each key is offered 28 cycles after the one before was taken. The
-    // dispatcher is done with a key by then, even behind a bucket scrub, so
-    // once the credits run out every key waits for the credit of the insert
-    // ahead of it, and the time between two accepts is that of one insert.
-    deq_min_live[0] = LIST_MAX - 1;
-    deq_mode[0] = DEQ_ALWAYS;
-    for (int k = 0; k < RENEWAL_INSERTS; k++) begin
-      handles[k] = send(port_flow[0], key + 32'(1000 * (k + 1)), 64, 0, k > 0 ? taken[k - 1] + RENEWAL_SPACING : 0);
-      wait_ingress_empty(2000);
-      taken[k] = model.table_[handles[k]].ingress_cycle;
+    // Pairs go out three ahead of the marker awaited, so the next late key
+    // is already pending when a marker is placed, even after a short walk.
+    // With the pending ones the partition then holds at most RENEWAL_LIST
+    // plus two a pair, two nodes short of full.
+    deq_min_live[0] = 0;
+    deq_mode[0] = DEQ_OFF;
+    for (int k = 0; k < RENEWAL_AHEAD; k++) begin
+      late[k] = send(port_flow[0], key + 32'(1000 * (k + 1)), 64);
+      marker[k] = send(port_flow[0], 32'd1_000_000, 64, 1);
+    end
+    misses = 0;
+    broken = 0;
+    settled = cyc + RENEWAL_SETTLE;
+    for (int k = 0; k < RENEWAL_PAIRS && !broken; k++) begin
+      // deq_ready is low in the cycle of a cache insert. Once our own
+      // dequeues and their refills are over, the only insert is the marker's,
+      // so its request is raised on that fall.
+      found = 0;
+      while (!found && !broken) begin
+        ready_before = 1;
+        forever begin
+          @(negedge clk);
+          if (cyc >= settled && ready_before && !deq_ready[0]) break;
+          ready_before = deq_ready[0];
+          if (cyc - settled > 2000) begin
+            fail($sformatf("renewal: marker %0d not placed within 2000 cycles", k));
+            broken = 1;
+            break;
+          end
+        end
+        if (broken) break;
+        renewal_take(handle, accepted);
+        if (handle == marker[k]) begin
+          found = 1;
+          out[k] = accepted;
+        end else begin
+          misses++;
+          settled = cyc + RENEWAL_SETTLE;
+          if (misses > 4) broken = 1;
+        end
+      end
+      if (broken) break;
+
+      // The front node, while the next late key still walks
+      renewal_take(handle, accepted);
+      if (k + 1 < RENEWAL_PAIRS && handle == marker[k + 1]) begin
+        fail($sformatf("renewal: the request for a front node took marker %0d", k + 1));
+        broken = 1;
+      end
+      settled = cyc + RENEWAL_SETTLE;
+
+      if (k + RENEWAL_AHEAD < RENEWAL_PAIRS) begin
+        late[k + RENEWAL_AHEAD] = send(port_flow[0], key + 32'(1000 * (k + RENEWAL_AHEAD + 1)), 64);
+        marker[k + RENEWAL_AHEAD] = send(port_flow[0], 32'd1_000_000, 64, 1);
+      end
     end
     deq_mode[0] = DEQ_OFF;
-    deq_min_live[0] = 0;
 
-    // Timing starts one step after the first insert that waited for a credit
-    start = 1;
-    while (start < RENEWAL_INSERTS - 2 && taken[start] - taken[start - 1] <= RENEWAL_SPACING + 1) start++;
+    if (misses > 0) fail($sformatf("renewal: %0d requests raised for a marker took a front node", misses));
+    if (broken) begin
+      finish_traffic();
+      return;
+    end
+
+    // Each late key must be at the pins well before the marker ahead of it
+    // leaves, or a step times the ingress rather than the walk
     longest = 0;
     shortest = 1 << 30;
-    for (int k = start + 1; k < RENEWAL_INSERTS; k++) begin
-      step = taken[k] - taken[k - 1];
+    slack = 1 << 30;
+    for (int k = RENEWAL_START; k < RENEWAL_PAIRS; k++) begin
+      step = out[k] - out[k - 1];
       if (step > longest) longest = step;
       if (step < shortest) shortest = step;
+      if (out[k - 1] - model.table_[late[k]].ingress_cycle < slack)
+        slack = out[k - 1] - model.table_[late[k]].ingress_cycle;
     end
     limit = RENEWAL_PASS_CYCLES + longest;
 
     // Falls: a walk at least four link steps shorter than the longest since
     // the fall before
-    mark = taken[start];
+    mark = out[RENEWAL_START - 1];
     peak = 0;
     widest = 0;
     falls = 0;
-    for (int k = start + 1; k < RENEWAL_INSERTS; k++) begin
-      step = taken[k] - taken[k - 1];
+    for (int k = RENEWAL_START; k < RENEWAL_PAIRS; k++) begin
+      step = out[k] - out[k - 1];
       if (peak - step >= RENEWAL_FALL) begin
-        if (taken[k] - mark > widest) widest = taken[k] - mark;
-        mark = taken[k];
+        if (out[k] - mark > widest) widest = out[k] - mark;
+        mark = out[k];
         peak = step;
         falls++;
       end else if (step > peak) begin
         peak = step;
       end
     end
-    if (taken[RENEWAL_INSERTS - 1] - mark > widest) widest = taken[RENEWAL_INSERTS - 1] - mark;
+    if (out[RENEWAL_PAIRS - 1] - mark > widest) widest = out[RENEWAL_PAIRS - 1] - mark;
 
-    $display("renewal: inserts took %0d to %0d cycles, %0d falls in %0d cycles, at most %0d cycles between two, limit %0d",
-             shortest, longest, falls, taken[RENEWAL_INSERTS - 1] - taken[start], widest, limit);
+    $display("renewal: inserts took %0d to %0d cycles, %0d falls in %0d cycles, at most %0d cycles between two, limit %0d, keys at the pins %0d cycles ahead",
+             shortest, longest, falls, out[RENEWAL_PAIRS - 1] - out[RENEWAL_START - 1], widest, limit, slack);
 
     // Two limits of timed inserts, so that a pass too slow for the limit
     // cannot fall once in the middle and leave less than a limit each side
-    if (taken[RENEWAL_INSERTS - 1] - taken[start] < 2 * limit)
-      fail($sformatf("renewal: only %0d cycles of inserts were timed, %0d needed", taken[RENEWAL_INSERTS - 1] - taken[start], 2 * limit));
-    if (shortest <= RENEWAL_SPACING + 1)
-      fail($sformatf("renewal: an insert took %0d cycles, too short to be timed against the %0d-cycle spacing", shortest, RENEWAL_SPACING));
+    if (out[RENEWAL_PAIRS - 1] - out[RENEWAL_START - 1] < 2 * limit)
+      fail($sformatf("renewal: only %0d cycles of inserts were timed, %0d needed", out[RENEWAL_PAIRS - 1] - out[RENEWAL_START - 1], 2 * limit));
+    if (slack < PLACE_FIRST)
+      fail($sformatf("renewal: a late key reached the pins %0d cycles before the marker ahead of it left, too late to be timed", slack));
     if (widest > limit)
       fail($sformatf("renewal: %0d cycles of walks without a pass of the renewal, limit %0d", widest, limit));
-    if (model.full_drops != 0) fail($sformatf("renewal: %0d full-list drops", model.full_drops));
+    if (model.full_drops != 0) fail($sformatf("renewal: %0d full-list or backlog drops", model.full_drops));
     finish_traffic();
   endtask
