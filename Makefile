@@ -124,7 +124,7 @@ test: $(CELL_MODELS)
 	  wait_for=$$(cat $(BENCH_DIR)/rate_$$depth.pid); \
 	  while kill -0 $$wait_for 2> /dev/null; do sleep 2; done; \
 	  for test in throughput full burst; do \
-	    if bash tests/bench_verdict.sh $$test $(BUILD)/tb/bench_DQM_HEAD_DEPTH_$$depth.custom/$$test.log "$$test at HEAD_DEPTH $$depth"; then \
+	    if bash tests/bench_verdict.sh $$test $(BUILD)/tb/bench_DQM_HEAD_DEPTH_$$depth.custom/$$test.log "$$test at HEAD_DEPTH $$depth" $$test@$$depth; then \
 	      passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  done; \
 	done; \

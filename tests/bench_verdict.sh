@@ -1,12 +1,17 @@
 #!/usr/bin/env bash
-# Verdict on one bench log: bench_verdict.sh TEST LOG [LABEL]
+# Verdict on one bench log: bench_verdict.sh TEST LOG [LABEL [KEY]]
 # The run must end on BENCH PASS, and a rate run must print each of its
-# figures with an integer value.
+# figures with an integer value. A run that tests/listed_misses.txt lists
+# under 'bench KEY PREFIX' may fail only with errors whose message starts
+# with PREFIX, and is then printed as a listed miss. A listed run that
+# passes fails the verdict, so that its row is removed.
 set -uo pipefail
 
-test=${1:?usage: bench_verdict.sh TEST LOG [LABEL]}
-log=${2:?usage: bench_verdict.sh TEST LOG [LABEL]}
+test=${1:?usage: bench_verdict.sh TEST LOG [LABEL [KEY]]}
+log=${2:?usage: bench_verdict.sh TEST LOG [LABEL [KEY]]}
 label=${3:-$test}
+key=${4:-$test}
+listed=$(awk -v key="$key" '$1 == "bench" && $2 == key { print $3; exit }' "$(dirname "$0")/listed_misses.txt")
 
 case $test in
   throughput) figures="cycles_per_pair throughput_cycles_per_pair full_phase_cycles_per_pair burst_phase_cycles_per_pair insert_cycles_at_tail_end" ;;
@@ -22,6 +27,14 @@ fail() {
 }
 
 [ -s "$log" ] || fail "no log at $log"
+if [ -n "$listed" ]; then
+  [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] || fail "listed as a miss in tests/listed_misses.txt, but it passes"
+  errors=$(grep -c 'BENCH ERROR' "$log")
+  matching=$(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //' | grep -c "^$listed")
+  [ "$errors" -gt 0 ] && [ "$errors" -eq "$matching" ] || fail "listed as a miss on '$listed' errors only, but it fails otherwise"
+  echo "bench $label: listed miss, $(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //' | head -n 1)"
+  exit 0
+fi
 [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] || fail "the log does not end on BENCH PASS"
 ! grep -q 'BENCH FAIL' "$log" || fail "the log holds BENCH FAIL"
 
