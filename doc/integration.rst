@@ -427,9 +427,11 @@ Known limitations
   the partitions, corridor and strip need. A 5:1 outline within that area
   leaves the west region too narrow for its SRAMs and logic, and three such
   floorplans failed global routing.
-- A burst of minimum frames to one port holds the other ports below rate.
-  The bench's ``burst`` run measures 108 cycles per enqueue on port 1 against
-  105 (sign-off, every run of this release).
+- A port offered more than it can place keeps up to 64 descriptors that
+  are admitted but not yet in its sorted list, and drops the next one like
+  a full-list drop. A dequeue can return a later deadline ahead of such a
+  descriptor. The placement bound is in the interface (Ordering within a
+  port). The other ports are not held by it.
 - Faults that survive the mutant runs: #9, #20, #29, #31 and #104 in the
   partition, and #23, #24 and #106 at the top. #23 and #24 are the shift
   group enables, which only the gate probe of ``make test`` catches. #106
@@ -445,6 +447,6 @@ Known limitations
 - The top's Liberty view cannot hold the latency-free bounds (see Views).
 - The netlists with supply pins have not been through LVS here, and the
   BSDL has not been read by an independent BSDL checker.
-- The testbench's own weak points (the ``throughput`` run paced by the
-  dispatcher rather than the walk, and checks that reach inside the design
-  and so run in ``make test`` only) are listed in the README under Open.
+- The testbench's own weak points (checks that reach inside the design and
+  so run in ``make test`` only, and the renewal pass at ``HEAD_DEPTH`` 16)
+  are listed in the README under Open.

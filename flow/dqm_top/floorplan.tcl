@@ -116,4 +116,9 @@ foreach row [$block getRows] {
   }
 }
 
+# The west region's rows run on into the channel before partition 0, where
+# no TopMetal1 strap reaches, so a cell there hangs on the rails alone
+set channel_east [expr {round(($west_urx + $partition_channel) * $dbu)}]
+set blockage [odb::dbBlockage_create $block $row_area_east $partition_low $channel_east $partition_high]
+
 
