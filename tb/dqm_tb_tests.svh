@@ -61,12 +61,13 @@
   longint pair_sent[PORTS];
   int unsigned pair_key[PORTS];
   bit pair_run = 0;
+  int pair_fast = -1;
 
   task automatic pair_feeder();
     while (pair_run) begin
       @(posedge clk);
       for (int p = 0; p < PORTS; p++)
-        if (deq_accepts[p] > pair_sent[p]) begin
+        if (p != pair_fast && deq_accepts[p] > pair_sent[p]) begin
           int handle;
           pair_sent[p]++;
           pair_key[p] += 1000;
@@ -394,15 +395,125 @@
 
   // Each port in turn asks back to back while the other three keep to one
   // pair a frame. A MAC asks only while its list is full, and every key is
-  // later than all its list holds, so each insert walks to the tail's end
-  // and the port asking back to back is held to the pace of its walks. The
-  // dispatcher takes a descriptor in about 15 cycles, well inside a walk.
+  // later than all its list holds, so each insert walks to the tail's end.
+  //
+  // A partition takes a descriptor as soon as a node is free and places it
+  // later, so the credits no longer hold the fast port to the pace of its
+  // walks. Left alone, its MAC and ingress would run far ahead of the
+  // placements, empty the tail into the pending list and end in backlog
+  // drops. The bench therefore paces the fast port's keys by what it sees
+  // placed. After every MARK_EVERY keys it sends a marker, a key earlier
+  // than the whole list with a deadline MARK_LEAD ns ahead. A marker is
+  // placed after the keys before it and then leaves at the next request or
+  // by expiry, so its exit shows those keys placed. The port offers a key
+  // only while fewer than FAST_PENDING of its keys are sent and not shown
+  // placed. The placement bound cannot serve here, since it allows 110
+  // cycles a placement and would hold the port above the 105-cycle limit.
+  //
+  // The fast port's rate counts only keys that walk and requests that
+  // return one of the full list's keys, so each marker's placement is
+  // charged to the keys around it.
   localparam int WALK_WARM = 1000;
   localparam int WALK_WINDOW = 40 * PAIR_CYCLES;
+  localparam int MARK_EVERY = 4;
+  localparam int MARK_LEAD = 2000;
+  localparam int FAST_PENDING = 10;
+
+  int fast_marks[$];
+  int fast_marks_out;
+  int fast_pending_most;
+  bit fast_marking;
+  bit fast_run;
+
+  // Keys owed to the fast port, one for each request it had accepted and
+  // each marker that expired, sent as far as the pending limit allows. The
+  // keys still owed when the last marker is out go to the paced feeder.
+  task automatic fast_feeder(int port);
+    int marks_open[$];
+    int marks_before[$];
+    int since_mark;
+    int sent;
+    int placed;
+    longint owed;
+    longint deq_base;
+    sent = 0;
+    placed = 0;
+    since_mark = 0;
+    owed = 0;
+    deq_base = pair_sent[port];
+    fast_marks.delete();
+    fast_marks_out = 0;
+    fast_pending_most = 0;
+    while (fast_run || marks_open.size() > 0) begin
+      @(posedge clk);
+      owed += deq_accepts[port] - deq_base;
+      deq_base = deq_accepts[port];
+
+      for (int i = marks_open.size() - 1; i >= 0; i--)
+        if (model.table_[marks_open[i]].fate == FATE_DROP || model.table_[marks_open[i]].fate == FATE_EGRESS) begin
+          if (model.table_[marks_open[i]].fate == FATE_DROP) owed++;
+          if (marks_before[i] > placed) placed = marks_before[i];
+          marks_open.delete(i);
+          marks_before.delete(i);
+          fast_marks_out++;
+        end
+
+      if (owed > 0 && sent - placed < FAST_PENDING) begin
+        if (fast_marking && since_mark == MARK_EVERY) begin
+          marks_open.push_back(send(port_flow[port], MARK_LEAD, 64, 1));
+          marks_before.push_back(sent);
+          fast_marks.push_back(marks_open[$]);
+          since_mark = 0;
+        end else begin
+          pair_key[port] += 1000;
+          void'(send(port_flow[port], pair_key[port], 64));
+          sent++;
+          since_mark++;
+        end
+        owed--;
+      end
+      if (sent - placed > fast_pending_most) fast_pending_most = sent - placed;
+    end
+    pair_sent[port] = deq_accepts[port] - owed;
+    pair_fast = -1;
+  endtask
+
+  // Requests and walking keys of the fast port in a window, markers left out
+  task automatic measure_fast(int port, longint window, output int mean);
+    longint deq_start;
+    longint in_start;
+    longint full_start;
+    longint start;
+    longint deqs;
+    longint enqs;
+    longint pairs;
+    int marks_in;
+    int marks_out;
+    deq_start = deq_accepts[port];
+    in_start = ingress_port_count[port];
+    full_start = model.port_full_drops[port];
+    start = cyc;
+    wait_cycles(window);
+    marks_in = 0;
+    marks_out = 0;
+    foreach (fast_marks[i]) begin
+      int handle;
+      handle = fast_marks[i];
+      if (model.table_[handle].fate == FATE_NONE) continue;
+      if (model.table_[handle].ingress_cycle >= start && model.table_[handle].ingress_cycle < cyc) marks_in++;
+      if (model.table_[handle].fate == FATE_EGRESS && model.table_[handle].out_cycle >= start &&
+          model.table_[handle].out_cycle < cyc) marks_out++;
+    end
+    deqs = deq_accepts[port] - deq_start - marks_out;
+    enqs = ingress_port_count[port] - in_start - marks_in - (model.port_full_drops[port] - full_start);
+    pairs = deqs < enqs ? deqs : enqs;
+    mean = pairs > 0 ? int'((cyc - start + pairs - 1) / pairs) : 999999;
+    $display("port %0d: %0d dequeues, %0d enqueues in %0d cycles, %0d cycles per pair, %0d queued, %0d markers in and %0d returned left out, at most %0d keys not shown placed",
+             port, deqs, enqs, cyc - start, mean, model.port_live(port), marks_in, marks_out, fast_pending_most);
+  endtask
 
   task automatic back_to_back_pairs(output int worst);
     int mean;
-    longint fewest;
     worst = 0;
     for (int p = 0; p < PORTS; p++) begin
       pair_key[p] = tod_time + 32'd600_000_000;
@@ -414,6 +525,12 @@
       pair_feeder();
     join_none
     for (int fast = 0; fast < PORTS; fast++) begin
+      pair_fast = fast;
+      fast_run = 1;
+      fast_marking = 1;
+      fork
+        fast_feeder(fast);
+      join_none
       for (int p = 0; p < PORTS; p++) begin
         deq_mode[p] = p == fast ? DEQ_ALWAYS : DEQ_GRID;
         deq_period[p] = PAIR_CYCLES;
@@ -421,9 +538,9 @@
       end
       wait_cycles(WALK_WARM);
       pace_start(~(4'b1 << fast));
-      measure_pairs(WALK_WINDOW, mean, fewest, 4'b1 << fast);
+      measure_fast(fast, WALK_WINDOW, mean);
       pace_stop();
-      $display("throughput: port %0d back to back, %0d cycles per pair", fast, mean);
+      $display("throughput: port %0d back to back, %0d cycles per pair, %0d markers out", fast, mean, fast_marks_out);
       if (mean > PAIR_CYCLES) fail($sformatf("throughput: port %0d at %0d cycles per pair back to back, limit %0d", fast, mean, PAIR_CYCLES));
       if (mean > worst) worst = mean;
       for (int p = 0; p < PORTS; p++)
@@ -431,6 +548,14 @@
           mean = pace_check($sformatf("throughput, port %0d back to back", fast), p);
           if (mean > worst) worst = mean;
         end
+
+      // The port asks once a frame again and goes back to the paced
+      // feeder once its last marker is out
+      deq_mode[fast] = DEQ_GRID;
+      deq_next[fast] = cyc + PAIR_CYCLES;
+      fast_marking = 0;
+      fast_run = 0;
+      while (pair_fast >= 0) @(posedge clk);
     end
     if (model.full_drops != 0) fail($sformatf("throughput: %0d full-list drops", model.full_drops));
     pair_run = 0;
