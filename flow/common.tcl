@@ -188,3 +188,11 @@ proc port_names {patterns} {
   }
   return [lsort -dictionary $names]
 }
+
+# A level may ask hold repair to keep some setup slack in hand
+proc hold_setup_option {} {
+  if {[info exists ::hold_setup_margin]} {
+    return [list -setup_margin $::hold_setup_margin]
+  }
+  return {}
+}

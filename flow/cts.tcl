@@ -57,7 +57,7 @@ estimate_parasitics -placement
 # Slew and load, also on nets that the moves of the level's clock root stretched
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_setup_option]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -59,7 +59,7 @@ global_route -start_incremental
 
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_setup_option]
 
 # The repairs can split a net that ends at a partition input, and the new
 # net has no diode, so the level's diodes are placed again where missing

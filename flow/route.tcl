@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 report_stage_summary global_route
 
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_setup_option]
 detailed_placement
 
 # The level's own diodes go in after the repairs, which may give a constant

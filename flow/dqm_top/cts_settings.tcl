@@ -11,6 +11,10 @@ set cts_max_skew 0.1
 set cts_max_slew 0.15
 set cts_small_clock_buffer sg13g2_buf_8
 set hold_margin 0.05
+# Hold repair keeps 0.1 ns of setup in hand. The delay cell that it put on
+# deq_valid[1] at the tree left flat timing 6 ps short at the partition's
+# payload address, which the partition's view read as met.
+set ::hold_setup_margin 0.1
 
 # Clock root cells, which the placer pulls towards their loads
 set clock_root_patterns {
