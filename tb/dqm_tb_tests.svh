@@ -2370,6 +2370,64 @@
     $display("FIGURE port1_cycles_per_enqueue %0d", per_enqueue);
     $display("FIGURE burst_cycles_per_pair %0d", worst);
     finish_traffic(60000);
+    append_behind_read();
+  endtask
+
+  // An append while the only pending node is read
+
+  // Port 2's cache is full and its tail holds nodes 1000 apart, with a wide
+  // gap of deadlines between the cache's last entry and the tail's front.
+  // Each trial sends a key (a) that walks APPEND_WALK link steps into the
+  // tail, then a key for the gap (x), which waits in the pending list during
+  // the walk, and a second gap key (y) a swept number of cycles later.
+  // Policing takes the keys about 14 cycles apart, so the walk must be long
+  // for x to wait at all. Both gap keys go in ahead of the front, so
+  // x's link word is rewritten by the boundary right after x is read from
+  // the pending list. At one of the sweep's offsets y is appended while x is
+  // read. A write of y into x's next field would then land after that
+  // rewrite and link the tail into y, which the drain shows as lost or
+  // repeated handles.
+  localparam int APPEND_TAIL = 20;
+  localparam int APPEND_WALK = 12;
+  localparam int APPEND_OFFSETS = 40;
+  localparam int APPEND_SETTLE = 100;
+
+  task automatic append_behind_read();
+    int flow;
+    int unsigned top;
+    int unsigned front;
+    int unsigned step;
+    longint at;
+    longint drops;
+    flow = port_flow[2];
+    top = tod_time + 32'd500_000_000;
+    step = 1000;
+    drops = model.full_drops;
+
+    // Tail first, then a full cache far ahead of it, each by spills
+    for (int k = 0; k < APPEND_TAIL; k++) void'(send(flow, top - 32'(k) * step, 64));
+    for (int k = 0; k < HEAD_DEPTH; k++) void'(send(flow, top - 32'd10_000_000 - 32'(k) * step, 64));
+    wait_ingress_empty(20000);
+    while (model.port_live(2) < APPEND_TAIL + HEAD_DEPTH) @(posedge clk);
+    wait_cycles(APPEND_SETTLE);
+
+    // Sweep of y's offset behind x. The gap keys of earlier trials sit
+    // 1000 apart ahead of the fill's tail, so a always has the same number
+    // of nodes before it, and their skip words point beyond it.
+    front = top - 32'(APPEND_TAIL - 1) * step;
+    for (int offset = 0; offset < APPEND_OFFSETS; offset++) begin
+      at = cyc + 2;
+      void'(send(flow, front + 32'(APPEND_WALK) * step + step / 2, 64, 0, at));
+      void'(send(flow, front - step, 64, 0, at + 1));
+      void'(send(flow, front - 2 * step, 64, 0, at + 2 + offset));
+      front -= 2 * step;
+      wait_ingress_empty(2000);
+      wait_cycles(APPEND_SETTLE);
+    end
+    while (model.port_live(2) < APPEND_TAIL + HEAD_DEPTH + 3 * APPEND_OFFSETS && cyc - at < 5000) @(posedge clk);
+    $display("append behind read: port 2 holds %0d after %0d trials", model.port_live(2), APPEND_OFFSETS);
+    if (model.full_drops != drops) fail($sformatf("append behind read: %0d full-list or backlog drops", model.full_drops - drops));
+    finish_traffic(60000);
   endtask
 
   // Skip renewal with inserts walking back to back, at the end of the
