@@ -534,3 +534,65 @@ which only the top's utilization failed (55.87%). ``make handoff`` wrote the
 passed every step in 35.5 minutes, beside other work.
 The kit's extra DRC rules, which release runs leave out at this size, passed
 on the released top in run ``dqm_top_drc_extra`` (``--only drc``, 3,728 s).
+
+Run 19: accept and place, the fix of design review S6
+------------------------------------------------------
+
+A credit came back only when the insert sequencer took the next input
+buffer entry, which it did at the pace of its walks. Three inputs sending
+minimum frames to port 0 therefore held the single ingress stream, and port
+1 got one enqueue in about 210 cycles until port 0's list filled (108 cycles
+an enqueue over the ``burst`` run). The partition now accepts a descriptor
+as soon as a node is free and returns its credit then. Descriptors that the
+place stage cannot take yet wait in a pending list threaded through the link
+SRAM, and a port drops at a backlog of 64 (plan, Accept and place). The
+change was written into the plan first and worked through by two reviews
+that had no part in it; their findings are rows P1 to P11 of the design
+review. Both found the same hazard, a write of the pending ``next`` field
+landing after its node had left the list, which the RTL avoids by never
+writing behind a node whose read is in flight.
+
+The bench's rate figure is now the largest over every port offered its rate,
+over three cases inside the ``throughput`` run (each port in turn back to
+back with the others on a 105-cycle grid, port 0 full and flooded, a burst
+to port 0). The back-to-back port is paced by its own walks, the walk time
+to the end of a full tail is timed at the pins, and the ``full`` run has no
+allowance left. The model places each descriptor by the interface's
+placement bound instead of the credit rule, and the renewal pass is timed at
+egress by marker descriptors.
+
+=====================================  ==================  ==================
+bench (``make test``)                  before (e63834b)    after
+=====================================  ==================  ==================
+``cycles_per_pair`` (goal, 105)        59 (throughput      105, largest over
+                                       run only)           the three cases
+port 1 in the ``burst`` run            108                 105
+``insert_cycles_at_tail_end``          17 (acceptances)    47 (timed walks)
+``full`` run                           49 of 50 pairs      every pair on pace
+=====================================  ==================  ==================
+
+At ``HEAD_DEPTH`` 16 the renewal pass measured by the markers takes 884
+cycles against the 878 that the plan's 800-cycle pass allows. The markers
+add a second insert and a second dequeue to each walk, a heavier load than
+the plan's bound states, so the run stays in ``make test`` as a listed miss
+(tests/listed_misses.txt) and design review P5 stays open.
+
+The pending list's registers took the partition's cells from 418,758 to
+434,632 um2 at the floorplan, and at 62% the partition asked for six more
+rows, which left the top's west region 751 um wide against the 859 um its
+SRAMs need. The partition is now held at the 243 rows that the top's die
+area allows and routes at 67.1%. Three layout faults then showed on the new
+layout and were fixed at their cause:
+
+- The ECO's slew repair split the constant net into ``u_port3``'s chain
+  inputs, and the new 265 um net to ``drop_in_data[12]`` had no diode:
+  sign-off's antenna check read 301 against 200 on Metal4. The diode step
+  runs again after the ECO's repairs.
+- The west region's rows ran on into the channel before partition 0, where
+  no TopMetal1 strap reaches, and a clock leaf buffer there gave the top's
+  func VSS drop 9.60 mV against its 9.60 mV share. A placement blockage
+  keeps that channel free: 7.59 mV.
+- The tree's hold repair put a 0.39 ns delay cell on ``deq_valid[1]``, and
+  flat timing missed by 6 ps at the partition's payload address register,
+  which the partition's view read as met. The top's hold repairs keep 0.1 ns
+  of setup in hand: flat setup +0.165 ns.
