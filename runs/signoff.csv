@@ -1,23 +1,28 @@
 name,figure,value
-dqm_port,bench_cycles_per_pair,59
+dqm_port,bench_burst_cycles_per_pair,105
+dqm_port,bench_burst_phase_cycles_per_pair,105
+dqm_port,bench_cycles_per_pair,105
+dqm_port,bench_full_cycles_per_pair,105
+dqm_port,bench_full_phase_cycles_per_pair,105
 dqm_port,bench_head_depth,45
-dqm_port,bench_insert_cycles_at_tail_end,17
-dqm_port,bench_port1_cycles_per_enqueue,108
+dqm_port,bench_insert_cycles_at_tail_end,47
+dqm_port,bench_port1_cycles_per_enqueue,105
+dqm_port,bench_throughput_cycles_per_pair,105
 dqm_port,bench_workload_end_ns,148426
 dqm_port,bench_workload_start_ns,108106
-dqm_port,cell_area_um2,455536
+dqm_port,cell_area_um2,469989
 dqm_port,core_area_um2,985851
 dqm_port,die_area_um2,1.00979e+06
-dqm_port,excepted_endpoints,14128
+dqm_port,excepted_endpoints,14760
 dqm_port,exceptions,7
-dqm_port,hold_slack_ns,0.064605
+dqm_port,hold_slack_ns,0.043665
 dqm_port,max_delays_ns,6.56
 dqm_port,period_ns,6.4
-dqm_port,power_mw,32.8436
-dqm_port,setup_slack_ns,0.02991
-dqm_port,synth_cells,22687
-dqm_port,timed_endpoints,55036
-dqm_port,wire_length_um,1.55255e+06
+dqm_port,power_mw,34.1649
+dqm_port,setup_slack_ns,0.23222
+dqm_port,synth_cells,23420
+dqm_port,timed_endpoints,57252
+dqm_port,wire_length_um,1.53204e+06
 dqm_top,bench_cycles_per_pair,59
 dqm_top,bench_head_depth,45
 dqm_top,bench_insert_cycles_at_tail_end,17
