@@ -326,9 +326,11 @@ table.
        in flight, from the cycle the read is chosen to the cycle its word
        arrives. It records the appended node in a register, which becomes
        the next first node.
-     - ``burst`` and ``full`` runs, which keep a backlog at port 0, with the
-       node conservation assertion of the partition. How often an append met
-       a read in flight was not counted.
+     - ``burst`` run: port 2 with a full cache and a short tail takes, in
+       40 trials, a key that walks, a key that waits for it ahead of the
+       front and a third swept one cycle further behind each trial, so that
+       one trial appends while the second key is read. A partition that
+       writes behind the read was seen to hang the drain there (watchdog).
      - fixed
    * - P2
      - The bench's model took a descriptor as placed once four later ones
