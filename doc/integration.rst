@@ -432,18 +432,25 @@ Known limitations
   a full-list drop. A dequeue can return a later deadline ahead of such a
   descriptor. The placement bound is in the interface (Ordering within a
   port). The other ports are not held by it.
-- Faults that survive the mutant runs: #9, #20, #29, #31 and #104 in the
-  partition, and #23, #24 and #106 at the top. #23 and #24 are the shift
-  group enables, which only the gate probe of ``make test`` catches. #106
-  (the TAP's test-mode flop without reset) ends test mode at the next
-  falling ``tck`` edge instead of at the fall of ``trst_n``, which no pin
-  shows while every clock is stopped during a test-mode change, as required
-  above.
+- Faults that survive the mutant runs, numbered as sign-off draws them on
+  this RTL: in the partition #9 (the link SRAM's read enable held high),
+  #20, #31 and #105 (the renewal pass), #33 (bit 8 of the tail count, which
+  a list of 256 nodes never sets) and #98 (the accept stage leaving its
+  hand-over state early). At the top #17, #94 and #100 (the pending list of
+  one partition copy in ways that the runs of that port do not reach), #23
+  and #24 (the shift group enables, which only the gate probe of ``make
+  test`` catches) and #111 (the TAP's test-mode flop without reset, which
+  ends test mode at the next falling ``tck`` edge instead of at the fall of
+  ``trst_n``, and no pin shows that while every clock is stopped during a
+  test-mode change, as required above).
 - The timed netlist simulations take the cells' and the wires' delays from
   SDF at slow and fast, each partition copy annotated at its own scope, but
   not the top's wires into the partitions' pins (728 nets, up to 157 ps at
   slow), and no on-chip derate. The timed TAP run checks the boundary order
-  at every sixteenth cell, the delay-free run at every cell.
+  at every sixteenth cell, the delay-free run at every cell. At slow, the
+  timed TAP and BIST runs each show one setup event 66 ps short at
+  ``u_port2/u_cache/flow_31__5__reg`` late in the run, where static timing
+  gives that endpoint +0.658 ns; its cause was not traced.
 - The top's Liberty view cannot hold the latency-free bounds (see Views).
 - The netlists with supply pins have not been through LVS here, and the
   BSDL has not been read by an independent BSDL checker.

@@ -1011,3 +1011,5 @@ Open items
 
 * The outline ratio (5.27:1) and the top's utilization (55%), as derived
   above.
+* The walk bound while one port takes a descriptor every 13 cycles, and
+  the slow drain of a backlog at a port at its rate (design review P5, P6).

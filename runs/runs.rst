@@ -596,3 +596,41 @@ layout and were fixed at their cause:
   flat timing missed by 6 ps at the partition's payload address register,
   which the partition's view read as met. The top's hold repairs keep 0.1 ns
   of setup in hand: flat setup +0.165 ns.
+
+The first sign-off mutant run of the partition on the new RTL caught 25 of
+30 in the full draw, one short of the bar. One survivor was the hazard both
+reviews had found: an append that writes the ``next`` field of the pending
+node being read. The burst run now ends with 40 trials on port 2, a key
+that walks, a key that waits for it ahead of the tail's front and a third
+swept one cycle further behind each trial, so that one trial appends during
+the pending read; a copy of the RTL with that write let in hangs the drain
+there. CI's partition run then caught 26 of 30 and 18 of 20.
+
+Release runs on the work's build (``dqm_port_rel2`` on 6be5a1b,
+``dqm_top_rel3`` on 1234e66, both with the layout scripts of 2933290; a CI
+run on a clean clone of c742b44 rebuilt both routed databases bit for bit):
+
+=====================================  =============  =============  =============  =============
+sign-off                               dqm_port 1.0   dqm_port now   dqm_top 1.0    dqm_top now
+=====================================  =============  =============  =============  =============
+verdict (release bars)                 PASS           PASS           PASS           PASS
+logic cells                            22,234         22,810         13,777         13,777
+setup (func, slow)                     +0.030 ns      +0.232 ns      +0.083 ns      +0.200 ns
+hold (fast)                            +0.065 ns      +0.044 ns      +0.065 ns      +0.035 ns
+power (workload)                       32.8 mW        34.2 mW        162.9 mW       167.4 mW
+static IR                              0.47%          0.49%          0.11%          0.12%
+coverage, lines / branches             100 / 99.2%    100 / 99.0%    99.4 / 97.7%   99.5 / 97.7%
+mutants, all / control                 86.7 / 95%     86.7 / 90%     93.3 / 95%     90 / 85%
+=====================================  =============  =============  =============  =============
+
+``make checks`` on the same build passed everything but the top's
+utilization (55.3%) and the timed TAP and BIST runs at slow, which each show
+one setup event 66 ps short at ``u_port2/u_cache/flow_31__5__reg`` late in
+the run, where static timing gives that endpoint +0.658 ns flat. Both runs
+end with BIST, whose end resets the core asynchronously; whether the event
+falls at that reset was not checked, and both stand in signoff/pending.
+Flat timing: setup +0.165 ns, hold +0.045 ns; clock insertion 4.394 ns and
+skew 0.477 ns at slow; IR at 1.25 times the larger power 0.93% (partition)
+and 0.63% (top). CI passed every step in 43.9 minutes. The kit's extra DRC
+rules were not run on this layout, and no clean-checkout ``make signoff``
+was run for it.
