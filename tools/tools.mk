@@ -36,8 +36,9 @@ SIM_RUN = $(SIM) sim --top $(1) -nospecify --threads $(THREADS) $(2)
 SIM_RUN_TIMED = $(SIM) sim --top $(1) --threads $(THREADS) -sdf_mtm $(3) $(foreach sdf,$(4),-sdf $(3):$(sdf)) \
   -sdf_port_wires -neg_tchk -tchk_report $(5) $(2)
 
-# Verdict on a timed run's report of violations: $(1) check name, $(2) report, $(3) time in ps before which rows are known
-SIM_VIOLATIONS = python3 tools/timing_violations.py $(1) $(2) $(3)
+# Verdict on a timed run's report of violations: $(1) check name, $(2) report, $(3) time in ps before which rows are known,
+# $(4) optionally the reset windows and the list of partition flops reset from rst_n
+SIM_VIOLATIONS = python3 tools/timing_violations.py $(1) $(2) $(3) $(4)
 
 # Annotation summary of a timed run's log $(1), one line a SDF file and scope
 SIM_SDF_SUMMARY = { grep -h '^\[sdf\]' $(1) | cut -d';' -f1-4 || true; }
