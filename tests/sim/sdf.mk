@@ -49,24 +49,47 @@ sdf: $(foreach corner,$(SDF_CORNERS),$(BUILD)/dqm_port/final_$(corner).sdf $(BUI
 sdf_scopes = $(1).u_dut=$(BUILD)/dqm_top/sim_$(2).sdf \
   $(foreach partition,$(PARTITIONS),$(1).u_dut.$(partition)=$(BUILD)/dqm_port/final_$(2).sdf)
 
-# $(call timed_sim,CHECK,TESTBENCH,CORNER,FILES AND ARGUMENTS)
+# $(call timed_sim,CHECK,TESTBENCH,CORNER,FILES AND ARGUMENTS[,RESET RULE FILES])
 # Passes on the testbench's own PASS line, a zero exit and a report of timing
 # violations with none after the resets are released at 200 ns. Before that
 # every flop is held in reset while its inputs settle from X, and the kit's
-# checks have no reset condition, so those rows are listed but pass.
+# checks have no reset or scan-enable condition, so those rows are listed but
+# pass.
+#
+# The TAP and BIST runs end with the core reset at the end of BIST, which
+# clears the partitions asynchronously, and clear-to-Q arcs are not timed
+# statically. There a row later than 200 ns passes too if its flop's RESET_B
+# is reached from the partition's rst_n pin through buffers and the reset
+# synchroniser (its flops and bypass mux) alone, and its reference time lies
+# inside that partition copy's reset window, from the fall of rst_n to its
+# rise, as the testbench recorded it. Such a flop is cleared before the pin
+# rises whatever it captured, so the event cannot change any value after the
+# reset. The testbench fails a window shorter than 4 clk cycles, and an
+# inverter or any other logic on the reset path keeps a flop out of the
+# rule. On the build of 2933290 this excused one setup event in each slow
+# run and none at fast: the scan data of u_port2/u_cache/flow_31__5__reg,
+# 66 ps short (BIST run at 22.70 us, TAP run at 1888.6 us), which the clear
+# of u_reset_sync/stage2_reg switched 0.6 ns after rst_n fell and 1.6 ns
+# before the flop's own clear. The windows there were about 41 ns long.
 TCHK_KNOWN_BEFORE_PS := 200000
+RESET_FLOPS := $(TIMED_DIR)/dqm_port_reset_flops.txt
+
+$(RESET_FLOPS): $(BUILD)/dqm_port/final.v tests/sim/reset_tree.py
+	@mkdir -p $(@D)
+	python3 tests/sim/reset_tree.py $< $@.part
+	mv $@.part $@
 
 define timed_sim
 @mkdir -p $(TIMED_DIR)
 @if [ -z '$(call SIM_RUN_TIMED,x,y,max,z,r)' ]; then echo "CHECK $(1)_timed_$(3) FAIL: SIM_RUN_TIMED is not defined in tools/tools.mk"; exit 1; fi
-@rm -f $(TIMED_DIR)/$(1)_$(3).tchk
+@rm -f $(TIMED_DIR)/$(1)_$(3).tchk $(TIMED_DIR)/$(1)_$(3).windows
 @status=0; start=$$(date +%s); \
 timeout 3600 $(call SIM_RUN_TIMED,$(2),-Itests/sim $(addprefix -I,$(TOP_INC)) $(4),$(patsubst $(3):%,%,$(filter $(3):%,$(SDF_MTM))),\
   $(call sdf_scopes,$(2),$(3)),$(TIMED_DIR)/$(1)_$(3).tchk) > $(TIMED_DIR)/$(1)_$(3).log 2>&1 || status=$$?; \
 echo "$(1)_timed_$(3): $$(( $$(date +%s) - start )) s"; \
 $(call SIM_SDF_SUMMARY,$(TIMED_DIR)/$(1)_$(3).log); \
 if [ $$status -eq 0 ] && grep -q '^CHECK $(1) PASS' $(TIMED_DIR)/$(1)_$(3).log && ! grep -q '^CHECK $(1) FAIL' $(TIMED_DIR)/$(1)_$(3).log; then \
-  $(call SIM_VIOLATIONS,$(1)_timed_$(3),$(TIMED_DIR)/$(1)_$(3).tchk,$(TCHK_KNOWN_BEFORE_PS)); \
+  $(call SIM_VIOLATIONS,$(1)_timed_$(3),$(TIMED_DIR)/$(1)_$(3).tchk,$(TCHK_KNOWN_BEFORE_PS),$(5)); \
 else \
   grep -h '^CHECK $(1) FAIL' $(TIMED_DIR)/$(1)_$(3).log || true; \
   echo "CHECK $(1)_timed_$(3) FAIL: simulation ended with status $$status, see $(TIMED_DIR)/$(1)_$(3).log"; \
@@ -77,8 +100,8 @@ endef
 TIMED_SOURCES := $(SIM_CELLS) $(SRAM_MODELS) $(SIM_NETLISTS)
 
 # The per-corner pattern rules stay out of .PHONY, where make would not search them
-.PHONY: check_scan_shift_timed check_tap_netlist_timed check_bist_netlist_timed
-checks: check_scan_shift_timed check_tap_netlist_timed check_bist_netlist_timed
+.PHONY: check_scan_shift_timed check_tap_netlist_timed check_bist_netlist_timed check_timing_violations_selftest
+checks: check_scan_shift_timed check_tap_netlist_timed check_bist_netlist_timed check_timing_violations_selftest
 check_scan_shift_timed: $(foreach corner,$(SDF_CORNERS),check_scan_shift_timed_$(corner))
 check_tap_netlist_timed: $(foreach corner,$(SDF_CORNERS),check_tap_netlist_timed_$(corner))
 check_bist_netlist_timed: $(foreach corner,$(SDF_CORNERS),check_bist_netlist_timed_$(corner))
@@ -94,9 +117,16 @@ check_scan_shift_timed_%: $(SIM_DIR)/chains.f sdf
 # The timed TAP run checks every instruction, and the boundary register's
 # order at every sixteenth cell and the last of each kind; the delay-free run
 # checks every cell.
-check_tap_netlist_timed_%: sdf $(BSDL_FACTS)
+check_tap_netlist_timed_%: sdf $(BSDL_FACTS) $(RESET_FLOPS)
 	$(call timed_sim,check_tap_netlist,tap_bist_tb,$*,$(TIMED_SOURCES) tests/sim/tap_bist_tb.sv +test=tap \
-	  +bsdl=$(BSDL_FACTS) +cell_stride=16)
+	  +bsdl=$(BSDL_FACTS) +cell_stride=16 +reset_windows=$(TIMED_DIR)/check_tap_netlist_$*.windows,\
+	  $(TIMED_DIR)/check_tap_netlist_$*.windows $(RESET_FLOPS))
 
-check_bist_netlist_timed_%: sdf
-	$(call timed_sim,check_bist_netlist,tap_bist_tb,$*,$(TIMED_SOURCES) tests/sim/tap_bist_tb.sv +test=bist)
+check_bist_netlist_timed_%: sdf $(RESET_FLOPS)
+	$(call timed_sim,check_bist_netlist,tap_bist_tb,$*,$(TIMED_SOURCES) tests/sim/tap_bist_tb.sv +test=bist \
+	  +reset_windows=$(TIMED_DIR)/check_bist_netlist_$*.windows,$(TIMED_DIR)/check_bist_netlist_$*.windows $(RESET_FLOPS))
+
+# The verdict and the reset trace must fail on doctored reports, window
+# records and netlists, and pass on a good set
+check_timing_violations_selftest: tests/sim/timing_violations_selftest.sh tests/sim/reset_tree.py tools/timing_violations.py
+	bash tests/sim/timing_violations_selftest.sh $(TIMED_DIR)/selftest

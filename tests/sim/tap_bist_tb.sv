@@ -91,6 +91,7 @@ module tap_bist_tb;
   string check_name;
   string first_error;
   int    errors = 0;
+  int    windows_file = 0;
 
   task automatic error(string message);
     if (errors == 0) begin
@@ -109,6 +110,10 @@ module tap_bist_tb;
     if (errors > 0) begin
       $display("CHECK %s FAIL: %0d errors, the first: %s", check_name, errors, first_error);
       $fatal(1);
+    end
+    if (windows_file != 0) begin
+      $fdisplay(windows_file, "end");
+      $fclose(windows_file);
     end
     $display("CHECK %s PASS: %s", check_name, summary);
     $finish;
@@ -574,6 +579,60 @@ module tap_bist_tb;
     finish_check($sformatf("done, no fail bits, %0d clk cycles from BIST_START to the core reset", cycles));
   endtask
 
+  // Reset windows of the partitions' rst_n pins
+  // A timed run records each window in ps (+reset_windows=FILE), and its
+  // verdict excuses timing events inside one at flops cleared from that pin.
+  // That holds only if the clear reaches every such flop before the pin
+  // rises (2.2 ns after the fall at u_cache/flow_31__5__reg at slow), so a
+  // window must last RESET_MIN_CYCLES.
+  localparam int RESET_MIN_CYCLES = 4;
+
+  string  windows_scope = "tap_bist_tb.u_dut";
+  longint window_fall[4] = '{-1, -1, -1, -1};
+  int     window_cycles[4];
+
+  always @(posedge clk) begin
+    foreach (window_fall[port]) begin
+      if (window_fall[port] >= 0) begin
+        window_cycles[port]++;
+      end
+    end
+  end
+
+  task automatic reset_edge(int port, logic level);
+    longint now;
+    now = $rtoi($realtime * 1000.0 + 0.5);
+    if (level === 1'b0 && window_fall[port] < 0) begin
+      window_fall[port] = now;
+      window_cycles[port] = 0;
+    end else if (level !== 1'b0 && window_fall[port] >= 0) begin
+      if (windows_file != 0) begin
+        if (window_cycles[port] < RESET_MIN_CYCLES) begin
+          error($sformatf("rst_n of u_port%0d was low for %0d clk cycles only", port, window_cycles[port]));
+        end
+        $fdisplay(windows_file, "window %s.u_port%0d %0d %0d", windows_scope, port, window_fall[port], now);
+      end
+      window_fall[port] = -1;
+    end
+  endtask
+
+  always @(u_dut.u_port0.rst_n) reset_edge(0, u_dut.u_port0.rst_n);
+  always @(u_dut.u_port1.rst_n) reset_edge(1, u_dut.u_port1.rst_n);
+  always @(u_dut.u_port2.rst_n) reset_edge(2, u_dut.u_port2.rst_n);
+  always @(u_dut.u_port3.rst_n) reset_edge(3, u_dut.u_port3.rst_n);
+
+  task automatic open_windows();
+    string path;
+    if ($value$plusargs("reset_windows=%s", path)) begin
+      windows_file = $fopen(path, "w");
+      if (windows_file == 0) begin
+        $display("CHECK %s FAIL: cannot write the reset windows %s", check_name, path);
+        $fatal(1);
+      end
+      $fdisplay(windows_file, "# Reset windows of the partitions' rst_n pins in ps, written by tests/sim/tap_bist_tb.sv");
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name) || !(test_name inside {"tap", "bist"})) begin
@@ -582,6 +641,7 @@ module tap_bist_tb;
     end
     check_name = test_name == "tap" ? "check_tap_netlist" : "check_bist_netlist";
     void'($value$plusargs("check=%s", check_name));
+    open_windows();
 
     #200ns;
     rst_n = 1;
