@@ -449,8 +449,10 @@ Known limitations
   slow), and no on-chip derate. The timed TAP run checks the boundary order
   at every sixteenth cell, the delay-free run at every cell. At slow, the
   timed TAP and BIST runs each show one setup event 66 ps short at
-  ``u_port2/u_cache/flow_31__5__reg`` late in the run, where static timing
-  gives that endpoint +0.658 ns; its cause was not traced.
+  ``u_port2/u_cache/flow_31__5__reg`` during the core reset at the end of
+  BIST. The clear of the partition's reset synchroniser moves the flop's
+  scan data just before a clock edge, and the flop is cleared from the same
+  ``rst_n`` 1.4 ns later, so the runs' verdict excuses it.
 - The top's Liberty view cannot hold the latency-free bounds (see Views).
 - The netlists with supply pins have not been through LVS here, and the
   BSDL has not been read by an independent BSDL checker.
