@@ -103,12 +103,18 @@ bench-build: $(CELL_MODELS)
 	    $(addprefix -I,$(TOP_INC) $(BENCH_INC)) $(BENCH_SOURCES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; })
 
-# The builds at HEAD_DEPTH 16 and 48 start first and run beside the bench's
-# own build. Each runs the three rate runs (throughput, full and burst).
+# The builds at HEAD_DEPTH 16, 48 and 45 start first and run beside the
+# bench's own build. Those at 16 and 48 run the three rate runs (throughput,
+# full and burst). The walk13 run, one port offered a key every 13 cycles,
+# reads the walker inside the design, so it runs here at 16 and at the
+# design's 45 and never in sign-off's bench.
+EXTRA_RUNS := 16:throughput,full,burst,walk13 48:throughput,full,burst 45:walk13
+
 test: $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)
-	@for depth in 16 48; do \
-	  SIM=verilator BUILD=$(BUILD) RTL_FILES="$(BENCH_SOURCES)" bash tests/run_bench.sh throughput,full,burst DQM_HEAD_DEPTH=$$depth \
+	@for entry in $(EXTRA_RUNS); do \
+	  depth=$${entry%%:*}; \
+	  SIM=verilator BUILD=$(BUILD) RTL_FILES="$(BENCH_SOURCES)" bash tests/run_bench.sh $${entry#*:} DQM_HEAD_DEPTH=$$depth \
 	    > $(BENCH_DIR)/rate_$$depth.log 2>&1 & \
 	  echo $$! > $(BENCH_DIR)/rate_$$depth.pid; \
 	done
@@ -120,10 +126,11 @@ test: $(CELL_MODELS)
 	  timeout 300 $(BENCH_DIR)/Vbench $$args +period_ns=6.4 > $$log 2>&1 || echo "BENCH FAIL: exit status $$?" >> $$log; \
 	  if bash tests/bench_verdict.sh "$$test" $$log "$$args"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	for depth in 16 48; do \
+	for entry in $(EXTRA_RUNS); do \
+	  depth=$${entry%%:*}; \
 	  wait_for=$$(cat $(BENCH_DIR)/rate_$$depth.pid); \
 	  while kill -0 $$wait_for 2> /dev/null; do sleep 2; done; \
-	  for test in throughput full burst; do \
+	  for test in $$(echo $${entry#*:} | tr , ' '); do \
 	    if bash tests/bench_verdict.sh $$test $(BUILD)/tb/bench_DQM_HEAD_DEPTH_$$depth.custom/$$test.log "$$test at HEAD_DEPTH $$depth" $$test@$$depth; then \
 	      passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  done; \

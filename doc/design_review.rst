@@ -359,7 +359,9 @@ table.
      - high
      - A port drops a descriptor that arrives while 64 are pending, as for
        a full list, so no descriptor waits more than 64 placements.
-     - the model allows such drops. No run drives a port past 64 pending.
+     - the model allows such drops. The ``walk13`` run of ``make test``
+       drives port 0 to 64 pending and checks by a probe that each drop
+       comes while 64 are pending.
      - fixed in the specification
    * - P5
      - Appends and pending reads take SRAM slots from the renewal pass, so
@@ -368,8 +370,9 @@ table.
      - medium
      - The plan gives the pending accesses and a walk of up to 82 cycles
        at ``HEAD_DEPTH`` 16 in that case, and 110 cycles a placement.
-     - none: no run offers one port a descriptor every 13 cycles with a
-       full tail and checks the walk
+     - ``walk13`` run of ``make test`` (probes): walks of at most 62
+       cycles at ``HEAD_DEPTH`` 16 and 60 at 45, placements of at most 72,
+       with a list of 184 placed nodes, not a full tail
      - open
    * - P6
      - A placement from the pending list takes up to about 104 cycles, so a

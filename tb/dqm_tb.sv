@@ -900,6 +900,7 @@ module dqm_tb;
       "time": test_time();
       "rmw": test_rmw();
       "burst": test_burst();
+      "walk13": test_walk13();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     model.summary();

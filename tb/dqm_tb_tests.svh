@@ -2612,3 +2612,285 @@
     if (model.full_drops != drops) fail($sformatf("renewal: %0d full-list or backlog drops", model.full_drops - drops));
     finish_traffic();
   endtask
+
+  // 13. One port offered a descriptor every 13 cycles (design review P5)
+
+  // Port 0 is offered one key every OFFER_CYCLES, the dispatcher's fastest
+  // pace to one port, on four flows in turn so that no bucket is updated
+  // back to back. The MAC asks once a frame. The pending list then grows by
+  // about seven a frame until the backlog limit, and every descriptor after
+  // that is dropped unless a placement has just freed a place. The list
+  // starts WALK13_LIST long, so that the list and the full backlog together
+  // stay short of 256 nodes and no drop is a full-list drop. Placements
+  // outpace a request a frame once the backlog is full, so the MAC also asks
+  // whenever the port holds more than WALK13_LIST + PENDING_LIMIT. Each key
+  // lands at a random rank in the back of the tail, behind the cache and
+  // whatever may still be pending, so every placement walks.
+  //
+  // The walker probe times each walk. The plan allows ten placements to
+  // lengthen a span before the renewal pass comes round under this load,
+  // so the bound has WALK13_SPAN_STEPS link steps where the rate runs have
+  // 24 (82 cycles at HEAD_DEPTH 16).
+  //
+  // A second probe marks the end of each placement. Placements follow the
+  // admission order, so the k-th one is the k-th descriptor taken at the
+  // pins that did not come back on the drop chain, which gives its time
+  // from admission to the list. Every WALK13_MARK_EVERY-th key is a marker
+  // earlier than the whole list, which leaves by the next request once
+  // placed, so the model's order check sees a late placement at the pins.
+  // The rounds are separated by a drain of the backlog, so each round
+  // starts from an empty pending list.
+  localparam int OFFER_CYCLES = 13;
+  localparam int WALK13_FLOWS = 4;
+  localparam int WALK13_LIST = LIST_MAX - PENDING_LIMIT - 8;
+  localparam int WALK13_ROUNDS = 4;
+  localparam int WALK13_OFFER = 8000;
+  localparam int WALK13_MARK_EVERY = 32;
+  localparam int WALK13_MARK_LEAD = 200_000;
+  localparam int WALK13_SPACING = 1000;
+  localparam int WALK13_SPAN_STEPS = 26;
+  localparam int WALK13_BOUND = 2 * ((LIST_MAX - HEAD_DEPTH) / SKIP_SPAN + WALK13_SPAN_STEPS);
+  localparam int WALK13_HISTORY = 1 << 17;
+
+  logic [8:0] pending_probe;
+  logic place_probe;
+  logic decide_probe;
+  logic [1:0] decide_kind_probe;
+
+`ifndef DQM_BENCH_PROBES
+  assign pending_probe = '0;
+  assign place_probe = 1'b0;
+  assign decide_probe = 1'b0;
+  assign decide_kind_probe = '0;
+`endif
+
+  bit walk13_watch = 0;
+  longint walk13_start;
+  longint walk13_placed[$];
+  int walk13_decided[3];
+  int walk13_pending_most;
+  bit walk13_at_limit[WALK13_HISTORY];
+
+  always @(negedge clk)
+    if (walk13_watch && rst_n === 1'b1 && cyc - walk13_start < WALK13_HISTORY) begin
+      if (place_probe === 1'b1) walk13_placed.push_back(cyc);
+      if (decide_probe === 1'b1 && decide_kind_probe < 3) walk13_decided[decide_kind_probe]++;
+      if (int'(pending_probe) > walk13_pending_most) walk13_pending_most = int'(pending_probe);
+      walk13_at_limit[cyc - walk13_start] = int'(pending_probe) >= PENDING_LIMIT;
+    end
+
+  // A key at a random rank up to the tail's end, behind the cache, every
+  // key that may still be pending and the heads that may leave before it is
+  // placed, about one for each placement ahead of it
+  function automatic int unsigned walk13_key();
+    int unsigned keys[$];
+    int ahead;
+    int first;
+    int rank;
+    int unsigned gap;
+    port_keys(0, keys);
+    ahead = int'(pending_probe) + 8;
+    first = HEAD_DEPTH + 24 + 2 * ahead;
+    if (keys.size() == 0) return tod_time + 32'd500_000_000;
+    if (keys.size() <= first) return keys[$] + 32'(WALK13_SPACING);
+    rank = first + int'($urandom % (keys.size() - first));
+    gap = rank + 1 < keys.size() ? keys[rank + 1] - keys[rank] : 32'(WALK13_SPACING);
+    return keys[rank] + (gap > 1 ? 32'($urandom % gap) : 32'd0);
+  endfunction
+
+  task automatic walk13_offer(longint cycles, int flows[WALK13_FLOWS], ref int offered[$], ref int markers[$]);
+    longint start;
+    int count;
+    int flow;
+    start = cyc + 4;
+    count = 0;
+    for (longint at = start; at < start + cycles; at += OFFER_CYCLES) begin
+      while (cyc < at - 2) @(posedge clk);
+      flow = flows[count % WALK13_FLOWS];
+      if (count % WALK13_MARK_EVERY == WALK13_MARK_EVERY - 1) begin
+        offered.push_back(send(flow, WALK13_MARK_LEAD, 64, 1, at));
+        markers.push_back(offered[$]);
+      end else begin
+        offered.push_back(send(flow, walk13_key(), 64, 0, at));
+      end
+      count++;
+    end
+    wait_ingress_empty(2000);
+  endtask
+
+  task automatic test_walk13();
+    int flows[PORTS];
+    int walk_flows[WALK13_FLOWS];
+    int offered[$];
+    int markers[$];
+    int placed[$];
+    bit is_marker[int];
+    int drops;
+    int keys_placed;
+    int markers_placed;
+    int late;
+    int first_late;
+    int early_drops;
+    int first_early;
+    longint longest;
+    longint longest_at;
+    longint least_slack;
+    longint previous;
+    longint start;
+    real pace;
+
+    watchdog_ns = 800000.0;
+    bench_start();
+    if (!PROBES) begin
+      fail("walk13: the run needs the bench's probes");
+      return;
+    end
+    setup_port_flows(60);
+    for (int i = 0; i < WALK13_FLOWS; i++) begin
+      walk_flows[i] = 70 + i;
+      configure_flow(walk_flows[i], 1, 0, 8191, 65535);
+    end
+
+    // List of WALK13_LIST nodes by spills, then a few renewal passes
+    flows = '{walk_flows[0], -1, -1, -1};
+    fill_ports(flows, WALK13_LIST, tod_time + 32'd500_000_000, WALK13_SPACING);
+    while (model.port_live(0) < WALK13_LIST) @(posedge clk);
+    wait_cycles(2500);
+    if (pending_probe != 0) fail($sformatf("walk13: %0d descriptors pending after the fill", pending_probe));
+
+    clear_walks();
+    walk13_placed.delete();
+    walk13_pending_most = 0;
+    walk13_decided = '{default: 0};
+    walk13_at_limit = '{default: 0};
+    walk13_start = cyc;
+    walk13_watch = 1;
+    deq_mode[0] = DEQ_GRID;
+    deq_period[0] = PAIR_CYCLES;
+    deq_next[0] = cyc + 10;
+    fork
+      while (walk13_watch) begin
+        @(posedge clk);
+        if (deq_mode[0] == DEQ_GRID && model.port_live(0) > WALK13_LIST + PENDING_LIMIT && deq_next[0] > cyc) deq_next[0] = cyc;
+      end
+    join_none
+
+    for (int round = 0; round < WALK13_ROUNDS; round++) begin
+      int taken;
+      longint first_cycle;
+      taken = offered.size();
+      walk13_offer(WALK13_OFFER, walk_flows, offered, markers);
+      first_cycle = model.table_[offered[taken]].ingress_cycle;
+      pace = real'(model.table_[offered[$]].ingress_cycle - first_cycle) / (offered.size() - taken - 1);
+      $display("walk13: round %0d, %0d keys taken from cycle %0d, %0.2f cycles apart, list %0d, %0d pending at the end",
+               round, offered.size() - taken, first_cycle, pace, model.port_live(0), pending_probe);
+      // The scrub and the credits' return slow the dispatcher a little
+      if (pace > OFFER_CYCLES + 3.0)
+        fail($sformatf("walk13: round %0d took a key every %0.2f cycles, not every %0d", round, pace, OFFER_CYCLES));
+
+      // Backlog drained at the rate, then the list brought back to its start
+      start = cyc;
+      while (pending_probe != 0 || drop_valid) begin
+        @(posedge clk);
+        if (cyc - start > PENDING_LIMIT * PLACE_EACH + 2000) begin
+          fail($sformatf("walk13: %0d still pending %0d cycles after the offers", pending_probe, cyc - start));
+          break;
+        end
+      end
+      wait_cycles(200);
+      deq_min_live[0] = WALK13_LIST + 1;
+      deq_mode[0] = DEQ_ALWAYS;
+      while (model.port_live(0) > WALK13_LIST || model.request_pending[0] || eg_valid[0]) @(posedge clk);
+      deq_min_live[0] = 0;
+      deq_mode[0] = DEQ_GRID;
+      deq_next[0] = cyc + PAIR_CYCLES;
+      wait_cycles(PAIR_CYCLES);
+    end
+    walk13_watch = 0;
+    deq_mode[0] = DEQ_OFF;
+    wait_cycles(20);
+
+    // Placements in admission order
+    foreach (markers[i]) is_marker[markers[i]] = 1;
+    drops = 0;
+    keys_placed = 0;
+    markers_placed = 0;
+    early_drops = 0;
+    first_early = -1;
+    foreach (offered[i]) begin
+      int handle;
+      handle = offered[i];
+      if (model.table_[handle].fate == FATE_DROP) begin
+        longint at;
+        bit seen;
+        drops++;
+        seen = 0;
+        for (at = model.table_[handle].ingress_cycle; at <= model.table_[handle].ingress_cycle + PLACE_FIRST - PLACE_EACH; at++)
+          if (at - walk13_start < WALK13_HISTORY && walk13_at_limit[at - walk13_start]) seen = 1;
+        if (!seen) begin
+          if (early_drops == 0) first_early = handle;
+          early_drops++;
+        end
+      end else begin
+        placed.push_back(handle);
+        if (is_marker.exists(handle)) markers_placed++;
+        else keys_placed++;
+      end
+    end
+    $display("walk13: %0d taken, %0d placed (%0d markers), %0d dropped, %0d placements seen (%0d into the cache, %0d ahead of the front, %0d by a walk), %0d walks timed, at most %0d pending",
+             offered.size(), placed.size(), markers_placed, drops, walk13_placed.size(), walk13_decided[0], walk13_decided[1],
+             walk13_decided[2], walk_count[0], walk13_pending_most);
+    if (placed.size() != walk13_placed.size())
+      fail($sformatf("walk13: %0d descriptors not dropped but %0d placements seen", placed.size(), walk13_placed.size()));
+    if (walk13_decided[2] != keys_placed || walk_count[0] != keys_placed)
+      fail($sformatf("walk13: %0d keys placed, %0d of them by a walk, and %0d walks timed", keys_placed, walk13_decided[2], walk_count[0]));
+
+    // Each placement within the model's rule, and its own time
+    late = 0;
+    first_late = -1;
+    longest = 0;
+    longest_at = 0;
+    least_slack = 1 << 30;
+    previous = -(1 << 30);
+    for (int k = 0; k < placed.size() && k < walk13_placed.size(); k++) begin
+      longint taken;
+      longint own;
+      taken = model.table_[placed[k]].ingress_cycle;
+      if (walk13_placed[k] > model.table_[placed[k]].listed_cycle) begin
+        if (late == 0) first_late = k;
+        late++;
+      end
+      if (model.table_[placed[k]].listed_cycle - walk13_placed[k] < least_slack)
+        least_slack = model.table_[placed[k]].listed_cycle - walk13_placed[k];
+      own = walk13_placed[k] - (taken + PLACE_FIRST - PLACE_EACH > previous ? taken + PLACE_FIRST - PLACE_EACH : previous);
+      if (own > longest) begin
+        longest = own;
+        longest_at = walk13_placed[k];
+      end
+      previous = walk13_placed[k];
+    end
+    $display("walk13: longest placement %0d cycles at cycle %0d, least slack to the model's rule %0d cycles", longest, longest_at, least_slack);
+    $display("FIGURE walk13_walk_bound_cycles %0d", WALK13_BOUND);
+    $display("FIGURE longest_walk_cycles_port0 %0d", walk_longest[0]);
+    $display("FIGURE longest_placement_cycles %0d", longest);
+    $display("FIGURE backlog_drops %0d", drops);
+
+    if (walk_longest[0] > WALK13_BOUND)
+      fail($sformatf("walk: port 0 walked %0d cycles at cycle %0d, over the bound of %0d, in %0d walks timed",
+                     walk_longest[0], walk_longest_cycle[0], WALK13_BOUND, walk_count[0]));
+    if (late > 0)
+      fail($sformatf("placement: %0d descriptors placed after the model's rule, first handle %0d taken at cycle %0d, placed at %0d, due by %0d",
+                     late, placed[first_late], model.table_[placed[first_late]].ingress_cycle, walk13_placed[first_late],
+                     model.table_[placed[first_late]].listed_cycle));
+    if (longest > PLACE_EACH)
+      fail($sformatf("placement: one took %0d cycles at cycle %0d, limit %0d", longest, longest_at, PLACE_EACH));
+    if (walk13_pending_most != PENDING_LIMIT)
+      fail($sformatf("backlog: at most %0d descriptors pending, expected the limit of %0d", walk13_pending_most, PENDING_LIMIT));
+    if (drops == 0) fail("backlog: no descriptor was dropped");
+    if (early_drops > 0)
+      fail($sformatf("backlog: %0d descriptors dropped with fewer than %0d pending, first handle %0d taken at cycle %0d",
+                     early_drops, PENDING_LIMIT, first_early, model.table_[first_early].ingress_cycle));
+    if (model.full_drops != drops)
+      fail($sformatf("walk13: %0d drops of queued descriptors, %0d of them offered here", model.full_drops, drops));
+    finish_traffic(60000);
+  endtask

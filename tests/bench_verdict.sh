@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Verdict on one bench log: bench_verdict.sh TEST LOG [LABEL [KEY]]
-# The run must end on BENCH PASS, and a rate run must print each of its
-# figures with an integer value. A run that tests/listed_misses.txt lists
-# under 'bench KEY PREFIX' may fail only with errors whose message starts
-# with PREFIX, and is then printed as a listed miss. A listed run that
-# passes fails the verdict, so that its row is removed.
+# The run must end on BENCH PASS, and a rate run or walk13 must print each
+# of its figures with an integer value, even when listed. A run that
+# tests/listed_misses.txt lists under 'bench KEY PREFIX' may fail only with
+# errors whose message starts with PREFIX, and is then printed as a listed
+# miss. A listed run that passes fails the verdict, so that its row is
+# removed.
 set -uo pipefail
 
 test=${1:?usage: bench_verdict.sh TEST LOG [LABEL [KEY]]}
@@ -17,6 +18,7 @@ case $test in
   throughput) figures="cycles_per_pair throughput_cycles_per_pair full_phase_cycles_per_pair burst_phase_cycles_per_pair insert_cycles_at_tail_end" ;;
   full) figures="full_cycles_per_pair" ;;
   burst) figures="burst_cycles_per_pair port1_cycles_per_enqueue" ;;
+  walk13) figures="longest_walk_cycles_port0 longest_placement_cycles backlog_drops" ;;
   *) figures="" ;;
 esac
 
@@ -27,16 +29,6 @@ fail() {
 }
 
 [ -s "$log" ] || fail "no log at $log"
-if [ -n "$listed" ]; then
-  [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] || fail "listed as a miss in tests/listed_misses.txt, but it passes"
-  errors=$(grep -c 'BENCH ERROR' "$log")
-  matching=$(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //' | grep -c "^$listed")
-  [ "$errors" -gt 0 ] && [ "$errors" -eq "$matching" ] || fail "listed as a miss on '$listed' errors only, but it fails otherwise"
-  echo "bench $label: listed miss, $(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //' | head -n 1)"
-  exit 0
-fi
-[ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] || fail "the log does not end on BENCH PASS"
-! grep -q 'BENCH FAIL' "$log" || fail "the log holds BENCH FAIL"
 
 shown=""
 for figure in $figures; do
@@ -46,5 +38,16 @@ for figure in $figures; do
   [[ $values =~ ^[0-9]+$ ]] || fail "figure $figure is not a number: $values"
   shown="$shown $figure $values"
 done
+
+if [ -n "$listed" ]; then
+  [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] || fail "listed as a miss in tests/listed_misses.txt, but it passes"
+  errors=$(grep -c 'BENCH ERROR' "$log")
+  matching=$(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //' | grep -c "^$listed")
+  [ "$errors" -gt 0 ] && [ "$errors" -eq "$matching" ] || fail "listed as a miss on '$listed' errors only, but it fails otherwise"
+  echo "bench $label: listed miss${shown:+ (${shown# })}, $(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //' | head -n 1)"
+  exit 0
+fi
+[ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] || fail "the log does not end on BENCH PASS"
+! grep -q 'BENCH FAIL' "$log" || fail "the log holds BENCH FAIL"
 
 echo "bench $label: pass${shown:+ (${shown# })}"

@@ -95,3 +95,12 @@
     check_port_credits(order);
   endtask
 
+
+  // Port 0's backlog and the end of each of its placements: a cache or
+  // front insert at its decide grant, a walk at its commit grant
+  assign pending_probe = dut.u_port0.pending_count;
+  assign place_probe = (dut.u_port0.u_insert.place_state == 2'd2 && dut.u_port0.u_insert.decide_grant &&
+                        dut.u_port0.u_insert.decide_kind != 2'd2) ||
+                       (dut.u_port0.u_insert.place_state == 2'd3 && dut.u_port0.u_insert.commit_grant);
+  assign decide_probe = dut.u_port0.u_insert.place_state == 2'd2 && dut.u_port0.u_insert.decide_grant;
+  assign decide_kind_probe = dut.u_port0.u_insert.decide_kind;
