@@ -2370,16 +2370,20 @@
     $display("FIGURE port1_cycles_per_enqueue %0d", per_enqueue);
     $display("FIGURE burst_cycles_per_pair %0d", worst);
     finish_traffic(60000);
+    for (int p = 0; p < PORTS; p++) begin
+      expiry_flow[p] = 230 + p;
+      configure_flow(expiry_flow[p], 1, p, 8191, 65535);
+    end
     append_behind_read();
   endtask
 
   // An append while the only pending node is read
 
-  // Port 2's cache is full and its tail holds nodes 1000 apart, with a wide
-  // gap of deadlines between the cache's last entry and the tail's front.
-  // Each trial sends a key (a) that walks APPEND_WALK link steps into the
-  // tail, then a key for the gap (x), which waits in the pending list during
-  // the walk, and a second gap key (y) a swept number of cycles later.
+  // Every port's cache is full and its tail holds nodes 1000 apart, with a
+  // wide gap of deadlines between the cache's last entry and the tail's
+  // front. Each trial sends a key (a) that walks APPEND_WALK link steps into
+  // the tail, then a key for the gap (x), which waits in the pending list
+  // during the walk, and a second gap key (y) a swept number of cycles later.
   // Policing takes the keys about 14 cycles apart, so the walk must be long
   // for x to wait at all. Both gap keys go in ahead of the front, so
   // x's link word is rewritten by the boundary right after x is read from
@@ -2387,45 +2391,119 @@
   // read. A write of y into x's next field would then land after that
   // rewrite and link the tail into y, which the drain shows as lost or
   // repeated handles.
+  //
+  // The ports take each offset in turn. A port's a is offered APPEND_CLEAR
+  // cycles after the previous port's y was taken, and a port starts its
+  // next trial no sooner than APPEND_SETTLE cycles after its last. The
+  // sweep starts at APPEND_FIRST, because x holds the dispatcher for about
+  // 14 cycles, so y reaches the port at the same time for every offset
+  // below that. The first trial checks this on each port.
+  //
+  // A last trial per port sends a key (e) in place of x that is earlier
+  // than the whole cache, on a second flow, and expires soon after it is
+  // placed. e is read from the pending list like x, so its flow must come
+  // from the pending word, and the flow is seen at the drop counters once e
+  // is evicted.
   localparam int APPEND_TAIL = 20;
   localparam int APPEND_WALK = 12;
+  localparam int APPEND_FIRST = 12;
   localparam int APPEND_OFFSETS = 40;
   localparam int APPEND_SETTLE = 100;
+  localparam int APPEND_CLEAR = 16;
+  localparam int APPEND_EXPIRY_NS = 3000;
+
+  int expiry_flow[PORTS];
 
   task automatic append_behind_read();
-    int flow;
     int unsigned top;
     int unsigned front;
     int unsigned step;
+    int walker;
+    int first_gap;
+    int second_gap;
+    int expiring[PORTS];
+    longint settled[PORTS];
+    longint x_after[PORTS][2];
+    longint y_after[PORTS][2];
+    longint spacing;
     longint at;
     longint drops;
-    flow = port_flow[2];
     top = tod_time + 32'd500_000_000;
     step = 1000;
     drops = model.full_drops;
 
-    // Tail first, then a full cache far ahead of it, each by spills
-    for (int k = 0; k < APPEND_TAIL; k++) void'(send(flow, top - 32'(k) * step, 64));
-    for (int k = 0; k < HEAD_DEPTH; k++) void'(send(flow, top - 32'd10_000_000 - 32'(k) * step, 64));
+    // Tails first, then full caches far ahead of them, each by spills
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < APPEND_TAIL; k++) void'(send(port_flow[p], top - 32'(k) * step, 64));
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < HEAD_DEPTH; k++) void'(send(port_flow[p], top - 32'd10_000_000 - 32'(k) * step, 64));
     wait_ingress_empty(20000);
-    while (model.port_live(2) < APPEND_TAIL + HEAD_DEPTH) @(posedge clk);
+    for (int p = 0; p < PORTS; p++)
+      while (model.port_live(p) < APPEND_TAIL + HEAD_DEPTH) @(posedge clk);
     wait_cycles(APPEND_SETTLE);
 
     // Sweep of y's offset behind x. The gap keys of earlier trials sit
     // 1000 apart ahead of the fill's tail, so a always has the same number
     // of nodes before it, and their skip words point beyond it.
     front = top - 32'(APPEND_TAIL - 1) * step;
-    for (int offset = 0; offset < APPEND_OFFSETS; offset++) begin
-      at = cyc + 2;
-      void'(send(flow, front + 32'(APPEND_WALK) * step + step / 2, 64, 0, at));
-      void'(send(flow, front - step, 64, 0, at + 1));
-      void'(send(flow, front - 2 * step, 64, 0, at + 2 + offset));
-      front -= 2 * step;
-      wait_ingress_empty(2000);
-      wait_cycles(APPEND_SETTLE);
+    for (int p = 0; p < PORTS; p++) begin
+      settled[p] = cyc;
+      x_after[p] = '{-1, -1};
+      y_after[p] = '{-1, -1};
     end
-    while (model.port_live(2) < APPEND_TAIL + HEAD_DEPTH + 3 * APPEND_OFFSETS && cyc - at < 5000) @(posedge clk);
-    $display("append behind read: port 2 holds %0d after %0d trials", model.port_live(2), APPEND_OFFSETS);
+    for (int offset = APPEND_FIRST; offset < APPEND_OFFSETS; offset++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        while (cyc < settled[p]) @(posedge clk);
+        at = cyc + 2;
+        walker = send(port_flow[p], front + 32'(APPEND_WALK) * step + step / 2, 64, 0, at);
+        first_gap = send(port_flow[p], front - step, 64, 0, at + 1);
+        second_gap = send(port_flow[p], front - 2 * step, 64, 0, at + 2 + offset);
+        wait_ingress_empty(2000);
+        settled[p] = cyc + APPEND_SETTLE;
+
+        // Spacing at the pins
+        spacing = model.table_[first_gap].ingress_cycle - model.table_[walker].ingress_cycle;
+        if (x_after[p][0] < 0 || spacing < x_after[p][0]) x_after[p][0] = spacing;
+        if (spacing > x_after[p][1]) x_after[p][1] = spacing;
+        spacing = model.table_[second_gap].ingress_cycle - model.table_[first_gap].ingress_cycle;
+        if (offset == APPEND_FIRST && spacing <= offset)
+          fail($sformatf("append behind read: port %0d took y %0d cycles after x at the first offset, %0d", p, spacing, offset));
+        if (y_after[p][0] < 0 || spacing < y_after[p][0]) y_after[p][0] = spacing;
+        if (spacing > y_after[p][1]) y_after[p][1] = spacing;
+        wait_cycles(APPEND_CLEAR);
+      end
+      front -= 2 * step;
+    end
+    for (int p = 0; p < PORTS; p++)
+      $display("append behind read: port %0d took x %0d to %0d cycles after a, and y %0d to %0d cycles after x",
+               p, x_after[p][0], x_after[p][1], y_after[p][0], y_after[p][1]);
+
+    // Expiry trial, with e on its port's second flow and a deadline taken
+    // from the time it is offered. e must reach the pins no later after a
+    // than the port's latest x did, so that a is still walking.
+    for (int p = 0; p < PORTS; p++) begin
+      while (cyc < settled[p]) @(posedge clk);
+      at = cyc + 2;
+      walker = send(port_flow[p], front + 32'(APPEND_WALK) * step + step / 2, 64, 0, at);
+      expiring[p] = send(expiry_flow[p], APPEND_EXPIRY_NS, 64, 1, at + 1);
+      wait_ingress_empty(2000);
+      spacing = model.table_[expiring[p]].ingress_cycle - model.table_[walker].ingress_cycle;
+      if (spacing > x_after[p][1])
+        fail($sformatf("append behind read, expiry trial: port %0d took e %0d cycles after a, x at most %0d", p, spacing, x_after[p][1]));
+      wait_cycles(APPEND_CLEAR);
+    end
+    at = cyc;
+    for (int p = 0; p < PORTS; p++)
+      while (model.is_live(expiring[p]) && cyc - at < 3000) @(posedge clk);
+    for (int p = 0; p < PORTS; p++)
+      if (model.is_live(expiring[p])) fail($sformatf("append behind read: port %0d still holds its key due to expire", p));
+
+    for (int p = 0; p < PORTS; p++) begin
+      at = cyc;
+      while (model.port_live(p) < APPEND_TAIL + HEAD_DEPTH + 3 * (APPEND_OFFSETS - APPEND_FIRST) + 1 && cyc - at < 5000)
+        @(posedge clk);
+      $display("append behind read: port %0d holds %0d after %0d trials", p, model.port_live(p), APPEND_OFFSETS - APPEND_FIRST + 1);
+    end
     if (model.full_drops != drops) fail($sformatf("append behind read: %0d full-list or backlog drops", model.full_drops - drops));
     finish_traffic(60000);
   endtask
