@@ -326,11 +326,13 @@ table.
        in flight, from the cycle the read is chosen to the cycle its word
        arrives. It records the appended node in a register, which becomes
        the next first node.
-     - ``burst`` run: port 2 with a full cache and a short tail takes, in
-       40 trials, a key that walks, a key that waits for it ahead of the
+     - ``burst`` run: each port in turn, with a full cache and a short
+       tail, takes a key that walks, a key that waits for it ahead of the
        front and a third swept one cycle further behind each trial, so that
        one trial appends while the second key is read. A partition that
-       writes behind the read was seen to hang the drain there (watchdog).
+       writes behind the read was seen to hang the drain there (watchdog),
+       and one whose record of the appended node is held off leaves a key
+       unexpired on port 0.
      - fixed
    * - P2
      - The bench's model took a descriptor as placed once four later ones

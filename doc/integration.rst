@@ -11,9 +11,9 @@ The buffer manager connects on the south edge under the west region, the four
 MACs on the north edge above their partitions, and clocks, resets, APB and
 test on the west edge.
 
-Both levels of release 1.0 end on SIGNOFF PASS under the release bars, in
+Both levels of release 1.1 end on SIGNOFF PASS under the release bars, in
 the runs of ``make signoff RELEASE=1`` on a clean checkout (Uelzen-DQM
-release 1.0), and the project's own checks (``make checks``) were run on the
+release 1.1), and the project's own checks (``make checks``) were run on the
 same routed levels. Below, a figure marked as a requirement comes from the
 specification or the locked limits, and every measured figure names the run
 or check that produced it.
@@ -103,10 +103,10 @@ sign-off measured in the release run of the top:
 ============ ============ ============ ============
 clock        slow (ns)    typical (ns) fast (ns)
 ============ ============ ============ ============
-``clk``      4.10         2.55         1.68
-``pclk``     0.62         0.39         0.27
-``tck``      4.14         2.63         1.81
-``test_clk`` 4.22         2.62         1.72
+``clk``      3.87         2.40         1.57
+``pclk``     0.63         0.40         0.27
+``tck``      5.11         3.21         2.16
+``test_clk`` 3.83         2.36         1.53
 ============ ============ ============ ============
 
 Over all 18,777 ``clk`` flops of both levels the insertion is at most 4.52 ns
@@ -236,23 +236,23 @@ the supply pins at the workload's power. Measured:
 ========================================= ============= ============= ============= =============
 run                                       func VDD      func VSS      shift VDD     shift VSS
 ========================================= ============= ============= ============= =============
-dqm_port, ``check_ir``                    11.06 mV      10.52 mV      10.30 mV      10.45 mV
-                                          0.92%         0.88%         0.86%         0.87%
-dqm_top, ``check_ir``                     6.55 mV       9.01 mV       8.31 mV       6.18 mV
-                                          0.55%         0.75%         0.69%         0.52%
-dqm_port, sign-off (release run)          5.38 mV       5.65 mV       --            --
-                                          0.45%         0.47%
-dqm_top, sign-off (release run)           1.37 mV       1.23 mV       --            --
-                                          0.11%         0.10%
+dqm_port, ``check_ir``                    10.63 mV      11.20 mV      10.39 mV      10.92 mV
+                                          0.89%         0.93%         0.87%         0.91%
+dqm_top, ``check_ir``                     6.21 mV       7.59 mV       7.59 mV       5.44 mV
+                                          0.52%         0.63%         0.63%         0.45%
+dqm_port, sign-off (release run)          5.54 mV       5.82 mV       --            --
+                                          0.46%         0.49%
+dqm_top, sign-off (release run)           1.43 mV       1.16 mV       --            --
+                                          0.12%         0.10%
 ========================================= ============= ============= ============= =============
 
 Both levels hold their shares in both runs. Within the west region the
 chip grid's one tap feeds the logic between the upright SRAMs over Metal5
 bridges across the SRAM columns, and the corridor's VSS feeder runs under the
-whole region. The workload's power is 162.9 mW for the whole block and
-32.8 mW for one partition (sign-off, typical corner, func). The project's
+whole region. The workload's power is 167.4 mW for the whole block and
+34.2 mW for one partition (sign-off, typical corner, func). The project's
 check analysed the top at 1.25 times the func power of its own logic and a
-partition at 32.7 mW.
+partition at 33.7 mW.
 
 Test interface
 --------------

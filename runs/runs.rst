@@ -634,3 +634,92 @@ skew 0.477 ns at slow; IR at 1.25 times the larger power 0.93% (partition)
 and 0.63% (top). CI passed every step in 43.9 minutes. The kit's extra DRC
 rules were not run on this layout, and no clean-checkout ``make signoff``
 was run for it.
+Run 20: the timed runs' reset rule, the walk at a 13-cycle pace, and a clean sign-off
+------------------------------------------------------------------------------------
+
+The timed TAP and BIST runs at slow each showed one setup event after the
+first 200 ns, 66 ps short at ``u_port2/u_cache/flow_31__5__reg``. Probes in
+a scratch copy of the testbench placed it in the core reset that ends BIST:
+
+============================================  ==============  ================
+event (slow corner)                           BIST run (ns)   TAP run (ns)
+============================================  ==============  ================
+``u_port2`` ``rst_n`` falls                   22,700.620      1,888,601.420
+synchroniser ``stage2`` cleared               22,701.073      1,888,601.873
+the flop's scan data (SCD) falls              22,701.207      1,888,602.007
+clock edge at the flop                        22,701.464      1,888,602.264
+the flop's own ``RESET_B`` falls              22,702.845      1,888,603.645
+``u_port2`` ``rst_n`` rises                   22,741.854      1,888,642.654
+============================================  ==============  ================
+
+The scan chain runs from the partition's reset synchroniser into that flop,
+so the synchroniser's clear moved its scan data 257 ps before an edge, against
+the cell's 323 ps. Clear-to-Q arcs are not timed statically, and the kit's
+cell models check SCD whatever the scan enable. The flop captured D (0, as
+before) and was cleared 1.4 ns later. The verdict now passes a late row at a
+partition flop whose reset is traced from ``rst_n`` in the routed netlist
+(3,687 of 4,023 flops; 336 in ``u_inbuf`` and ``u_drop`` get it through
+inverter pairs and stay out), if its reference edge lies inside that copy's
+reset window as the testbench records it: such a flop is cleared before the
+pin rises, whatever it captured. A self-test sees the verdict fail on rows
+outside the window, at an untraced flop and at a top-level flop, and on
+missing or unreadable inputs. All four timed TAP and BIST runs pass, each
+slow run with the one row excused.
+
+The ``walk13`` run (``make test`` only, since it reads the walker and the
+place stage inside the design) offers port 0 a key every 13 cycles with a
+request a frame, four rounds of 8,000 cycles, every key walking. The
+longest walk was 62 cycles at ``HEAD_DEPTH`` 16 and 60 at 45, against the
+plan's 82 and 78, and the longest placement 72 cycles against 110. The
+backlog reached 64 and each drop came while 64 were pending. The list held
+184 placed nodes, not a full tail, since the list and a full backlog must
+fit in 256 nodes.
+
+The ``burst`` run's trials of an append during a pending read now run on
+every port, and each port ends with a key that is read from the pending
+list and then expires, whose flow shows in the drop counters. Scratch
+copies of the RTL with the pending list's successor record held off on
+port 0, or with the pending key's flow not loaded, fail the run; an
+inverted append grant on port 1 still passes, since no run backs up a
+port's input buffer so that the next descriptor starts while an append
+waits for its link SRAM slot.
+
+CI now starts the top's design, bench and mutant run first, at six jobs
+beside the partition's: 29.4 minutes on a clean clone of e529fd5, against
+43.9.
+
+The router's 112 same-net TopMetal1 notes at the partitions' supply pins
+were fixed in run record 17 (the abstract obstructs only the gaps between
+the straps). On this layout the top's detailed route shows TopMetal1 shorts
+in its first iterations only and ends with no violation.
+
+Release sign-off: ``make signoff RELEASE=1 THREADS=8`` on a clean checkout
+of 06ff8ba into an empty build folder. Both routed databases came out equal
+bit for bit to those of the work's build. The tests changed since run 19,
+the layout did not:
+
+=====================================  =============  =============  =============  =============
+sign-off                               dqm_port 19    dqm_port 20    dqm_top 19     dqm_top 20
+=====================================  =============  =============  =============  =============
+verdict (release bars)                 PASS           PASS           PASS           PASS
+setup (func, slow)                     +0.232 ns      +0.232 ns      +0.200 ns      +0.200 ns
+hold (fast)                            +0.044 ns      +0.044 ns      +0.035 ns      +0.035 ns
+power (workload)                       34.2 mW        34.2 mW        167.4 mW       167.4 mW
+coverage, lines / branches             100 / 99.0%    100 / 99.0%    99.5 / 97.7%   99.5 / 97.7%
+mutants, all / control                 86.7 / 90%     86.7 / 90%     90 / 85%       93.3 / 90%
+=====================================  =============  =============  =============  =============
+
+The kit's extra DRC rules, which release runs leave out at this size (862
+rules against 590), passed on this layout at both levels: runs
+``dqm_port_drc_extra`` (875 s) and ``dqm_top_drc_extra2`` (4,179 s), on the
+work's build (runs/excerpts).
+
+``make checks`` in the same build then passed everything but the top's
+utilization (55.3%): flat timing +0.165 ns setup (slow) and +0.045 ns hold
+(fast), clock insertion 4.394 ns and skew 0.477 ns at slow, shift gaps of
+9.23 ns at least, IR at 1.25 times the larger power 0.93% (partition) and
+0.63% (top), the 20 chains, TAP, BIST and four-state reset on the netlists,
+and the timed runs at both corners, the TAP and BIST runs at slow with the
+one event excused. ``make signoff`` took 110.6 minutes beside other runs,
+and ``make handoff`` after it wrote 31 files (452 MB) in 11 s, with the
+hand-off checks passing.
