@@ -685,8 +685,8 @@ port's input buffer so that the next descriptor starts while an append
 waits for its link SRAM slot.
 
 CI now starts the top's design, bench and mutant run first, at six jobs
-beside the partition's: 29.4 minutes on a clean clone of e529fd5, against
-43.9.
+beside the partition's: 29.4 minutes on a clean clone of e529fd5 and 31.4 on
+one of 06ff8ba, both beside other runs, against 43.9 before.
 
 The router's 112 same-net TopMetal1 notes at the partitions' supply pins
 were fixed in run record 17 (the abstract obstructs only the gaps between
