@@ -107,8 +107,9 @@ bench-build: $(CELL_MODELS)
 # bench's own build. Those at 16 and 48 run the three rate runs (throughput,
 # full and burst). The walk13 run, one port offered a key every 13 cycles,
 # reads the walker inside the design, so it runs here at 16 and at the
-# design's 45 and never in sign-off's bench.
-EXTRA_RUNS := 16:throughput,full,burst,walk13 48:throughput,full,burst 45:walk13
+# design's 45 and never in sign-off's bench. The rate runs are repeated at 45
+# on that build, because only a bench with its probes times the renewal pass.
+EXTRA_RUNS := 16:throughput,full,burst,walk13 48:throughput,full,burst 45:throughput,full,burst,walk13
 
 test: $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)

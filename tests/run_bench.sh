@@ -63,9 +63,10 @@ for test in ${tests//,/ }; do
 
   # The simulator adds its own lines after $finish, each starting with "- ".
   # They stay in the log and are left out here, so that the bench's verdict
-  # is the last line printed.
+  # is the last line printed. The probes' renewal figures come after the
+  # verdict, so the last line is looked for without them.
   grep -v '^- ' "$log"
-  last=$(grep -v '^- ' "$log" | tail -n 1)
+  last=$(grep -v -e '^- ' -e '^FIGURE renew_' "$log" | tail -n 1)
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
     echo "BENCH FAIL: $test exited with $status, log in $log"
     failed=1

@@ -104,3 +104,129 @@
                        (dut.u_port0.u_insert.place_state == 2'd3 && dut.u_port0.u_insert.commit_grant);
   assign decide_probe = dut.u_port0.u_insert.place_state == 2'd2 && dut.u_port0.u_insert.decide_grant;
   assign decide_kind_probe = dut.u_port0.u_insert.decide_kind;
+
+  // Renewal pass of each partition
+  // A pass is timed from the first cycle out of IDLE to the first back in
+  // IDLE. It is complete when it returns through FLUSH with no abort in its
+  // cycles; one that meets an abort (the lead leaving as the front, or the
+  // unit disabled) is counted apart. The values are read at the falling
+  // edge, so each is the one that the next rising edge takes.
+  localparam int RENEW_FULL_TAIL = 256 - HEAD_DEPTH;
+
+  logic [2:0] renew_state [PORTS];
+  logic [8:0] renew_tail [PORTS];
+  logic [PORTS-1:0] renew_cut;
+  logic [PORTS-1:0] renew_arrived;
+  logic [PORTS-1:0] renew_reset_n;
+
+`define RENEW_PROBE(p) \
+  assign renew_state[p] = dut.u_port``p``.u_renew.state; \
+  assign renew_tail[p] = dut.u_port``p``.u_renew.tail_count; \
+  assign renew_cut[p] = !dut.u_port``p``.u_renew.enable || \
+    (dut.u_port``p``.u_renew.refill && dut.u_port``p``.u_renew.lead == dut.u_port``p``.u_renew.refill_node); \
+  assign renew_arrived[p] = dut.u_port``p``.u_renew.state == 3'd2 && dut.u_port``p``.u_renew.read_data_valid; \
+  assign renew_reset_n[p] = dut.u_port``p``.u_renew.rst_n;
+  `RENEW_PROBE(0)
+  `RENEW_PROBE(1)
+  `RENEW_PROBE(2)
+  `RENEW_PROBE(3)
+`undef RENEW_PROBE
+
+  bit renew_open[PORTS];
+  bit renew_aborted[PORTS];
+  int renew_cycles[PORTS];
+  int renew_start_tail[PORTS];
+  int renew_idle_tail[PORTS];
+  int renew_visited[PORTS];
+  int renew_passes[PORTS];
+  int renew_aborts[PORTS];
+  int renew_longest[PORTS];
+  int renew_longest_tail[PORTS];
+  int renew_longest_visited[PORTS];
+  int renew_full_passes = 0;
+  int renew_full_longest = 0;
+  int renew_full_longest_tail = 0;
+  int renew_full_longest_port = 0;
+  int renew_scaled_passes = 0;
+  int renew_scaled_longest = 0;
+
+  function automatic void renew_complete(int p);
+    int scaled;
+    renew_passes[p]++;
+    if (renew_cycles[p] > renew_longest[p]) begin
+      renew_longest[p] = renew_cycles[p];
+      renew_longest_tail[p] = renew_start_tail[p];
+      renew_longest_visited[p] = renew_visited[p];
+    end
+
+    // near-full tails, at least 90% of the full tail
+    if (10 * renew_start_tail[p] >= 9 * RENEW_FULL_TAIL) begin
+      renew_full_passes++;
+      if (renew_cycles[p] > renew_full_longest) begin
+        renew_full_longest = renew_cycles[p];
+        renew_full_longest_tail = renew_start_tail[p];
+        renew_full_longest_port = p;
+      end
+    end
+
+    // at least half the full tail, scaled up to the full tail
+    if (2 * renew_start_tail[p] >= RENEW_FULL_TAIL) begin
+      renew_scaled_passes++;
+      scaled = (renew_cycles[p] * RENEW_FULL_TAIL + renew_start_tail[p] - 1) / renew_start_tail[p];
+      if (scaled > renew_scaled_longest) renew_scaled_longest = scaled;
+    end
+  endfunction
+
+  always @(negedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (renew_reset_n[p] !== 1'b1) begin
+        renew_open[p] = 0;
+      end else if (renew_state[p] == 3'd0) begin
+        if (renew_open[p] && renew_aborted[p]) begin
+          renew_aborts[p]++;
+          $display("renew: port %0d pass aborted after %0d cycles from a tail of %0d nodes at cycle %0d",
+                   p, renew_cycles[p], renew_start_tail[p], cyc);
+        end else if (renew_open[p]) begin
+          renew_complete(p);
+          $display("renew: port %0d pass of %0d cycles from a tail of %0d nodes, %0d visited, ended at cycle %0d",
+                   p, renew_cycles[p], renew_start_tail[p], renew_visited[p], cyc);
+        end
+        renew_open[p] = 0;
+        renew_idle_tail[p] = renew_tail[p];
+      end else begin
+        if (!renew_open[p]) begin
+          renew_open[p] = 1;
+          renew_aborted[p] = 0;
+          renew_cycles[p] = 0;
+          renew_visited[p] = 0;
+          renew_start_tail[p] = renew_idle_tail[p];
+        end
+        renew_cycles[p]++;
+        if (renew_arrived[p]) renew_visited[p]++;
+        if (renew_state[p] == 3'd4 || renew_cut[p]) renew_aborted[p] = 1;
+      end
+
+  // Pass figures
+  // The bench has no hook ahead of its verdict, so these are printed after
+  // it, and a run that fails stops before them. The verdict therefore works
+  // from the lines above, printed as each pass ends, and the scripts pass
+  // over these renew_ lines when they look for the last line.
+  final begin
+    $display("FIGURE renew_full_tail_nodes %0d", RENEW_FULL_TAIL);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("FIGURE renew_passes_port%0d %0d", p, renew_passes[p]);
+      $display("FIGURE renew_aborts_port%0d %0d", p, renew_aborts[p]);
+      $display("FIGURE renew_longest_cycles_port%0d %0d", p, renew_longest[p]);
+      $display("FIGURE renew_longest_tail_port%0d %0d", p, renew_longest_tail[p]);
+      $display("FIGURE renew_longest_visited_port%0d %0d", p, renew_longest_visited[p]);
+    end
+    $display("FIGURE renew_full_passes %0d", renew_full_passes);
+    if (renew_full_passes > 0) begin
+      $display("FIGURE renew_longest_full_pass_cycles %0d", renew_full_longest);
+      $display("FIGURE renew_longest_full_pass_tail %0d", renew_full_longest_tail);
+      $display("FIGURE renew_longest_full_pass_port %0d", renew_full_longest_port);
+    end
+    $display("FIGURE renew_scaled_passes %0d", renew_scaled_passes);
+    if (renew_scaled_passes > 0)
+      $display("FIGURE renew_longest_scaled_cycles %0d", renew_scaled_longest);
+  end
