@@ -374,7 +374,10 @@ table.
        at ``HEAD_DEPTH`` 16 in that case, and 110 cycles a placement.
      - ``walk13`` run of ``make test`` (probes): walks of at most 62
        cycles at ``HEAD_DEPTH`` 16 and 60 at 45, placements of at most 72,
-       with a list of 184 placed nodes, not a full tail
+       with a list of 184 placed nodes, not a full tail. The renewal probe
+       of ``make test`` finds the pass over 800 cycles in five rate runs,
+       at ``HEAD_DEPTH`` 16 already under the plan's own load (814 to 849
+       cycles), all listed misses
      - open
    * - P6
      - A placement from the pending list takes up to about 104 cycles, so a

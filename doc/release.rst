@@ -5,7 +5,9 @@ Release 1.1 is the egress deadline queue manager as one hard block,
 ``dqm_top``, with its four ``dqm_port`` partitions and sixteen SRAMs, laid
 out in IHP SG13G2 for 156.25 MHz. It is built from commit 06ff8ba of the
 repository (layout scripts of 2933290). Later commits change documents,
-records and excerpts only.
+records and excerpts, and add a probe of the renewal pass to the project's
+own bench (``make test``); the design, the layout and sign-off's bench are
+unchanged.
 
 Since release 1.0 each partition accepts a descriptor as soon as it has a
 free node and returns its credit then. Accepted descriptors that the place
@@ -124,7 +126,11 @@ Known limitations
   RTL, not proved.
 - The renewal pass, timed at egress by marker descriptors that add a second
   insert and dequeue to each walk, takes 884 cycles at ``HEAD_DEPTH`` 16
-  against the 878 that the plan allows (a listed miss of ``make test``).
+  against the 878 that the plan allows. Timed inside the design by a probe
+  of ``make test``, it takes 814 to 849 cycles over a near-full tail at
+  ``HEAD_DEPTH`` 16 under the plan's own load, against the plan's 800, and
+  more in two other runs whose cause is not found. All are listed misses
+  of ``make test``, and the rate figure is 105 in every run.
 - The timed netlist runs pass with a rule that excuses events at partition
   flops inside their own reset window (one event in each of the TAP and BIST
   runs at slow). They do not annotate the top's wires into the partitions'
