@@ -1015,5 +1015,5 @@ Open items
   the slow drain of a backlog at a port at its rate (design review P5, P6).
 * The renewal pass's 800 cycles over a full tail. Timed inside the design,
   a pass takes up to 849 cycles at ``HEAD_DEPTH`` 16 under the load stated
-  above, which the eight frames of 105 cycles still cover only to 840, so
-  a span can reach 25 before it is renewed.
+  above, longer than the eight frames of 105 cycles (840) that the walk
+  bound assumes, so a span can reach 25 before it is renewed.
