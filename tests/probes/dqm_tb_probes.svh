@@ -118,6 +118,9 @@
   logic [PORTS-1:0] renew_cut;
   logic [PORTS-1:0] renew_arrived;
   logic [PORTS-1:0] renew_reset_n;
+  logic [PORTS-1:0] renew_due;
+  logic [PORTS-1:0] renew_issued;
+  logic [2:0] renew_cause [PORTS];
 
 `define RENEW_PROBE(p) \
   assign renew_state[p] = dut.u_port``p``.u_renew.state; \
@@ -125,7 +128,15 @@
   assign renew_cut[p] = !dut.u_port``p``.u_renew.enable || \
     (dut.u_port``p``.u_renew.refill && dut.u_port``p``.u_renew.lead == dut.u_port``p``.u_renew.refill_node); \
   assign renew_arrived[p] = dut.u_port``p``.u_renew.state == 3'd2 && dut.u_port``p``.u_renew.read_data_valid; \
-  assign renew_reset_n[p] = dut.u_port``p``.u_renew.rst_n;
+  assign renew_reset_n[p] = dut.u_port``p``.u_renew.rst_n; \
+  assign renew_due[p] = dut.u_port``p``.u_renew.state == 3'd1 || dut.u_port``p``.u_renew.held_write || \
+    (renew_arrived[p] && (!dut.u_port``p``.u_renew.lead_last || dut.u_port``p``.u_renew.ring_count == 5'd16)) || \
+    (dut.u_port``p``.u_renew.state == 3'd3 && dut.u_port``p``.u_renew.ring_count != 5'd0); \
+  assign renew_issued[p] = dut.u_port``p``.u_renew.read || dut.u_port``p``.u_renew.write; \
+  assign renew_cause[p] = !dut.u_port``p``.u_renew.enable ? 3'd0 : dut.u_port``p``.u_renew.refill ? 3'd1 : \
+    dut.u_port``p``.u_tail.walk_read ? 3'd2 : \
+    (dut.u_port``p``.u_tail.port_link_men || dut.u_port``p``.u_tail.port_skip_men) ? 3'd3 : \
+    dut.u_port``p``.u_tail.boundary_busy ? 3'd4 : 3'd5;
   `RENEW_PROBE(0)
   `RENEW_PROBE(1)
   `RENEW_PROBE(2)
@@ -150,6 +161,71 @@
   int renew_scaled_passes = 0;
   int renew_scaled_longest = 0;
 
+  // Stalls of each pass
+  // A pass stalls in a cycle where it has a read or a skip write due and
+  // issues neither. The stalled cycles are counted by the first cause found
+  // in the order below. A hold is a run of cycles in one state with nothing
+  // issued, so a state that waits for an event shows as a hold too. A pass
+  // with a hold of RENEW_HOLD_FLAG cycles or more is reported when it ends.
+  localparam int RENEW_HOLD_FLAG = 100;
+  localparam int RENEW_CAUSES = 6;
+  string renew_cause_names[RENEW_CAUSES] = '{"disabled", "refill", "walker", "port access", "boundary busy", "other"};
+  string renew_state_names[5] = '{"IDLE", "READ", "WAIT", "FLUSH", "ABORT"};
+
+  int renew_stalled[PORTS];
+  int renew_stall_causes[PORTS][RENEW_CAUSES];
+  int renew_hold[PORTS];
+  int renew_hold_state[PORTS];
+  int renew_pass_hold[PORTS];
+  int renew_pass_hold_state[PORTS];
+  int renew_longest_stalled[PORTS];
+  int renew_held_passes = 0;
+  int renew_longest_hold = 0;
+  int renew_longest_hold_port = 0;
+
+  function automatic void renew_stall_clear(int p);
+    renew_stalled[p] = 0;
+    for (int c = 0; c < RENEW_CAUSES; c++) renew_stall_causes[p][c] = 0;
+    renew_hold[p] = 0;
+    renew_hold_state[p] = 0;
+    renew_pass_hold[p] = 0;
+    renew_pass_hold_state[p] = 0;
+  endfunction
+
+  function automatic void renew_stall_count(int p);
+    if (renew_due[p] && !renew_issued[p]) begin
+      renew_stalled[p]++;
+      renew_stall_causes[p][renew_cause[p]]++;
+    end
+
+    if (renew_issued[p] || renew_state[p] != renew_hold_state[p]) renew_hold[p] = 0;
+    renew_hold_state[p] = renew_state[p];
+    if (!renew_issued[p]) begin
+      renew_hold[p]++;
+      if (renew_hold[p] > renew_pass_hold[p]) begin
+        renew_pass_hold[p] = renew_hold[p];
+        renew_pass_hold_state[p] = renew_state[p];
+      end
+    end
+  endfunction
+
+  function automatic void renew_stall_report(int p);
+    string causes;
+    if (renew_pass_hold[p] > renew_longest_hold) begin
+      renew_longest_hold = renew_pass_hold[p];
+      renew_longest_hold_port = p;
+    end
+    if (renew_pass_hold[p] < RENEW_HOLD_FLAG) return;
+
+    renew_held_passes++;
+    causes = "";
+    for (int c = 0; c < RENEW_CAUSES; c++)
+      if (renew_stall_causes[p][c] > 0)
+        causes = {causes, $sformatf(", %0d %s", renew_stall_causes[p][c], renew_cause_names[c])};
+    $display("renew: port %0d pass held %0d cycles in %s with nothing issued, %0d stalled cycles%s, ended at cycle %0d",
+             p, renew_pass_hold[p], renew_state_names[renew_pass_hold_state[p]], renew_stalled[p], causes, cyc);
+  endfunction
+
   function automatic void renew_complete(int p);
     int scaled;
     renew_passes[p]++;
@@ -157,6 +233,7 @@
       renew_longest[p] = renew_cycles[p];
       renew_longest_tail[p] = renew_start_tail[p];
       renew_longest_visited[p] = renew_visited[p];
+      renew_longest_stalled[p] = renew_stalled[p];
     end
 
     // near-full tails, at least 90% of the full tail
@@ -191,6 +268,7 @@
           $display("renew: port %0d pass of %0d cycles from a tail of %0d nodes, %0d visited, ended at cycle %0d",
                    p, renew_cycles[p], renew_start_tail[p], renew_visited[p], cyc);
         end
+        if (renew_open[p]) renew_stall_report(p);
         renew_open[p] = 0;
         renew_idle_tail[p] = renew_tail[p];
       end else begin
@@ -200,8 +278,10 @@
           renew_cycles[p] = 0;
           renew_visited[p] = 0;
           renew_start_tail[p] = renew_idle_tail[p];
+          renew_stall_clear(p);
         end
         renew_cycles[p]++;
+        renew_stall_count(p);
         if (renew_arrived[p]) renew_visited[p]++;
         if (renew_state[p] == 3'd4 || renew_cut[p]) renew_aborted[p] = 1;
       end
@@ -219,6 +299,7 @@
       $display("FIGURE renew_longest_cycles_port%0d %0d", p, renew_longest[p]);
       $display("FIGURE renew_longest_tail_port%0d %0d", p, renew_longest_tail[p]);
       $display("FIGURE renew_longest_visited_port%0d %0d", p, renew_longest_visited[p]);
+      $display("FIGURE renew_longest_stalled_port%0d %0d", p, renew_longest_stalled[p]);
     end
     $display("FIGURE renew_full_passes %0d", renew_full_passes);
     if (renew_full_passes > 0) begin
@@ -229,4 +310,7 @@
     $display("FIGURE renew_scaled_passes %0d", renew_scaled_passes);
     if (renew_scaled_passes > 0)
       $display("FIGURE renew_longest_scaled_cycles %0d", renew_scaled_longest);
+    $display("FIGURE renew_held_passes %0d", renew_held_passes);
+    $display("FIGURE renew_longest_hold_cycles %0d", renew_longest_hold);
+    $display("FIGURE renew_longest_hold_port %0d", renew_longest_hold_port);
   end
