@@ -8,7 +8,8 @@ the architecture, rows S1 to S6 from a second reading of the specification
 (Uelzen-DQM plan), rows F1 to F6 from the review of the top's second
 floorplan (upright SRAMs in a narrower west region), and rows P1 to P11 from
 the review of the accept and place stages that fix S6, which was made on the
-written change before the RTL was changed. The fixes are in the specification and,
+written change before the RTL was changed. Row P12 was found after release
+1.1 by the renewal probe of ``make test``. The fixes are in the specification and,
 where they show at the pins, in the Uelzen-DQM interface.
 
 The "covered by" column names what tests each case in the tree as it is now.
@@ -427,3 +428,22 @@ table.
        runs at 67% after routing (plan, Area and outline).
      - ``check_utilization``
      - fixed
+   * - P12
+     - A renewal pass that has read its whole tail writes its last skip
+       words (up to 15) only in a slot that needs the link SRAM free, the
+       boundary quiet and no refill, although those writes go to the skip
+       SRAM alone. Under back-to-back dequeues (a refill every 5 cycles)
+       that slot never comes, and the pass ends only when the front has
+       taken its ring nodes, with their words unwritten.
+     - low
+     - None in this revision. The nodes whose words are lost leave the
+       tail anyway, and dequeues at the line rate leave free slots. A
+       trial build that lets the flush write in any cycle with the skip
+       SRAM free and no refill took the two long passes to 498 and 306
+       cycles, but the ``throughput`` run's marker check at
+       ``HEAD_DEPTH`` 45 then failed (995 cycles against 872) for a reason
+       not found, so the RTL is unchanged.
+     - renewal probe of ``make test``: ``full`` at 16 (1672 cycles, 1191
+       of them in the flush with nothing written) and ``burst`` at 45
+       (908 cycles, 618 in the flush), both listed misses
+     - open

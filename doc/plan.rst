@@ -1017,3 +1017,5 @@ Open items
   a pass takes up to 849 cycles at ``HEAD_DEPTH`` 16 under the load stated
   above, longer than the eight frames of 105 cycles (840) that the walk
   bound assumes, so a span can reach 25 before it is renewed.
+* The renewal pass's flush, which waits for a link-SRAM slot to write skip
+  words. Under back-to-back dequeues it writes none (design review P12).
