@@ -716,6 +716,77 @@
       end
     end
     finish_traffic(80000);
+    backlog_release();
+  endtask
+
+  // Backlog in the input buffer behind a busy pending list
+  // Each port in turn is filled with sorted keys and then with keys that
+  // walk into its tail, with drop_ready held low. Once the list is full,
+  // the descriptors that follow are dropped until the drop chain is full,
+  // and then the input buffer fills behind the drop that cannot leave and
+  // ingress stops. Each burst of requests frees a few nodes, and the
+  // buffered descriptors are taken one per freed node, a few cycles apart,
+  // while the place stage walks and earlier keys wait in the pending list.
+  // Their appends queue for the link SRAM behind the walker, the refills
+  // that the requests cause and each other. A key whose pending word is
+  // written with a later descriptor's deadline, or that leaves the accept
+  // stage without its append, shows in the drain as out of order or lost.
+  // Few enough keys walk that the pending list stays well under its limit,
+  // so every drop here is a full-list drop.
+  localparam int BACKLOG_WALKERS = 30;
+  localparam int BACKLOG_BURSTS = 16;
+  localparam int BACKLOG_FREED = 4;
+  localparam int BACKLOG_FLOW = 12;
+  localparam int BACKLOG_STALL = 100;
+
+  function automatic int unsigned backlog_walker();
+    return 32'd300_000_000 - 32'd1000 * 32'($urandom % (LIST_MAX - HEAD_DEPTH - BACKLOG_WALKERS)) + 32'd500;
+  endfunction
+
+  // Ingress is stopped once the dispatcher has found no credit of the port
+  // for BACKLOG_STALL cycles, with descriptors still offered
+  task automatic backlog_wait_stall(int port, string step);
+    longint start;
+    start = cyc;
+    while (cyc - ingress_port_last[port] < BACKLOG_STALL || in_q.size() == 0) begin
+      @(posedge clk);
+      if (cyc - start > 20000) begin
+        fail($sformatf("backlog: ingress to port %0d still open %s, with %0d descriptors queued", port, step, model.port_live(port)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic backlog_release();
+    longint freed;
+    longint drops;
+    setup_port_flows(BACKLOG_FLOW);
+    drops = model.full_drops;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < LIST_MAX - BACKLOG_WALKERS; k++)
+        void'(send(port_flow[p], 32'd300_000_000 - 32'd1000 * 32'(k), 64, 1));
+      wait_ingress_empty(10000);
+
+      drop_hold_low = 1;
+      for (int k = 0; k < BACKLOG_WALKERS + 40 + BACKLOG_FREED * BACKLOG_BURSTS; k++)
+        void'(send(port_flow[p], backlog_walker(), 64, 1));
+      backlog_wait_stall(p, "after the fill");
+
+      for (int burst = 0; burst < BACKLOG_BURSTS; burst++) begin
+        freed = deq_accepts[p] + BACKLOG_FREED;
+        deq_mode[p] = DEQ_ALWAYS;
+        while (deq_accepts[p] < freed) @(posedge clk);
+        deq_mode[p] = DEQ_OFF;
+        backlog_wait_stall(p, $sformatf("after burst %0d", burst));
+      end
+
+      trim_ingress();
+      drop_hold_low = 0;
+      drain(40000);
+    end
+    if (model.full_drops == drops) fail("backlog: no port dropped a descriptor at a full list");
+    $display("backlog: %0d full-list drops over %0d ports", model.full_drops - drops, PORTS);
+    finish_traffic(20000);
   endtask
 
   // 4. Registers and memory windows, with traffic running
