@@ -434,10 +434,10 @@ Known limitations
   port). The other ports are not held by it.
 - Faults that survive the mutant runs, numbered as sign-off draws them on
   this RTL: in the partition #9 (the link SRAM's read enable held high),
-  #20, #31 and #105 (the renewal pass), #33 (bit 8 of the tail count, which
-  a list of 256 nodes never sets) and #98 (the accept stage leaving its
-  hand-over state early). At the top #17, #94 and #100 (the pending list of
-  one partition copy in ways that the runs of that port do not reach), #23
+  #20, #31 and #105 (the renewal pass) and #33 (bit 8 of the tail count,
+  which a list of 256 nodes never sets, proved by ``make formal``). At the
+  top #94 (the pending list of one partition copy in a way that the runs of
+  that port do not reach), #23
   and #24 (the shift group enables, which only the gate probe of ``make
   test`` catches) and #111 (the TAP's test-mode flop without reset, which
   ends test mode at the next falling ``tck`` edge instead of at the fall of
