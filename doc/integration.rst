@@ -166,7 +166,8 @@ reset       clock   minimum   what it does when asserted alone
                               at that moment are not returned. ``CONTROL.ingress_enable``
                               clears. An APB access in flight completes with
                               ``apb_pslverr``. A running BIST is abandoned, and the SRAMs'
-                              contents are then undefined.
+                              contents are then undefined. It also clears the BIST result
+                              (``STATUS`` bits 8 and 9, ``BIST_FAIL`` and ``BIST_STATUS``).
 ``presetn`` pclk    200 ns    resets the APB slave only. An access in flight is abandoned, and
                               a write that had reached the core may or may not have been made.
                               The core keeps queueing.
@@ -182,8 +183,11 @@ After ``rst_n`` rises, ``tod_ready`` rises within 4 ``clk`` cycles, and
 ``in_ready`` within 40 cycles once ``CONTROL.ingress_enable`` is set. These
 are specified figures. Software must write the flow configuration and the
 buckets before it sets ``CONTROL.ingress_enable``. After ``presetn`` rises an
-access may start at once, and after ``trst_n`` rises the TAP is in
-Test-Logic-Reset.
+access may start at once.
+
+After ``trst_n`` rises the TAP stays in Test-Logic-Reset through the second
+rising ``tck`` edge, so ``tms`` must be high at those two edges. It follows
+``tms`` from the third.
 
 Power
 -----
@@ -382,8 +386,9 @@ BIST
 BIST runs March C- over all sixteen SRAMs. It is started by writing 1 to bit
 0 of ``BIST_CTRL``, or by loading ``BIST_START`` and going to
 Run-Test/Idle. The controller starts on the rising edge of that request, so
-staying in Run-Test/Idle does not start it again. A start while BIST runs is
-ignored.
+staying in Run-Test/Idle does not start it again. Each entry into
+Run-Test/Idle with ``BIST_START`` current is a new request. A start while
+BIST runs is ignored.
 
 The controller stops ingress, holds every ``deq_ready`` low and drains every
 list to the drop port, each descriptor counted as a drop. Once the datapath

@@ -163,7 +163,10 @@ not yet placed can therefore be overtaken by a later deadline. Descriptor
 ``k`` of a port is in the list no later than ``max(a(k) + 40, l(k-1)) + 110``
 cycles, where ``a(k)`` is the cycle in which it was taken at the ingress pins
 and ``l(k-1)`` the cycle by which the descriptor admitted to the same port
-before it was in the list. A port whose descriptors are admitted at least
+before it was in the list. For a descriptor dropped at a full list or with 64
+pending, ``l(k-1)`` is the later of ``l(k-2)`` and the cycle in which its
+handle is transferred on ``drop_*``, so a stalled drop port can hold back the
+later descriptors of that port. A port whose descriptors are admitted at least
 110 cycles apart thus places each within 150 cycles of its admission. A port
 holds at most 64 descriptors admitted and not yet placed, and drops one that
 arrives while 64 wait. Where a dequeue, an insert and an
@@ -177,8 +180,9 @@ Registers
 
 APB3 accesses are word accesses. ``apb_pready`` is low while the access
 crosses into the core domain and back, so every access takes several
-``pclk`` cycles. An address outside the map completes with ``apb_pslverr``
-high; a write there changes nothing and a read returns zero. A write to a
+``pclk`` cycles, except one to a memory window during BIST (see BIST). An
+address outside the map completes with ``apb_pslverr`` high; a write there
+changes nothing and a read returns zero. A write to a
 read-only register is ignored without an error. ``apb_paddr[1:0]`` is
 ignored.
 
@@ -187,7 +191,7 @@ address       name            acc  content
 ============  ==============  ===  ====================================================
 0x0000        ``ID``          RO   0x4451_4D01
 0x0004        ``CONTROL``     RW   bit 0 ``ingress_enable`` (reset 0 by every core reset)
-0x0008        ``STATUS``      RO   bits 3:0 port ``p`` idle (list, input buffer and drop path empty), bit 8 BIST running, bit 9 BIST done
+0x0008        ``STATUS``      RO   bits 3:0 port ``p`` idle (list, input buffer, walk, egress and partition ``p``'s drop skid empty, where that skid also carries the drops of the ports above ``p``), bit 8 BIST running, bit 9 BIST done
 0x000C        ``BIST_CTRL``   WO   write bit 0 as 1 to start BIST
 0x0010        ``BIST_FAIL``   RO   bit ``3p + m`` SRAM ``m`` of port ``p`` failed (link, skip, payload), bits 15:12 top SRAMs (configuration, bucket, admit, drop)
 0x0014        ``TIME``        RO   the dispatcher's time of day
@@ -196,6 +200,9 @@ address       name            acc  content
 0x1000        ``ADMIT``       RW   256 double words, frames at ``0x1000 + 8f``, bytes at ``+4``
 0x1800        ``DROPS``       RW   256 words, dropped frames of flow ``f`` at ``0x1800 + 4f``
 ============  ==============  ===  ====================================================
+
+Bits that the table does not name read as zero, and writes to them are
+ignored.
 
 A flow configuration word holds:
 
@@ -221,26 +228,39 @@ flight, and no update starts on that memory in the cycle in which the APB
 access is made. So an APB write is never overwritten by the write-back of an
 update that read the old word: an update that starts after the APB write
 reads the new value, and one that was in flight completes first. An APB read
-returns the word after every update that started before it. A configuration
-write takes effect for descriptors that reach the dispatcher's read after the
-write completes.
+returns the word after every update that started before it. A drop's update
+starts at most 12 cycles after its transfer on ``drop_*``, and can start
+before it. An admission's update starts at most 45 cycles after the
+descriptor is taken, later by any time that it, or the descriptor taken
+before it, waits in the dispatcher for a credit or for the drop port. A
+configuration write takes effect for descriptors that reach the dispatcher's
+read after the write completes.
 
 BIST
 ----
 
 BIST runs a March C- test over all sixteen SRAMs. It is started by writing
-``BIST_CTRL``, or by the TAP instruction ``BIST_START``. The controller first
-stops ingress, holds every ``deq_ready`` low and drains every list: each
-queued descriptor is evicted to the drop port and counted, as for expiry.
-Once the dispatcher, the lists and the drop path are empty, the test runs on
-all memories. At its end the core logic is reset, as by ``rst_n``, except the
+``BIST_CTRL``, or by the TAP instruction ``BIST_START`` at Run-Test/Idle.
+Each entry into Run-Test/Idle with ``BIST_START`` current is a new request.
+A start while BIST runs is ignored.
+
+The controller first stops ingress, holds every ``deq_ready`` low and drains
+every list: each queued descriptor is evicted to the drop port and counted,
+as for expiry. Once the dispatcher, the lists and the drop path are empty,
+and every descriptor on ``eg_*`` has been taken, the test runs on all
+memories. At its end the core logic is reset, as by ``rst_n``, except the
 BIST result, which stays readable in ``BIST_FAIL`` and ``STATUS`` and through
 ``BIST_STATUS``. The memories then hold test patterns, so software rewrites
-the flow configuration and buckets and clears the counters. A start while
-BIST runs is ignored. A core reset (``rst_n``) during BIST abandons the test
-at once. The SRAMs may then see their BIST enable fall in a cycle next to an
-access, which the datasheet forbids, so their contents are undefined after
-such a reset, as they are after power-up.
+the flow configuration and buckets and clears the counters.
+
+Software must not access ``FLOW_CFG``, ``BUCKET``, ``ADMIT`` or ``DROPS``
+while ``STATUS`` shows BIST running. Such an access waits until BIST ends and
+completes with ``apb_pslverr``.
+
+A core reset (``rst_n``) during BIST abandons the test at once. The SRAMs may
+then see their BIST enable fall in a cycle next to an access, which the
+datasheet forbids, so their contents are undefined after such a reset, as
+they are after power-up.
 
 TAP
 ---
@@ -289,7 +309,8 @@ its own clock. What each does when asserted alone:
   ``drop_valid`` are low from the assertion until the core is out of reset.
   An APB access that meets a core reset completes with ``apb_pslverr`` high.
   A write that had reached the core before the reset may or may not have
-  been made.
+  been made. It also clears the BIST result (``STATUS`` bits 8 and 9,
+  ``BIST_FAIL`` and ``BIST_STATUS``).
 
 ``presetn``
   resets the APB slave only. An access in flight is abandoned, and a write
@@ -304,15 +325,19 @@ periods, ten ``pclk`` periods and 31 ``clk`` periods, measured with all three
 clocks running. The plan derives this length. A shorter pulse is not
 supported.
 
-No port accepts a transfer while the logic behind it is in reset, and an
-access may be presented in the first cycle after a reset ends. After
-``rst_n`` rises, ``tod_ready`` rises within 4 ``clk`` cycles, ``in_ready``
-within 40 ``clk`` cycles (once the partitions have returned their first
-credits and ``CONTROL.ingress_enable`` is set), and APB accesses complete
-normally from the first ``pclk`` edge after the core synchroniser has
-released. After ``presetn`` rises, the first access may start at once and is
-held with ``apb_pready`` low until the core side is idle. After ``trst_n``
-rises the TAP is in Test-Logic-Reset.
+No port accepts a transfer while the logic behind it is in reset, and,
+except on the TAP, an access may be presented in the first cycle after a
+reset ends. After ``rst_n`` rises, ``tod_ready`` rises within 4 ``clk``
+cycles, ``in_ready`` within 40 ``clk`` cycles (once the partitions have
+returned their first credits and ``CONTROL.ingress_enable`` is set), and APB
+accesses complete normally from the first ``pclk`` edge after the core
+synchroniser has released. After ``presetn`` rises, the first access may
+start at once and is held with ``apb_pready`` low until the core side is
+idle.
+
+After ``trst_n`` rises the TAP stays in Test-Logic-Reset through the second
+rising ``tck`` edge, so ``tms`` must be high at those two edges. It follows
+``tms`` from the third.
 
 Ports of ``dqm_port``
 ---------------------
@@ -362,12 +387,11 @@ into the partition's input buffer and not passed on. Others pass east after
 one register. The dispatcher holds four credits per port. Each partition
 returns its four initial credits after reset, 16 cycles after its own
 synchroniser releases, which is longer than any difference between the
-release of the partitions and the dispatcher. After that it returns a credit
-whenever an input buffer entry is freed: as soon as a free node takes the
+release of the partitions and the dispatcher. After that it returns one
+credit for each descriptor that it takes: as soon as a free node takes the
 descriptor, whether or not the port is still placing earlier ones, or, for a
-descriptor that finds every node in use, once the drop chain has taken its
-handle. Nodes of descriptors that are taken and not yet placed count as in
-use.
+descriptor that it drops, once the drop chain has taken its handle. Nodes of
+descriptors that are taken and not yet placed count as in use.
 
 The credit chain is the OR of ``credit_in`` and the partition's own bit, one
 register per hop. The drop chain has a two-entry skid buffer per hop and
@@ -376,8 +400,8 @@ alternates between its own drops and those from the east when both wait.
 The BIST command is ``{drain, clear, bist_en, men, wen, ren, check, data,
 addr[7:0]}``, from bit 15 down. With ``drain`` high the partition stops
 accepting requests and evicts its list to the drop chain. Its idle bit is
-high whenever its list, input buffer, walk and drop skid are empty, drain or
-not. The status is
+high whenever its list, input buffer, walk, egress and drop skid are empty,
+drain or not. The status is
 ``{idle[3:0], fail[11:0]}``: bit ``12 + p`` is port ``p`` idle, and bit
 ``3p + m`` is the sticky fail of its SRAM ``m`` (link, skip, payload). Each
 partition ORs its own bits into the status from the east. ``clear`` clears

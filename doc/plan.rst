@@ -57,7 +57,7 @@ holds up to four credits per port. Credits start at zero after reset and come
 back on the credit chain.
 
 A background scrub visits every bucket at least once every 2^20 ns, one
-bucket every 640 cycles, in cycles where the bucket memory is free. It keeps
+bucket every 256 cycles, in cycles where the bucket memory is free. It keeps
 the elapsed time small, so the unsigned difference ``now - last`` never
 aliases across the 4.29 s wrap of the time of day, even for an idle flow.
 
@@ -251,7 +251,7 @@ clock        period  entry       domain
 
 ``clk``, ``pclk`` and ``tck`` are asynchronous to each other. Every crossing
 goes through a two-flop synchroniser (``dqm_sync``) or the four-phase
-handshakes of APB and of the TAP's BIST commands. The core clock tree has at
+handshake of APB. The core clock tree has at
 most 5.1 ns of insertion and 0.7 ns of skew over all flops. The far partition
 is over 3 mm from the clock entry, so the trunk runs in the corridor and
 each partition has its own balanced tree from its south edge. The clock root
@@ -409,10 +409,12 @@ Special cases
 These rules close the hazards that a second reading of the plan found. Each
 one is also stated at the pins in the Uelzen-DQM interface.
 
-**A full-list drop while the drop port stalls.** The partition keeps the
-dropped descriptor in its input buffer until the drop chain has taken the
-handle, and only then returns the credit. While ``drop_ready`` stays low the
-dispatcher runs out of credits and ``in_ready`` falls, so no handle is lost.
+**A full-list drop while the drop port stalls.** The partition moves the
+dropped handle from its input buffer into its drop register, keeps it there
+until the drop chain has taken it, and only then returns the credit. A
+further drop of the port waits in the input buffer meanwhile. While
+``drop_ready`` stays low the dispatcher runs out of credits and ``in_ready``
+falls, so no handle is lost.
 
 **An insert after a refill.** A refill moves the front node into the cache,
 and the new front word arrives from the link SRAM two cycles later. After a
@@ -434,8 +436,9 @@ no handle goes both to a MAC and to the drop port.
 **BIST with frames queued.** The BIST controller first stops ingress and
 holds every ``deq_ready`` low, and then drives ``drain`` on the BIST chain.
 Each partition evicts its whole list to the drop chain. The test starts once
-the dispatcher, every list and input buffer and the drop path are empty, so
-every queued buffer is returned before the SRAMs are overwritten.
+the dispatcher, every list and input buffer and the drop path are empty and
+every descriptor on ``eg_*`` has been taken, so every queued buffer is
+returned before the SRAMs are overwritten.
 
 **A burst to one port.** A port that is offered more than it can place
 fills its pending list and then drops, but it never holds its credits for
@@ -456,252 +459,6 @@ in flight. It records the appended node in a register, which becomes the new
 first node in place of the word's ``next``. Appends are taken one at a time,
 both writes done before the next, and the pending read waits for them, so a
 pending word is never read before it is written.
-
-Derived sizes and margins.
-
-A partition takes an enqueue whose ``port`` matches ``port_id`` into its
-four-entry input buffer. A credit goes back when the accept stage takes an
-input buffer entry, or for a drop once the drop chain has its handle. On the drop chain each hop alternates between its own drop and one
-from the east when both wait.
-
-Top level
-~~~~~~~~~
-
-**TAP** (``tck``). The IEEE 1149.1 controller has the 16-state machine, a
-4-bit instruction register, the bypass register, a 32-bit identification
-register, an 18-bit BIST status register and a boundary-scan register of 353
-cells over every functional port. Instructions and codes are in the interface.
-``SCAN`` sets test mode while it is current, and ``BIST_START`` starts BIST at
-Run-Test/Idle. The egress ports' boundary cells sit in the north strip above
-each partition, and the rest in the west region.
-
-**APB** (``pclk``). The APB3 slave passes each access to the core with a
-four-phase request and acknowledge handshake. It holds ``apb_pready`` low
-until the acknowledge comes back.
-
-**BIST controller** (``clk``). It runs March C- on the top's four SRAMs
-directly and on the twelve partition SRAMs through the BIST chain. It first
-drains the datapath (see Special cases), keeps every ``A_MEN`` low in the
-cycle before and after ``A_BIST_EN`` changes, as the macro datasheet asks,
-and resets the core logic when it ends. The result stays in sticky fail bits.
-
-**Counters.** The admit memory holds frames and bytes per flow in one 64-bit
-word, and the drop memory the dropped frames per flow. Both are
-read-modify-write, with the interlock described above.
-
-**Drop merger.** It merges policing drops with the drop chain onto
-``drop_*``, alternating when both wait, and counts every drop for its flow.
-
-Clocks, resets and modes
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-============ ======= =========== ======================================
-clock        period  entry       domain
-============ ======= =========== ======================================
-``clk``      6.4 ns  west edge   core, all partitions
-``pclk``     20 ns   west edge   APB slave
-``tck``      100 ns  west edge   TAP, never scanned
-``test_clk`` 10 ns   west edge   every scanned flop in capture and shift
-============ ======= =========== ======================================
-
-``clk``, ``pclk`` and ``tck`` are asynchronous to each other. Every crossing
-goes through a two-flop synchroniser (``dqm_sync``) or the four-phase
-handshakes of APB and of the TAP's BIST commands. The core clock tree has at
-most 5.1 ns of insertion and 0.7 ns of skew over all flops. The far partition
-is over 3 mm from the clock entry, so the trunk runs in the corridor and
-each partition has its own balanced tree from its south edge. The clock root
-(the mode mux, the five group gates and the shift sequencer) stands at the
-centre of the west region, beside the chip grid's tap there. Its current is
-the largest in shift, and at the clock pins on the west edge it gave the top
-its worst IR drop, about 570 um from the tap.
-
-Each reset (``rst_n``, ``presetn``, ``trst_n``) is asserted asynchronously
-and released through a ``dqm_reset_sync`` of its own clock. Each partition
-re-synchronises ``rst_n`` locally, so partitions can leave reset one cycle
-apart. In test mode the synchronisers pass the pin straight through.
-
-============ ======================== ===============================
-mode         clocks                   case analysis
-============ ======================== ===============================
-func         clk, pclk, tck           test mode 0, BIST enable 0
-bist         clk, pclk, tck           test mode 0, BIST enable 1
-capture      test_clk, tck            test mode 1, ``scan_en`` 0
-shift        test_clk, tck            test mode 1, ``scan_en`` 1
-============ ======================== ===============================
-
-In the test modes ``clk`` and ``pclk`` flops are muxed to ``test_clk``. The
-mode muxes (``dqm_clock_mux``) are not glitch-free, so test mode must only
-change while ``clk``, ``pclk`` and ``test_clk`` are stopped.
-
-There are five shift groups: the top (group 0) and partitions 0 to 3 (groups
-1 to 4). Each has its own clock gate at the clock root. In shift a one-hot
-sequencer on ``test_clk`` opens one gate per cycle, so the groups take one
-edge in turn and each shifts every fifth cycle. In capture every gate is
-open. Every chain stays inside its group, four chains a group, 20 in all. A
-chain that crossed into a later group would take its edge 10 ns after the
-value had moved on and lose a bit each round. The only paths between groups
-are the functional hop paths. In shift their D inputs are not selected, and
-in capture all groups take the same edge.
-
-Floorplan
-~~~~~~~~~
-
-The block lies between the buffer manager (south) and the MAC column (north).
-The top owns the west region, a corridor 46.6 um high along the south edge
-under the partitions, a strip 22.5 um high along the north edge above them,
-and the channels. Partitions 0 to 3 sit in a row east of the west region,
-all in R0, with channels of 14.4 um.
-
-The corridor carries the clock trunks, the resets, the test controls and the
-partitions' scan chains. The north strip holds the egress boundary cells of
-each port above its partition. Every partition has its hop pins at the same
-heights on its west and east edges, so the hop chains cross each channel as
-straight wires. Its clock, reset, test and scan pins are on its south edge,
-facing the corridor.
-
-============================ ==========================================
-pins                         edge
-============================ ==========================================
-``in_*``                     south edge of the west region, under the
-                             upright SRAMs
-``drop_*``, ``tod_*``        south edge of the west region, under the
-                             configuration SRAM
-``deq_*`` and ``eg_*`` of    north edge above partition ``p``
-port ``p``
-``apb_*``, ``pclk``,         west edge, under the bucket state SRAM
-``presetn``, TAP, ``clk``,
-``rst_n``, ``test_clk``,
-``scan_*``
-============================ ==========================================
-
-In a partition the skip SRAM is placed along the north edge with its pins
-facing south, the link SRAM along the south edge flipped to face north, and
-the head cache and walker between them. The payload SRAM sits beside the skip
-SRAM near the north edge, above the egress logic, with the egress pins in the
-gap between the two.
-
-The west region holds the top's four SRAMs, each with its pins facing its
-logic. The two 784 um SRAMs stand upright (rotated by 90 degrees) against the
-north edge at the region's west side, facing each other across a channel of
-logic 145 um wide: the bucket state at the west edge and the admit counters
-east of it. The configuration SRAM and the drop counters lie flat east of
-them, facing each other across the middle of the region: the drop counters
-along the north edge, and the configuration SRAM flipped to face north and
-lifted by the corridor's height plus a halo, so that the corridor's trunks
-and chains enter beneath it. The region's east side, next to partition 0's
-hop pins, is left to logic with no macro in between. In the routed top the
-placer put the rate check and the drop merger there, the dispatcher, the
-counters, the BIST controller and the TAP across the middle, and the APB
-slave in the south pocket under the upright SRAMs (medians of each unit's
-cell positions). Every SRAM has a halo of at least 20 um and
-at least 40 um to the next SRAM, because closer stacks of these macros failed
-global routing.
-
-The first arrangement tried put the admit counters upright at the region's
-east side, between the logic and partition 0's hop pins. The placer then
-drew the dispatcher's output stage, the drop merger's skid registers and
-the rate check's adder rows around that wall into the corridor and the strip
-at partition 0, and global routing had to take several hundred nets across
-bands that have about 120 to 400 tracks there. Placement blockages in the
-bands only moved the spill further east. With the east side left to logic,
-the corridor and the strip take only what serves there: each partition's
-clock, reset and test buffers and the chains' repeaters in the corridor, and
-each port's egress boundary cells in the strip.
-
-Partitions route on Metal1 to Metal5 and the top also on TopMetal1.
-
-Power
-~~~~~
-
-Each level's grid has Metal1 rails, horizontal Metal5 straps (also across
-every SRAM that lies flat, whose supply pins are vertical Metal4) and
-vertical TopMetal1 straps. A partition's supply pins are its TopMetal1
-straps, and its abstract obstructs only the gaps between them on that layer.
-TopMetal2 belongs to the chip grid and the block draws nothing on it.
-
-An upright SRAM's Metal4 supply bars run across the column, along the Metal5
-straps, so it gets upright TopMetal1 straps of its own (4 um wide, 20 um
-apart) that reach the bars by stacked vias. The core grid stays off the
-column, and each of those straps runs on past the column's inner end to the
-nearest Metal5 strap of its net, with a via there unless a core strap of the
-same net already lands on it.
-
-Because the columns cut the core's Metal5 straps, the logic between the two
-upright SRAMs was at first fed only from below the columns, and the project's
-IR check read 18 to 22 mV there against the top's 9.6 mV. Metal5 bridges
-(4 um, about one every 40 um of each net) now cross each column from a core
-TopMetal1 strap on one side to one on the other, or from the die's edge.
-Each runs along a row of the column's stacked vias of its own net, whose
-pads join it to the column's straps, and the other net's rows leave 6.6 um
-between them for it. One more VDD strap on Metal4 stands at the west
-region's east end, where the regular straps stopped 45 um short of the
-partition channel.
-
-The chip grid taps each rail five times on the block's centerline: at the
-centre of the west region and at the centre of each partition, on the
-TopMetal1 straps nearest that point. Every partition copy is fed at the same
-point of its own grid. The corridor and the north strip are fed from the west
-region by a pair of wide horizontal TopMetal1 straps each, in the corridor
-20 um a rail (about 4.5 ohm over 4.4 mm), in the strip about 10 um, and their
-load counts in the top's share. The corridor's outer (VSS) feeder runs on
-under the whole west region, where the region's VSS straps drop into it and
-its VDD straps end above it, so it takes its supply from the west tap over
-TopMetal1 rather than through the region's Metal5. The drop counters along the west region's
-north edge cut the strip's core Metal5 straps, so the strip's feeders start
-over the SRAM's east end and take their supply through its own Metal5
-straps.
-
-The partitions' grids also join the top's, so that each supply is one net
-inside the block and not only at the chip grid. The corridor's VDD feeder
-lies next to the partitions' south edge and the strip's VSS feeder next to
-their north edge, so every VDD strap of a partition drops to the corridor
-feeder and every VSS strap rises to the strip feeder, each by a short
-TopMetal1 joint that crosses no strap of the other net.
-
-Special cases
--------------
-
-These rules close the hazards that a second reading of the plan found. Each
-one is also stated at the pins in the Uelzen-DQM interface.
-
-**A full-list drop while the drop port stalls.** The partition keeps the
-dropped descriptor in its input buffer until the drop chain has taken the
-handle, and only then returns the credit. While ``drop_ready`` stays low the
-dispatcher runs out of credits and ``in_ready`` falls, so no handle is lost.
-
-**An insert after a refill.** A refill moves the front node into the cache,
-and the new front word arrives from the link SRAM two cycles later. After a
-refill grant the boundary arbiter grants no commit, spill or refill until the
-new front word is in the front registers. Without that, a commit in between
-would link behind the old front and the new node would be lost.
-
-**Initial credits.** Each partition returns its four initial credits 16
-cycles after its own synchroniser releases. That is longer than any
-difference between the release of the partitions and of the dispatcher, so no
-credit arrives at a dispatcher that is still in reset.
-
-**Expiry against a request.** While entry 0 is expired, and also while its
-eviction waits for the drop chain, ``deq_ready`` is low. A request accepted at
-an edge owns entry 0 at that edge, and expiry looks at the new entry 0 from
-the next cycle. An expired descriptor is therefore never handed to a MAC, and
-no handle goes both to a MAC and to the drop port.
-
-**BIST with frames queued.** The BIST controller first stops ingress and
-holds every ``deq_ready`` low, and then drives ``drain`` on the BIST chain.
-Each partition evicts its whole list to the drop chain. The test starts once
-the dispatcher, every list and input buffer and the drop path are empty, so
-every queued buffer is returned before the SRAMs are overwritten.
-
-**A burst to one port (open).** Three input ports send minimum frames to
-port 0, one descriptor every 35 cycles, while port 0 walks about 70 cycles an
-insert. Port 0 runs out of credits, and its descriptor at the head of the
-single ingress stream waits for each credit. A port 1 descriptor queued behind
-three port 0 descriptors then gets one enqueue per about 210 cycles, half its
-rate, until port 0's list is full and its drops return credits at once. With
-a net growth of about one node per 210 cycles that lasts some 50,000 cycles.
-A pending list in SRAM that accepts every descriptor and returns its credit on
-arrival would cure it. It is not built in this revision. The case is listed as
-open, and a directed test measures port 1's enqueue rate during such a burst.
 
 Derived sizes and margins
 -------------------------
@@ -961,23 +718,26 @@ reset, or must return to idle, before the reset ends.
 reset       what it must clear                                        time
 =========== ========================================================= ===========
 ``rst_n``   top and partition synchronisers, hop registers            at once
-``rst_n``   APB side sees the core reset (two ``pclk`` edges)         40 ns
-``rst_n``   TAP side sees the core reset and drops a ``BIST_START``   200 ns
-            request (two ``tck`` edges)
+``rst_n``   APB side's copy of the core reset, a reset synchroniser   at once
+            with an asynchronous clear
 ``presetn`` core side sees the request fall (three ``clk`` edges),    77 ns
             finishes the access in progress (up to eight cycles)
             and drops its acknowledge, four-phase return
-``trst_n``  TAP state and instruction, test mode                      at once
-``trst_n``  core side sees the ``BIST_START`` request fall and drops  26 ns
-            its acknowledge (four ``clk`` cycles)
+``trst_n``  TAP state and instruction, test mode, ``BIST_START``      at once
+            request
 =========== ========================================================= ===========
 
-The longest need is the TAP's synchroniser of the core reset, two ``tck``
-periods. If it missed a short core reset, its request would still be high when
-the core left reset, and BIST would start again. The 200 ns in the Uelzen-DQM
-interface (Resets) covers every item. The reset that the BIST controller
-applies when it ends is held for 32 ``clk`` cycles (204.8 ns), so it meets the
-same needs. The BIST result and the pulse counter sit outside that reset.
+The BIST controller runs on its own reset, taken from ``rst_n``. It ignores
+the TAP's synchronised request for three cycles after that reset and starts
+only on a rising edge of it, so a request that is still high when the core
+leaves reset does not start BIST again. The 200 ns in the Uelzen-DQM
+interface (Resets) covers every item and remains the required minimum of
+every reset.
+
+The reset that the BIST controller applies when it ends is held for 4 ``clk``
+cycles, and ``tod_ready`` is low for 7. That is enough, because every crossing
+that it meets is cleared at its assertion. The BIST controller and its result
+sit outside that reset.
 
 After ``rst_n`` rises, the top's synchroniser releases at the second ``clk``
 edge and the partitions at the second or third. ``tod_ready`` rises within
@@ -987,8 +747,10 @@ credits arrive by about cycle 24 and ``in_ready`` rises within 40 cycles if
 ``CONTROL.ingress_enable`` is set. ``deq_ready`` stays low until a list has
 an entry. An APB access in the first ``pclk`` cycle after the core has left
 reset completes normally. After ``presetn`` rises an access may start at once,
-and the core side is already idle. After ``trst_n`` rises the TAP is in
-Test-Logic-Reset with ``IDCODE`` selected.
+and the core side is already idle. ``trst_n`` is released through a two-flop
+synchroniser on ``tck``. After it rises the TAP stays in Test-Logic-Reset,
+with ``IDCODE`` selected, through the second rising ``tck`` edge, so ``tms``
+must be high at those two edges. It follows ``tms`` from the third.
 
 Shift sequencer and group edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
