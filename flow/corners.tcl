@@ -43,3 +43,52 @@ proc count_violations {report} {
   close $file
   return $count
 }
+
+# Verdict of a routed stage
+# The stage fails on router violations, or on negative setup at slow or hold
+# at fast in the mode loaded last, unless signoff/pending lists that miss as
+# LEVEL_STAGE_drc, LEVEL_STAGE_setup or LEVEL_STAGE_hold. It runs after the
+# database is saved, so that a failed stage can still be read.
+proc routed_stage_verdict {stage drc_report} {
+  global level root_dir
+  if {![file exists $drc_report]} {
+    puts "$stage: FAIL: the router wrote no report ($drc_report)"
+    exit 1
+  }
+  set listed {}
+  set pending [open $root_dir/signoff/pending]
+  foreach line [split [read $pending] \n] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend listed $key
+    }
+  }
+  close $pending
+
+  set violations [count_violations $drc_report]
+  set setup [worst_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  set misses {}
+  if {$violations > 0} {
+    lappend misses drc "$violations router violations"
+  }
+  if {$setup < 0} {
+    lappend misses setup [format "setup WNS %.3f ns at slow" $setup]
+  }
+  if {$hold < 0} {
+    lappend misses hold [format "hold WNS %.3f ns at fast" $hold]
+  }
+  set failed 0
+  foreach {kind text} $misses {
+    set key ${level}_${stage}_$kind
+    if {$key in $listed} {
+      puts "$stage: $text, listed in signoff/pending as $key"
+    } else {
+      puts "$stage: FAIL: $text"
+      set failed 1
+    }
+  }
+  if {$failed} {
+    exit 1
+  }
+  puts [format "$stage: no router violations, setup %.3f ns at slow, hold %.3f ns at fast" $setup $hold]
+}

@@ -31,6 +31,7 @@ set misses [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corn
 if {!$misses && $test_hold_margin eq "" && ![env_or ECO_FORCE 0]} {
   puts "eco: timing met, the routed database is kept as it is"
   save_stage eco 1
+  routed_stage_verdict eco $reports/route_drc.rpt
   exit 0
 }
 
@@ -144,3 +145,5 @@ report_stage_summary [expr {$test_hold_margin eq "" ? "eco" : "eco (capture)"}]
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+
+routed_stage_verdict eco $reports/eco_drc.rpt

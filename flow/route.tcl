@@ -72,3 +72,5 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
 report_wire_length -summary
+
+routed_stage_verdict route $reports/route_drc.rpt

@@ -191,3 +191,15 @@ check_floorplan: $(BUILD)/dqm_port/place.odb $(BUILD)/dqm_top/place.odb tests/li
 	done; \
 	if [ $$unlisted -ne 0 ]; then exit 1; fi; \
 	echo "CHECK check_floorplan PASS"
+
+# Enables of the top's SRAMs, in the synthesized and the routed netlist
+.PHONY: check_sram_enables check_flow_verdict
+checks: check_sram_enables
+
+check_sram_enables: $(BUILD)/dqm_top/synth.v $(BUILD)/dqm_top/final.v
+	python3 tests/check_sram_enables.py $(BUILD)/dqm_top/synth.v
+	python3 tests/check_sram_enables.py $(BUILD)/dqm_top/final.v
+
+# Self-test of the routed stages' verdict in the flow
+check_flow_verdict:
+	bash tests/flow_verdict_selftest.sh
