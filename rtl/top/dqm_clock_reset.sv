@@ -12,6 +12,7 @@ module dqm_clock_reset (
   output logic       pclk_top,
   output logic [3:0] clk_port,
   output logic       core_rst_n,
+  output logic       core_hold_n,
   output logic       result_rst_n,
   output logic       apb_rst_n,
   output logic [3:0] port_rst_n
@@ -74,11 +75,22 @@ module dqm_clock_reset (
     .clk  (core_reset_in_n)
   );
 
-  dqm_reset_sync u_core_reset_sync (
+  // The core logic drives the SRAM enables, so its reset is asserted at a
+  // clock edge too: an enable cleared between edges would break the macro's
+  // setup or hold and leave the word being written undefined. The core's
+  // outputs and the partitions take the hold reset, which asserts at once.
+  dqm_reset_sync #(.SYNC_ASSERT(1'b1)) u_core_reset_sync (
     .clk       (clk_top),
     .rst_in_n  (core_reset_in_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
+  );
+
+  dqm_reset_sync u_core_hold_sync (
+    .clk       (clk_top),
+    .rst_in_n  (core_reset_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_hold_n)
   );
 
   // BIST result reset
@@ -101,8 +113,8 @@ module dqm_clock_reset (
   // Each partition synchronises its reset again. In test mode the pin reset
   // goes straight through, as the partitions bypass their own synchroniser.
   for (genvar port = 0; port < 4; port++) begin : g_port
-    always_ff @(posedge clk_top or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge clk_top or negedge core_hold_n) begin
+      if (!core_hold_n) begin
         port_reset_q[port] <= 1'b0;
       end else begin
         port_reset_q[port] <= 1'b1;

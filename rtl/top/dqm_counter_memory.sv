@@ -85,7 +85,8 @@ module dqm_counter_memory #(
   end
 
   // Sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Synchronous reset, so that the SRAM enables change only at clock edges
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= COUNT_IDLE;
       ram_men <= 1'b0;

@@ -126,7 +126,8 @@ module dqm_dispatcher (
   assign start_descriptor = engine_free && !start_memory && !start_scrub && head_valid && !out_valid;
 
   // Engine
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Synchronous reset, so that the SRAM enables change only at clock edges
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
       cfg_men <= 1'b0;

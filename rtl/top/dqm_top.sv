@@ -45,6 +45,7 @@ module dqm_top (
   logic       pclk_top;
   logic [3:0] clk_port;
   logic       core_rst_n;
+  logic       core_hold_n;
   logic       result_rst_n;
   logic       apb_rst_n;
   logic [3:0] port_rst_n;
@@ -65,6 +66,7 @@ module dqm_top (
     .pclk_top     (pclk_top),
     .clk_port     (clk_port),
     .core_rst_n   (core_rst_n),
+    .core_hold_n  (core_hold_n),
     .result_rst_n (result_rst_n),
     .apb_rst_n    (apb_rst_n),
     .port_rst_n   (port_rst_n)
@@ -113,8 +115,18 @@ module dqm_top (
 
   assign pin_in = {apb_pwdata, apb_paddr, apb_pwrite, apb_penable, apb_psel, eg_ready, deq_valid,
                    tod_time, tod_valid, drop_ready, in_data, in_valid};
+  // The core's own ready and valid outputs fall as soon as rst_n does, two
+  // edges before the core logic is reset.
+  logic out_in_ready;
+  logic out_drop_valid;
+  logic out_tod_ready;
+
+  assign out_in_ready = core_in_ready && core_hold_n;
+  assign out_drop_valid = core_drop_valid && core_hold_n;
+  assign out_tod_ready = core_tod_ready && core_hold_n;
+
   assign core_out = {core_pslverr, core_pready, core_prdata, core_eg_data, core_eg_valid, core_deq_ready,
-                     core_tod_ready, core_drop_handle, core_drop_valid, core_in_ready};
+                     out_tod_ready, core_drop_handle, out_drop_valid, out_in_ready};
   assign {apb_pslverr, apb_pready, apb_prdata, eg_data, eg_valid, deq_ready,
           tod_ready, drop_handle, drop_valid, in_ready} = pin_out;
 
