@@ -156,7 +156,10 @@ Resets
 
 Each reset is asserted low and asynchronously, and released through a
 synchroniser on its own clock. Each partition synchronises ``rst_n`` once
-more, so the partitions may leave reset a cycle apart.
+more, so the partitions may leave reset a cycle apart. The ready and valid
+outputs fall at the assertion of ``rst_n``, and the top's own core logic,
+which drives its SRAMs' enables, is reset at the second ``clk`` edge after
+it, so that no enable changes between clock edges.
 
 =========== ======= ========= ================================================================
 reset       clock   minimum   what it does when asserted alone

@@ -265,6 +265,17 @@ and released through a ``dqm_reset_sync`` of its own clock. Each partition
 re-synchronises ``rst_n`` locally, so partitions can leave reset one cycle
 apart. In test mode the synchronisers pass the pin straight through.
 
+The top's core logic is the exception. It drives the enables of the top's
+SRAMs, and an enable that falls between clock edges breaks the macro's setup
+or hold and leaves the word being written undefined. So the core reset of the
+top is synchronised at its assertion too, and reaches the core logic at the
+second ``clk`` edge after ``rst_n`` falls. The dispatcher's engine and the
+counter memories' sequencers, which hold the enables, take it as a
+synchronous reset. A second synchroniser, which asserts at once, clears the
+partitions' reset hops and holds ``in_ready``, ``drop_valid`` and
+``tod_ready`` low, so the pins see the reset at its assertion. The partitions'
+SRAMs need no such care, because their contents are unused after a reset.
+
 ============ ======================== ===============================
 mode         clocks                   case analysis
 ============ ======================== ===============================
@@ -709,16 +720,18 @@ queueing, and ``trst_n`` alone ends test mode and leaves the core and a
 running BIST alone. The Uelzen-DQM interface (Resets) gives what each does at
 the pins.
 
-Every flop behind a reset is cleared at the assertion, and every hop register
-that holds a valid or credit bit carries the reset, so the chains are empty at
-once. What needs time is the other side of each crossing, which must see the
-reset, or must return to idle, before the reset ends.
+Every flop behind a reset is cleared at the assertion, except the top's core
+logic, which is cleared two ``clk`` edges later (Clocks, resets and modes).
+Every hop register that holds a valid or credit bit carries the reset, so the
+chains are empty at once. What needs time is the other side of each crossing,
+which must see the reset, or must return to idle, before the reset ends.
 
 =========== ========================================================= ===========
 reset       what it must clear                                        time
 =========== ========================================================= ===========
-``rst_n``   top and partition synchronisers, hop registers            at once
-``rst_n``   APB side's copy of the core reset, a reset synchroniser   at once
+``rst_n``   partition synchronisers, hop registers, ready outputs     at once
+``rst_n``   top core logic                                            2 edges
+``rst_n``   APB side copy of the core reset, a reset synchroniser     2 edges
             with an asynchronous clear
 ``presetn`` core side sees the request fall (three ``clk`` edges),    77 ns
             finishes the access in progress (up to eight cycles)
