@@ -117,7 +117,9 @@ cross it, so spans stay near 16. The bound is derived below.
 **Cache and tail boundary.** The first tail node's
 ``{node, deadline, flow, next}`` is held in front registers. Refill, spill and
 a walk's insert commit go through one boundary arbiter, one grant per cycle.
-A refill waits while the walk's insert point is the front node. A spill that
+A commit is granted first, and a refill and the next insert take turns, so
+requests accepted back to back cannot keep an insert out of the list. A
+refill waits while the walk's insert point is the front node. A spill that
 lands ahead of the insert point is seen at commit, so the new node links
 behind it. While the arbiter holds a refill the cache still has at least
 ``HEAD_DEPTH - 1`` entries, so dequeues do not starve. RTL assertions check
@@ -876,8 +878,8 @@ One placement from the pending list takes the pending read (up to 8 cycles
 with the SRAM's two cycles of latency behind the boundary's writes and a
 queued append), the boundary grant (up to 8, with one refill ahead of it),
 the walk (up to 82) and the commit grant (up to 6), about 104 cycles in the
-worst case. Each dequeue or expiry in between can add a refill of about 6
-cycles ahead of the boundary grant. The interface states 110 cycles a
+worst case. A dequeue or expiry meanwhile puts no second refill ahead, because
+the insert is granted next. The interface states 110 cycles a
 placement. A descriptor that finds nothing ahead of it also waits for the
 dispatcher (up to two engine operations of 13 cycles each), the enqueue
 chain (up to 5), the accept stage (up to 14 when its node comes from the

@@ -182,15 +182,24 @@ module dqm_port_tail (
 
   assign boundary_busy = insert_valid || write1_pending || write2_pending || refill_read_pending || refill_read_busy;
 
-  // Boundary arbiter: commit, then refill, then a new insert
+  // Boundary arbiter: commit, then refill and a new insert in turn
   logic walk_holds_front;
   logic refill_wanted;
+  logic refill_last;
+  logic decide_first;
 
   assign walk_holds_front = (walk_active || commit_pending) && (walk_previous == front_node);
   assign refill_wanted = front_valid && !cache_full && !walk_holds_front;
+
+  // After a refill grant a waiting insert goes first. Requests accepted
+  // every 5 cycles want a new refill as soon as the last one is done, and
+  // would otherwise keep every insert out while the tail holds nodes. The
+  // refill held back finds the cache one entry short, which the last
+  // refill had filled.
+  assign decide_first = refill_last && decide_request;
   assign commit_grant = enable && !boundary_busy && commit_pending;
-  assign refill = enable && !boundary_busy && !commit_pending && refill_wanted;
-  assign decide_grant = enable && !boundary_busy && !commit_pending && !refill_wanted && decide_request;
+  assign refill = enable && !boundary_busy && !commit_pending && refill_wanted && !decide_first;
+  assign decide_grant = enable && !boundary_busy && !commit_pending && (!refill_wanted || decide_first) && decide_request;
 
   // Walk step on the registered words of the current node
   logic walk_compare;
@@ -432,11 +441,18 @@ module dqm_port_tail (
       commit_successor <= 8'd0;
       commit_successor_deadline <= 32'd0;
       commit_at_end <= 1'b0;
+      refill_last <= 1'b0;
     end else begin
       logic        push_front;
       logic [31:0] push_deadline;
       logic [7:0]  push_node;
       logic [7:0]  push_flow;
+
+      if (refill) begin
+        refill_last <= 1'b1;
+      end else if (decide_grant || commit_grant) begin
+        refill_last <= 1'b0;
+      end
 
       // Cache insert port
       insert_valid <= 1'b0;
