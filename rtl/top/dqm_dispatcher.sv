@@ -4,8 +4,9 @@
 // descriptor, a scrub or an APB access. So two updates of one bucket never
 // overlap, and an APB access always finds no update in flight. A descriptor
 // reads both memories, runs the rate check, writes its bucket back and waits
-// in the output stage for a credit of its port, or for the drop merger if it
-// was policed. The scrub refreshes one bucket every 256 cycles, in turn.
+// in the output stage for a credit of its port, or passes to the police
+// register if it was policed. The scrub refreshes one bucket every 256
+// cycles, in turn.
 module dqm_dispatcher (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,12 +87,19 @@ module dqm_dispatcher (
   logic [1:0]  out_port;
   logic [71:0] out_descriptor;
 
+  // Police register
+  logic        police_load;
+  logic        police_valid_next;
+
   // Operation in the engine
   logic        op_scrub;
   logic        op_bucket;
   logic [7:0]  op_flow;
   logic [31:0] op_now;
   logic [71:0] op_descriptor;
+
+  // Port of the descriptor in the engine
+  logic        op_port_known;
 
   // Memory read captures
   logic        cfg_capture;
@@ -249,6 +257,16 @@ module dqm_dispatcher (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_port_known <= 1'b0;
+    end else if (start_scrub || start_descriptor) begin
+      op_port_known <= 1'b0;
+    end else if (cfg_load && (engine_state == ENGINE_UPDATE)) begin
+      op_port_known <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     cfg_read <= cfg_dout;
     bucket_read <= bucket_dout;
@@ -319,7 +337,8 @@ module dqm_dispatcher (
 
   assign out_load = (engine_state == ENGINE_UPDATE) && check_done && !op_scrub;
   assign send = admit_valid && admit_ready;
-  assign out_leave = send || (police_valid && police_ready);
+  assign police_load = out_valid && !out_admit && (!police_valid || police_ready);
+  assign out_leave = send || police_load;
   assign out_valid_next = out_load || (out_valid && !out_leave);
   assign out_admit_next = out_load ? check_admit : out_admit;
   assign out_port_next = out_load ? cfg_word[30:29] : out_port;
@@ -378,20 +397,33 @@ module dqm_dispatcher (
     end
   end
 
-  // Ingress register, not ready while an admitted descriptor waits for a credit
+  // Ingress register
+  // The next descriptor is taken only once the one ahead is sure to leave the
+  // output stage at once: the police register is empty and every port has a
+  // credit, or, failing that, its own port has one once its configuration
+  // word is read. Nothing spends a credit or fills the police register while
+  // a descriptor is in the engine, so this holds until it leaves. Taken
+  // earlier, a descriptor could wait behind one that a low drop_ready or a
+  // stalled drop chain holds, past its placement bound.
   logic head_valid_next;
-  logic credit_wait_next;
+  logic out_wait_next;
+  logic every_port_credit;
+  logic engine_unsure;
 
   assign take = in_valid && in_ready;
   assign head_valid_next = take || (head_valid && !start_descriptor);
-  assign credit_wait_next = out_valid_next && out_admit_next && (credit_next[out_port_next] == 3'd0);
+  assign out_wait_next = out_valid_next && (out_admit_next ? (credit_next[out_port_next] == 3'd0) : police_valid_next);
+  assign every_port_credit = &credit_available;
+  assign engine_unsure = (start_descriptor && (police_valid || !every_port_credit)) ||
+                         ((engine_state == ENGINE_UPDATE) && !op_scrub && !check_done &&
+                          (police_valid || !(every_port_credit || (op_port_known && credit_available[cfg_word[30:29]]))));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      in_ready <= ingress_enable && !quiesce && !head_valid_next && !credit_wait_next;
+      in_ready <= ingress_enable && !quiesce && !head_valid_next && !out_wait_next && !engine_unsure;
       head_valid <= head_valid_next;
     end
   end
@@ -402,9 +434,24 @@ module dqm_dispatcher (
     end
   end
 
+  // Police register
+  assign police_valid_next = police_load || (police_valid && !police_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      police_valid <= 1'b0;
+    end else begin
+      police_valid <= police_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (police_load) begin
+      police_data <= {out_descriptor[71:64], out_descriptor[31:16]};
+    end
+  end
+
   // Output stage handshakes
-  assign police_valid = out_valid && !out_admit;
-  assign police_data = {out_descriptor[71:64], out_descriptor[31:16]};
   assign admit_valid = out_valid && out_admit && credit_available[out_port];
   assign admit_flow = out_descriptor[71:64];
   assign admit_length = out_descriptor[15:0];
@@ -424,6 +471,6 @@ module dqm_dispatcher (
     end
   end
 
-  assign idle = engine_free && !head_valid && !in_ready && !out_valid && !enq_valid;
+  assign idle = engine_free && !head_valid && !in_ready && !out_valid && !police_valid && !enq_valid;
 
 endmodule
