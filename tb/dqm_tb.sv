@@ -901,6 +901,8 @@ module dqm_tb;
       "rmw": test_rmw();
       "burst": test_burst();
       "walk13": test_walk13();
+      "dropstall": test_dropstall();
+      "backtoback": test_backtoback();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     model.summary();

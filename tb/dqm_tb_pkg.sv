@@ -62,6 +62,8 @@ package dqm_tb_pkg;
     bit suspect_tie;
     int suspect_by;
     longint suspect_cycle;
+    longint passed_cycle;
+    int passed_by;
     longint out_cycle;
   } descriptor_t;
 
@@ -83,6 +85,11 @@ package dqm_tb_pkg;
     int errors;
     int error_prints;
     int trace_flow = -1;
+
+    // A run that reports placement misses itself sets this, so that a
+    // descriptor passed after its bound is not reported again as an order
+    // error when it leaves
+    bit placement_checked = 0;
 
     // configuration as written over APB
     logic [31:0] flow_cfg[FLOWS];
@@ -285,6 +292,8 @@ package dqm_tb_pkg;
       d.suspect_tie = 0;
       d.suspect_by = 0;
       d.suspect_cycle = 0;
+      d.passed_cycle = -1;
+      d.passed_by = 0;
       d.out_cycle = -1;
       d.listed_cycle = -1;
       if (kind == CLASS_ADMIT) begin
@@ -401,7 +410,15 @@ package dqm_tb_pkg;
         tie = other != handle && table_[other].deadline == table_[handle].deadline;
         if (tie && table_[other].seq > table_[handle].seq) port_tie_checks[port]++;
         tie = tie && table_[other].seq < table_[handle].seq;
-        if (other != handle && !table_[other].suspect && key_less(other, handle) && (tie || surely_listed(other, accept))) begin
+
+        // The last request that passed over a descriptor due in the list
+        if (other != handle && !tie && key_less(other, handle) && surely_listed(other, accept)) begin
+          table_[other].passed_cycle = accept;
+          table_[other].passed_by = handle;
+        end
+
+        if (other != handle && !table_[other].suspect && key_less(other, handle) &&
+            (tie || (surely_listed(other, accept) && !placement_checked))) begin
           table_[other].suspect = 1;
           table_[other].suspect_tie = tie;
           table_[other].suspect_by = handle;

@@ -3043,3 +3043,239 @@
       fail($sformatf("walk13: %0d drops of queued descriptors, %0d of them offered here", model.full_drops, drops));
     finish_traffic(60000);
   endtask
+
+  // Placement bound of every descriptor
+  // The model keeps, for each admitted descriptor, the last request that
+  // returned a later deadline after the descriptor was due in its list. Its
+  // lateness is counted to that request, so it is the least by which the
+  // descriptor missed its bound.
+  int late_placements = 0;
+  longint worst_placement_lateness = 0;
+
+  function automatic void check_placement(string phase, longint since);
+    int count[PORTS];
+    longint worst[PORTS];
+    int worst_handle[PORTS];
+    int shown;
+    count = '{default: 0};
+    worst = '{default: -1};
+    shown = 0;
+    for (int h = 1; h < 65536; h++) begin
+      longint lateness;
+      int port;
+      if (model.table_[h].fate == FATE_NONE || model.table_[h].ingress_cycle < since ||
+          model.table_[h].passed_cycle < 0) continue;
+      port = model.table_[h].port;
+      lateness = model.table_[h].passed_cycle - model.table_[h].listed_cycle;
+      count[port]++;
+      if (lateness > worst[port]) begin
+        worst[port] = lateness;
+        worst_handle[port] = h;
+      end
+      if (lateness > worst_placement_lateness) worst_placement_lateness = lateness;
+      late_placements++;
+      if (shown < 12)
+        $display("%s: port %0d, handle %0d (deadline 0x%08h) taken at cycle %0d, due in the list by %0d, passed by handle %0d (deadline 0x%08h) at the request of cycle %0d, %0d cycles past its bound, %s at cycle %0d",
+                 phase, port, h, model.table_[h].deadline, model.table_[h].ingress_cycle, model.table_[h].listed_cycle,
+                 model.table_[h].passed_by, model.table_[model.table_[h].passed_by].deadline, model.table_[h].passed_cycle,
+                 model.table_[h].passed_cycle - model.table_[h].listed_cycle,
+                 model.table_[h].fate == FATE_DROP ? "dropped" : "returned", model.table_[h].out_cycle);
+      shown++;
+
+      // Placed by its bound it would have left before the later deadline.
+      // The dispatcher may then police it for its deadline, so its admit
+      // count is left open, as for an unsure descriptor, to report it once.
+      if (model.table_[h].fate == FATE_DROP) begin
+        int flow;
+        fail($sformatf("placement: port %0d, handle %0d taken at cycle %0d and due in the list by %0d was dropped at cycle %0d, after the request of cycle %0d returned a later deadline instead",
+                       port, h, model.table_[h].ingress_cycle, model.table_[h].listed_cycle,
+                       model.table_[h].out_cycle, model.table_[h].passed_cycle));
+        flow = model.table_[h].flow;
+        if (model.table_[h].kind == CLASS_ADMIT && model.admit_frames[flow] > 0) begin
+          model.admit_frames[flow]--;
+          model.admit_bytes[flow] -= model.table_[h].length;
+          model.unsure_dropped[flow]++;
+          model.unsure_bytes[flow] += model.table_[h].length;
+        end
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      int h;
+      if (count[p] == 0) continue;
+      h = worst_handle[p];
+      fail($sformatf("placement: %s, port %0d, %0d descriptors passed by a later deadline after their bound, worst %0d cycles: handle %0d taken at cycle %0d, due by %0d, passed by handle %0d at the request of cycle %0d",
+                     phase, p, count[p], worst[p], h, model.table_[h].ingress_cycle, model.table_[h].listed_cycle,
+                     model.table_[h].passed_by, model.table_[h].passed_cycle));
+    end
+    $display("%s: %0d descriptors passed after their bound on ports 0 to 3: %0d %0d %0d %0d", phase,
+             count.sum(), count[0], count[1], count[2], count[3]);
+  endfunction
+
+  function automatic void report_placement();
+    $display("FIGURE late_placements %0d", late_placements);
+    $display("FIGURE worst_placement_lateness %0d", worst_placement_lateness);
+  endfunction
+
+  // One request on a port, answered before this returns
+  task automatic request_once(int port);
+    longint accepts;
+    longint start;
+    accepts = deq_accepts[port];
+    start = cyc;
+    deq_mode[port] = DEQ_ALWAYS;
+    while (deq_accepts[port] == accepts && cyc - start < 400) @(posedge clk);
+    deq_mode[port] = DEQ_OFF;
+    if (deq_accepts[port] == accepts)
+      fail($sformatf("placement: port %0d took no request in 400 cycles with %0d descriptors queued", port, model.port_live(port)));
+    wait_cycles(10);
+  endtask
+
+  // 14. drop_ready held low behind a descriptor that waits in the dispatcher
+
+  // Flows 0 to 7 open, flow f on port f mod 4, flow 7 then closed so that
+  // its descriptors are policed. A later-deadline descriptor is placed on
+  // the port first. With drop_ready low, some drops are taken ahead of
+  // descriptor A, and one request after A's bound must return A.
+  localparam int STALL_POLICED_FLOW = 7;
+
+  task automatic stall_request(string phase, int handle, int port, longint held, int hold);
+    while (model.table_[handle].fate == FATE_NONE && cyc - held < hold) @(posedge clk);
+    if (model.table_[handle].fate == FATE_NONE) begin
+      $display("%s: handle %0d not taken while drop_ready was low", phase, handle);
+    end else begin
+      $display("%s: handle %0d taken at cycle %0d, due in the list by %0d", phase, handle,
+               model.table_[handle].ingress_cycle, model.table_[handle].listed_cycle);
+      while (cyc <= model.table_[handle].listed_cycle + 50) @(posedge clk);
+      request_once(port);
+      $display("%s: port %0d request of cycle %0d answered, drop_ready low since cycle %0d", phase, port, deq_last[port], held);
+    end
+    while (cyc - held < hold) @(posedge clk);
+    drop_hold_low = 0;
+    drain(20000);
+  endtask
+
+  task automatic stall_behind_policed(string phase, int unsigned ahead_ns, int hold);
+    int handle;
+    longint held;
+    void'(send(4, tod_time + 32'd5_000_000, 64));
+    wait_ingress_empty(2000);
+    wait_placed();
+    drop_hold_low = 1;
+    held = cyc;
+    for (int i = 0; i < 3; i++) void'(send(STALL_POLICED_FLOW, tod_time + 32'd100_000, 64));
+    handle = send(0, ahead_ns, 64, 1);
+    stall_request(phase, handle, model.flow_port(0), held, hold);
+  endtask
+
+  // Port 0 full, so that its drops hold their credits while drop_ready is
+  // low, and one placed descriptor on port 3
+  task automatic stall_behind_credit(string phase, int hold);
+    int unsigned top;
+    int sent;
+    int handle;
+    longint held;
+    longint start;
+    top = tod_time + 32'd400_000_000;
+    sent = 0;
+    start = cyc;
+    while (model.port_live(0) < LIST_MAX && cyc - start < 40000) begin
+      for (int k = model.port_live(0); k < LIST_MAX; k++) begin
+        void'(send(4, top - 32'(sent * 1000), 64, 0, cyc + 16 * (k - model.port_live(0))));
+        sent++;
+      end
+      wait_ingress_empty(20000);
+      wait_cycles(200);
+    end
+    if (model.port_live(0) != LIST_MAX)
+      fail($sformatf("placement: %s, port 0 holds %0d descriptors, expected %0d", phase, model.port_live(0), LIST_MAX));
+    void'(send(3, tod_time + 32'd5_000_000, 64));
+    wait_ingress_empty(2000);
+    while (cyc <= model.port_placed_by(3)) @(posedge clk);
+
+    drop_hold_low = 1;
+    held = cyc;
+    for (int i = 0; i < 9; i++) void'(send(4, tod_time + 32'd1_000_000, 64));
+    handle = send(3, 60_000, 64, 1);
+    stall_request(phase, handle, model.flow_port(3), held, hold);
+  endtask
+
+  task automatic test_dropstall();
+    longint start;
+    watchdog_ns = 600000.0;
+    bench_start();
+    for (int f = 0; f < 8; f++) configure_flow(f, 1, f % PORTS, 8191, 65535);
+    configure_flow(STALL_POLICED_FLOW, 0, STALL_POLICED_FLOW % PORTS, 8191, 65535);
+    model.placement_checked = 1;
+    start = cyc;
+
+    stall_behind_policed("behind policed, deadline 60 us", 60_000, 600);
+    stall_behind_policed("behind policed, deadline 3 us", 3_000, 1500);
+    stall_behind_credit("behind a credit wait", 1500);
+
+    check_placement("dropstall", start);
+    report_placement();
+    apb_expect(REG_STATUS, 32'h00F, 32'h10F);
+    check_all_counters();
+  endtask
+
+  // 15. Requests every 5 cycles on every port while inserts arrive
+
+  // Each port is filled with descriptors that go to the head, and then
+  // every MAC requests back to back. Each late descriptor gets a deadline
+  // 40 to 200 places behind the head, and far enough back that it is still
+  // queued at its bound, so that a request can pass over it.
+  localparam int B2B_FILL = 230;
+  localparam int B2B_LATE = 24;
+  localparam int B2B_REQUEST_CYCLES = 5;
+
+  function automatic int unsigned b2b_key(int port);
+    int unsigned keys[$];
+    longint due;
+    int low;
+    int high;
+    int place;
+    port_keys(port, keys);
+    if (keys.size() < 2) return tod_time + 32'd400_000_000;
+    due = cyc + PLACE_FIRST;
+    if (model.port_listed[port] + PLACE_EACH > due) due = model.port_listed[port] + PLACE_EACH;
+    low = int'((due - cyc) / B2B_REQUEST_CYCLES) + 10;
+    if (low < 40) low = 40;
+    high = 200;
+    if (high > keys.size() - 1) high = keys.size() - 1;
+    if (low > high) low = high;
+    place = low + int'($urandom % (high - low + 1));
+    return keys[place] - 1;
+  endfunction
+
+  task automatic test_backtoback();
+    longint start;
+    watchdog_ns = 600000.0;
+    bench_start();
+    for (int f = 0; f < 8; f++) configure_flow(f, 1, f % PORTS, 8191, 65535);
+    for (int p = 0; p < PORTS; p++) port_flow[p] = p;
+    model.placement_checked = 1;
+    start = cyc;
+
+    fill_ports(port_flow, B2B_FILL, tod_time + 32'd400_000_000, 1000);
+    wait_placed();
+    $display("backtoback: %0d descriptors a port placed by cycle %0d", B2B_FILL, cyc);
+
+    set_deq(DEQ_ALWAYS);
+    for (int k = 0; k < B2B_LATE; k++)
+      for (int p = 0; p < PORTS; p++) begin
+        while (in_q.size() > 0) @(posedge clk);
+        wait_cycles(12);
+        void'(send(port_flow[p], b2b_key(p), 64));
+      end
+    wait_ingress_empty(5000);
+    while (model.live_count > 0 && cyc - start < 80000) @(posedge clk);
+    $display("backtoback: every port empty at cycle %0d, requests taken on ports 0 to 3: %0d %0d %0d %0d", cyc,
+             deq_accepts[0], deq_accepts[1], deq_accepts[2], deq_accepts[3]);
+
+    drain(10000);
+    check_placement("backtoback", start);
+    report_placement();
+    apb_expect(REG_STATUS, 32'h00F, 32'h10F);
+    check_all_counters();
+  endtask
