@@ -109,7 +109,9 @@ bench-build: $(CELL_MODELS)
 # reads the walker inside the design, so it runs here at 16 and at the
 # design's 45 and never in sign-off's bench. The rate runs are repeated at 45
 # on that build, because only a bench with its probes times the renewal pass.
-EXTRA_RUNS := 16:throughput,full,burst,walk13 48:throughput,full,burst 45:throughput,full,burst,walk13
+# The placement runs (dropstall and backtoback) also run at 16, where the
+# tail holds more of each list.
+EXTRA_RUNS := 16:throughput,full,burst,walk13,dropstall,backtoback 48:throughput,full,burst 45:throughput,full,burst,walk13
 
 test: $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)

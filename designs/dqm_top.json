@@ -99,7 +99,9 @@
       "+test=full",
       "+test=time",
       "+test=rmw",
-      "+test=burst"
+      "+test=burst",
+      "+test=dropstall",
+      "+test=backtoback"
     ],
     "timescale": "1ns/1ps"
   },
