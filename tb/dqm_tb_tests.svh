@@ -1544,9 +1544,10 @@
   // its four credits, plus one for each chain entry its drops can reach (two
   // per hop from its own down to port 0, and the drop merger's output
   // register and skid entry), plus the descriptor that then waits in the
-  // dispatcher for a credit and the one behind it in the ingress register.
-  // The waiting descriptor stops ingress for every port, so the ports are
-  // tried one at a time and drop_ready is released in between.
+  // dispatcher for a credit. The ingress register takes no descriptor behind
+  // one that may wait, and the waiting descriptor stops ingress for every
+  // port, so the ports are tried one at a time and drop_ready is released in
+  // between.
   localparam int CREDIT_BURST = 24;
 
   task automatic check_port_credits(string step);
@@ -1557,7 +1558,7 @@
       longint start_count;
       longint taken;
       int expected;
-      expected = CREDITS + 2 * (p + 1) + 2 + 2;
+      expected = CREDITS + 2 * (p + 1) + 2 + 1;
       start_count = model.port_ingress[p];
       drop_hold_low = 1;
       for (int i = 0; i < CREDIT_BURST; i++) void'(send(port_flow[p], tod_time + 32'd400_000_000 + 32'(i), 64));
