@@ -9,14 +9,15 @@ the architecture, rows S1 to S6 from a second reading of the specification
 floorplan (upright SRAMs in a narrower west region), and rows P1 to P11 from
 the review of the accept and place stages that fix S6, which was made on the
 written change before the RTL was changed. Row P12 was found after release
-1.1 by the renewal probe of ``make test``. The fixes are in the specification and,
+1.1 by the renewal probe of ``make test``, and rows P13 to P15 after it
+against the interface's placement bound and its reset rules. The fixes are in the specification and,
 where they show at the pins, in the Uelzen-DQM interface.
 
 The "covered by" column names what tests each case in the tree as it is now.
 Most rows are covered by runs of the dqm_top testbench, which is selected by
 ``+test=NAME`` (``workload``, ``throughput``, ``random``, ``apb``, ``tap``,
-``bist``, ``reset``, ``boundary``, ``full``, ``time``, ``rmw`` and
-``burst``). Every run checks each descriptor against the bench's model for
+``bist``, ``reset``, ``boundary``, ``full``, ``time``, ``rmw``,
+``burst``, ``dropstall`` and ``backtoback``). Every run checks each descriptor against the bench's model for
 order, fate and counters, and the RTL assertions of the partition stop a run
 when they fail. The layout rows are covered by the project's netlist and
 layout checks (``check_scan_shift``, ``check_tap_netlist``,
@@ -447,3 +448,42 @@ table.
        of them in the flush with nothing written) and ``burst`` at 45
        (908 cycles, 618 in the flush), both listed misses
      - open
+   * - P13
+     - With ``drop_ready`` low, the dispatcher's input register takes a
+       descriptor while the one in the engine turns out policed, or
+       admitted to a port whose credits a stalled drop chain holds. That
+       one waits in the output stage, and the descriptor taken behind it
+       waits too, past its placement bound, and can expire there and be
+       policed although it could have been sent.
+     - high
+     - The input register takes the next descriptor only when the one in
+       the engine is sure to leave, and a policed descriptor moves into a
+       police register of its own (plan, Ingress and the guaranteed-rate
+       check).
+     - ``dropstall`` run at ``HEAD_DEPTH`` 45 and 16: policed descriptors
+       and a full port's drops ahead of a descriptor with ``drop_ready``
+       low, a request after its bound
+     - fixed
+   * - P14
+     - Every MAC requests every 5 cycles. Each request wants a refill, the
+       refill ranks above the place stage's insert at the boundary, and
+       the next refill is wanted in the cycle that the last one frees it,
+       so no insert into the tail is granted while the tail holds nodes,
+       and descriptors are overtaken long past their bound.
+     - high
+     - After a refill grant a waiting insert goes ahead of the next refill
+       (plan, Cache and tail boundary).
+     - ``backtoback`` run at ``HEAD_DEPTH`` 45 and 16
+     - fixed
+   * - P15
+     - ``rst_n`` falls just before the edge at which a bucket, counter or
+       configuration word is written. The top's SRAM enables are flops on
+       the asynchronous core reset and drive the macros directly, so the
+       enable falls inside the macro's setup or hold window and the word
+       is undefined, where only the old or the new word is allowed.
+     - high
+     - The top's core reset is synchronised at its assertion too, and the
+       flops that hold the enables take it as a synchronous reset (plan,
+       Clocks, resets and modes).
+     - ``check_sram_enables`` on the synthesized and the routed top
+     - fixed

@@ -231,8 +231,7 @@ reads the new value, and one that was in flight completes first. An APB read
 returns the word after every update that started before it. A drop's update
 starts at most 12 cycles after its transfer on ``drop_*``, and can start
 before it. An admission's update starts at most 45 cycles after the
-descriptor is taken, later by any time that it, or the descriptor taken
-before it, waits in the dispatcher for a credit or for the drop port. A
+descriptor is taken, later by any wait for a credit of its port. A
 configuration write takes effect for descriptors that reach the dispatcher's
 read after the write completes.
 

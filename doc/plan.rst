@@ -51,10 +51,22 @@ at 34 bits and saturated before the add.
 
 The descriptor is policed when the flow is disabled, when its deadline lies
 outside ``[now, now + 2^30)``, or when the bucket is short. A policed
-descriptor goes to the drop merger with its flow. An admitted one waits for a
-credit of its port and is then sent east on the enqueue chain. The dispatcher
-holds up to four credits per port. Credits start at zero after reset and come
-back on the credit chain.
+descriptor moves into a police register of its own and goes from there to
+the drop merger with its flow. An admitted one waits for a credit of its port
+and is then sent east on the enqueue chain. The dispatcher holds up to four
+credits per port. Credits start at zero after reset and come back on the
+credit chain.
+
+The input register takes the next descriptor only when the one in the engine
+is sure to leave the output stage once its rate check is done. That is known
+in the cycle it starts if the police register is empty and every port has a
+credit, and otherwise once its configuration word names its port and that
+port has a credit. Nothing spends a credit or fills the police register while
+a descriptor is in the engine, so the condition holds until it leaves. A
+descriptor that has been taken therefore never waits behind one that a low
+``drop_ready`` or a stalled drop chain holds, and the block stops taking
+descriptors instead. The engine operation stays at 13 cycles, and starts are
+at least 14 cycles apart.
 
 A background scrub visits every bucket at least once every 2^20 ns, one
 bucket every 256 cycles, in cycles where the bucket memory is free. It keeps
