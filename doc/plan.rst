@@ -51,10 +51,22 @@ at 34 bits and saturated before the add.
 
 The descriptor is policed when the flow is disabled, when its deadline lies
 outside ``[now, now + 2^30)``, or when the bucket is short. A policed
-descriptor goes to the drop merger with its flow. An admitted one waits for a
-credit of its port and is then sent east on the enqueue chain. The dispatcher
-holds up to four credits per port. Credits start at zero after reset and come
-back on the credit chain.
+descriptor moves into a police register of its own and goes from there to
+the drop merger with its flow. An admitted one waits for a credit of its port
+and is then sent east on the enqueue chain. The dispatcher holds up to four
+credits per port. Credits start at zero after reset and come back on the
+credit chain.
+
+The input register takes the next descriptor only when the one in the engine
+is sure to leave the output stage once its rate check is done. That is known
+in the cycle it starts if the police register is empty and every port has a
+credit, and otherwise once its configuration word names its port and that
+port has a credit. Nothing spends a credit or fills the police register while
+a descriptor is in the engine, so the condition holds until it leaves. A
+descriptor that has been taken therefore never waits behind one that a low
+``drop_ready`` or a stalled drop chain holds, and the block stops taking
+descriptors instead. The engine operation stays at 13 cycles, and starts are
+at least 14 cycles apart.
 
 A background scrub visits every bucket at least once every 2^20 ns, one
 bucket every 256 cycles, in cycles where the bucket memory is free. It keeps
@@ -117,7 +129,9 @@ cross it, so spans stay near 16. The bound is derived below.
 **Cache and tail boundary.** The first tail node's
 ``{node, deadline, flow, next}`` is held in front registers. Refill, spill and
 a walk's insert commit go through one boundary arbiter, one grant per cycle.
-A refill waits while the walk's insert point is the front node. A spill that
+A commit is granted first, and a refill and the next insert take turns, so
+requests accepted back to back cannot keep an insert out of the list. A
+refill waits while the walk's insert point is the front node. A spill that
 lands ahead of the insert point is seen at commit, so the new node links
 behind it. While the arbiter holds a refill the cache still has at least
 ``HEAD_DEPTH - 1`` entries, so dequeues do not starve. RTL assertions check
@@ -644,8 +658,8 @@ One placement from the pending list takes the pending read (up to 8 cycles
 with the SRAM's two cycles of latency behind the boundary's writes and a
 queued append), the boundary grant (up to 8, with one refill ahead of it),
 the walk (up to 82) and the commit grant (up to 6), about 104 cycles in the
-worst case. Each dequeue or expiry in between can add a refill of about 6
-cycles ahead of the boundary grant. The interface states 110 cycles a
+worst case. A dequeue or expiry meanwhile puts no second refill ahead, because
+the insert is granted next. The interface states 110 cycles a
 placement. A descriptor that finds nothing ahead of it also waits for the
 dispatcher (up to two engine operations of 13 cycles each), the enqueue
 chain (up to 5), the accept stage (up to 14 when its node comes from the
