@@ -44,7 +44,10 @@ else
 fi
 
 mkdir -p "$build"
+# Split and built at -O1 as the Makefile's bench, since one large file at the
+# default optimisation takes most of the build
 $sim --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+  --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module dqm_tb -I"$root/tb" -I"$root/rtl/port" -I"$root/rtl/top" -I"$root/rtl/common" \
   -I"$root/tests/probes" +define+DQM_BENCH_PROBES \
   "${defines[@]}" --Mdir "$build" -o dqm_tb \
