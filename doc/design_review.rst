@@ -444,9 +444,10 @@ table.
        cycles, but the ``throughput`` run's marker check at
        ``HEAD_DEPTH`` 45 then failed (995 cycles against 872) for a reason
        not found, so the RTL is unchanged.
-     - renewal probe of ``make test``: ``full`` at 16 (1672 cycles, 1191
-       of them in the flush with nothing written) and ``burst`` at 45
-       (908 cycles, 618 in the flush), both listed misses
+     - renewal probe of ``make test``: ``full`` at 48 (1460 cycles, 1031
+       of them in the flush with nothing written), ``throughput`` at 16
+       (1779 and 1685 cycles, 1128 and 1161 in the flush) and ``burst`` at
+       45 (908 cycles, 618 in the flush), all listed misses
      - open
    * - P13
      - With ``drop_ready`` low, the dispatcher's input register takes a
