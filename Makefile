@@ -109,9 +109,9 @@ bench-build: $(CELL_MODELS)
 # reads the walker inside the design, so it runs here at 16 and at the
 # design's 45 and never in sign-off's bench. The rate runs are repeated at 45
 # on that build, because only a bench with its probes times the renewal pass.
-# The placement runs (dropstall and backtoback) also run at 16, where the
+# The placement run (dropstall, then backtoback) also runs at 16, where the
 # tail holds more of each list.
-EXTRA_RUNS := 16:throughput,full,burst,walk13,dropstall,backtoback 48:throughput,full,burst 45:throughput,full,burst,walk13
+EXTRA_RUNS := 16:throughput,full,burst,walk13,placement 48:throughput,full,burst 45:throughput,full,burst,walk13
 
 test: $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)
@@ -125,7 +125,7 @@ test: $(CELL_MODELS)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$${run//\~/ }; log=$(BENCH_DIR)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
-	  test=$$(echo "$$args" | sed -n 's/.*+test=\([a-z]*\).*/\1/p'); \
+	  test=$$(echo "$$args" | sed -n 's/.*+test=\([a-z0-9_]*\).*/\1/p'); \
 	  timeout 300 $(BENCH_DIR)/Vbench $$args +period_ns=6.4 > $$log 2>&1 || echo "BENCH FAIL: exit status $$?" >> $$log; \
 	  if bash tests/bench_verdict.sh "$$test" $$log "$$args"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \

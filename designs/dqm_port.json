@@ -66,14 +66,14 @@
       "+test=throughput",
       "+test=random",
       "+test=apb",
-      "+test=tap",
+      "+test=tap_boundary",
       "+test=bist",
       "+test=reset",
-      "+test=boundary",
       "+test=full",
       "+test=time",
       "+test=rmw",
-      "+test=burst"
+      "+test=burst",
+      "+test=placement"
     ],
     "timescale": "1ns/1ps"
   },

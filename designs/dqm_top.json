@@ -92,16 +92,14 @@
       "+test=throughput",
       "+test=random",
       "+test=apb",
-      "+test=tap",
+      "+test=tap_boundary",
       "+test=bist",
       "+test=reset",
-      "+test=boundary",
       "+test=full",
       "+test=time",
       "+test=rmw",
       "+test=burst",
-      "+test=dropstall",
-      "+test=backtoback"
+      "+test=placement"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,10 +14,13 @@ against the interface's placement bound and its reset rules. The fixes are in th
 where they show at the pins, in the Uelzen-DQM interface.
 
 The "covered by" column names what tests each case in the tree as it is now.
-Most rows are covered by runs of the dqm_top testbench, which is selected by
+Most rows are covered by tests of the dqm_top testbench, which is selected by
 ``+test=NAME`` (``workload``, ``throughput``, ``random``, ``apb``, ``tap``,
 ``bist``, ``reset``, ``boundary``, ``full``, ``time``, ``rmw``,
-``burst``, ``dropstall`` and ``backtoback``). Every run checks each descriptor against the bench's model for
+``burst``, ``dropstall`` and ``backtoback``). Sign-off takes twelve runs at
+most, so ``tap_boundary`` runs ``tap`` and then ``boundary``, and
+``placement`` runs ``dropstall`` and then ``backtoback``, each second test
+from a core reset. Every run checks each descriptor against the bench's model for
 order, fate and counters, and the RTL assertions of the partition stop a run
 when they fail. The layout rows are covered by the project's netlist and
 layout checks (``check_scan_shift``, ``check_tap_netlist``,
@@ -461,9 +464,9 @@ table.
        the engine is sure to leave, and a policed descriptor moves into a
        police register of its own (plan, Ingress and the guaranteed-rate
        check).
-     - ``dropstall`` run at ``HEAD_DEPTH`` 45 and 16: policed descriptors
-       and a full port's drops ahead of a descriptor with ``drop_ready``
-       low, a request after its bound
+     - ``dropstall`` test of the ``placement`` run at ``HEAD_DEPTH`` 45 and
+       16: policed descriptors and a full port's drops ahead of a
+       descriptor with ``drop_ready`` low, a request after its bound
      - fixed
    * - P14
      - Every MAC requests every 5 cycles. Each request wants a refill, the
@@ -474,7 +477,8 @@ table.
      - high
      - After a refill grant a waiting insert goes ahead of the next refill
        (plan, Cache and tail boundary).
-     - ``backtoback`` run at ``HEAD_DEPTH`` 45 and 16
+     - ``backtoback`` test of the ``placement`` run at ``HEAD_DEPTH`` 45
+       and 16
      - fixed
    * - P15
      - ``rst_n`` falls just before the edge at which a bucket, counter or

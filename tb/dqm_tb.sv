@@ -147,6 +147,7 @@ module dqm_tb;
   endtask
 
   real watchdog_ns = 1.0e6;
+  real watchdog_start_ns = 0.0;
 
   initial begin
     forever begin
@@ -158,7 +159,7 @@ module dqm_tb;
         $error("bench stopped after %0d errors", model.errors);
         $finish;
       end
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - watchdog_start_ns > watchdog_ns) begin
         fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
         $display("BENCH FAIL: watchdog");
         $error("watchdog");
@@ -841,6 +842,14 @@ module dqm_tb;
     rst_n_settled = 1;
   endtask
 
+  // Sign-off takes twelve runs at most, so some runs hold two tests. The
+  // second starts from a core reset with the first one's memories, as the
+  // design keeps them, and its watchdog counts from there.
+  task automatic next_test();
+    core_reset_begin();
+    watchdog_start_ns = $realtime;
+  endtask
+
   task automatic bench_start();
     monitor_on = 0;
     rst_n = 0;
@@ -893,6 +902,11 @@ module dqm_tb;
       "random": test_random();
       "apb": test_apb();
       "tap": test_tap();
+      "tap_boundary": begin
+        test_tap();
+        next_test();
+        test_boundary();
+      end
       "bist": test_bist();
       "reset": test_reset();
       "boundary": test_boundary();
@@ -903,6 +917,11 @@ module dqm_tb;
       "walk13": test_walk13();
       "dropstall": test_dropstall();
       "backtoback": test_backtoback();
+      "placement": begin
+        test_dropstall();
+        next_test();
+        test_backtoback();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     model.summary();

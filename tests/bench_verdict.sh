@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Verdict on one bench log: bench_verdict.sh TEST LOG [LABEL [KEY]]
 # The run must end on BENCH PASS, and a rate run, walk13 or a placement run
-# (dropstall, backtoback) must print each of its figures with an integer
+# (placement, or dropstall and backtoback alone) must print each of its figures with an integer
 # value, even when listed. A run that
 # tests/listed_misses.txt lists under 'bench KEY PREFIX' may fail only with
 # errors whose message starts with PREFIX, and is then printed as a listed
@@ -36,7 +36,7 @@ case $test in
   full) figures="full_cycles_per_pair" ;;
   burst) figures="burst_cycles_per_pair port1_cycles_per_enqueue" ;;
   walk13) figures="longest_walk_cycles_port0 longest_placement_cycles backlog_drops" ;;
-  dropstall|backtoback) figures="late_placements worst_placement_lateness" ;;
+  dropstall|backtoback|placement) figures="late_placements worst_placement_lateness" ;;
   *) figures="" ;;
 esac
 
