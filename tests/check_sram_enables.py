@@ -4,7 +4,8 @@
 Usage: check_sram_enables.py NETLIST
 
 The enables (A_MEN, A_WEN, A_REN) of each SRAM macro in dqm_top are traced
-back through buffers and inverters to the cell that drives them. That cell
+back through buffers, hold delay cells and inverters to the cell that drives
+them. That cell
 must be a flop whose RESET_B (and SET_B, where it has one) is tied high, so
 that the enable changes only at a clock edge, also when rst_n falls.
 """
@@ -19,7 +20,8 @@ MODULE = "dqm_top"
 MACRO = re.compile(r"RM_IHPSG13_1P_\w+$")
 ENABLES = ("A_MEN", "A_WEN", "A_REN")
 MACROS_EXPECTED = 4
-PASS_THROUGH = {re.compile(r"sg13g2_buf_\d+$"): ("A", "X"), re.compile(r"sg13g2_inv_\d+$"): ("A", "Y")}
+PASS_THROUGH = {re.compile(r"sg13g2_buf_\d+$"): ("A", "X"), re.compile(r"sg13g2_dlygate4sd\d_\d+$"): ("A", "X"),
+                re.compile(r"sg13g2_inv_\d+$"): ("A", "Y")}
 FLOP = re.compile(r"sg13g2_s?df\w*$")
 TIE_HIGH = re.compile(r"sg13g2_tiehi$")
 ASYNC_PINS = ("RESET_B", "SET_B")
@@ -67,9 +69,21 @@ def check(cells):
         if output and output in pins:
             drivers[pins[output]] = (cell_type, name, pins)
 
+    # The layout may buffer a tie cell's output
     def tied_high(net):
-        driver = drivers.get(net)
-        return net in ("1'b1", "1'h1") or (driver is not None and TIE_HIGH.match(driver[0]))
+        for _ in range(50):
+            if net in ("1'b1", "1'h1"):
+                return True
+            driver = drivers.get(net)
+            if driver is None:
+                return False
+            cell_type, _, driver_pins = driver
+            if TIE_HIGH.match(cell_type):
+                return True
+            if not re.match(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)$", cell_type):
+                return False
+            net = driver_pins.get("A")
+        return False
 
     macros = [(name, pins) for cell_type, name, pins in cells if MACRO.match(cell_type)]
     if len(macros) != MACROS_EXPECTED:
