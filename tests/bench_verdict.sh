@@ -118,8 +118,15 @@ for figure in $figures; do
     values=$(grep -E "^FIGURE $figure " "$log" | cut -d' ' -f3-)
   fi
   [ -n "$values" ] || fail "figure $figure missing"
-  [ "$(echo "$values" | wc -l)" -eq 1 ] || fail "figure $figure printed more than once"
-  [[ $values =~ ^[0-9]+$ ]] || fail "figure $figure is not a number: $values"
+  # The placement run holds two tests, each of which prints its figures
+  # once; the larger value stands for the run
+  printed=1
+  [ "$test" = placement ] && [[ $figure != renew_* ]] && printed=2
+  [ "$(echo "$values" | wc -l)" -eq $printed ] || fail "figure $figure printed $(echo "$values" | wc -l) times, expected $printed"
+  for value in $values; do
+    [[ $value =~ ^[0-9]+$ ]] || fail "figure $figure is not a number: $value"
+  done
+  values=$(echo "$values" | sort -n | tail -1)
   shown="$shown $figure $values"
 done
 
