@@ -4,8 +4,11 @@
 Rows before the given time (ps) are known and pass. With a record of the
 partitions' reset windows and the list of partition flops reset from rst_n,
 a later row at such a flop whose reference time lies inside its partition
-copy's window passes too. Any other row fails.
-Usage: timing_violations.py CHECK REPORT KNOWN_BEFORE_PS [WINDOWS RESET_FLOPS]
+copy's window passes too. With a list of scan data checks that cannot act
+(tests/sim/scan_data_rows.py: the SCD checks of scan flops whose SCE follows
+a scan_en that the run holds low), a row whose instance, check and limit
+are listed there passes as well. Any other row fails.
+Usage: timing_violations.py CHECK REPORT KNOWN_BEFORE_PS [WINDOWS RESET_FLOPS [SCAN_DATA_ROWS]]
 """
 import sys
 
@@ -55,6 +58,20 @@ def read_flops(path):
     return set(lines[:-1])
 
 
+# Written by tests/sim/scan_data_rows.py: "row INSTANCE CHECK LIMIT_PS" lines, then "end"
+def read_scan_rows(path):
+    with open(path) as file:
+        lines = [line.split() for line in file.read().splitlines() if line and not line.startswith("#")]
+    if len(lines) < 2 or lines[-1] != ["end"]:
+        raise ValueError("no rows or no end line")
+    rows = set()
+    for fields in lines[:-1]:
+        if len(fields) != 4 or fields[0] != "row":
+            raise ValueError(f"cannot read '{' '.join(fields)}'")
+        rows.add((fields[1], fields[2], int(fields[3])))
+    return rows
+
+
 def in_reset_window(fields, windows, flops):
     for scope, spans in windows.items():
         if fields[1].startswith(scope + ".") and fields[1][len(scope) + 1:] in flops:
@@ -69,8 +86,8 @@ def describe(fields):
 
 
 def main():
-    if len(sys.argv) not in (4, 6):
-        print("usage: timing_violations.py CHECK REPORT KNOWN_BEFORE_PS [WINDOWS RESET_FLOPS]")
+    if len(sys.argv) not in (4, 6, 7):
+        print("usage: timing_violations.py CHECK REPORT KNOWN_BEFORE_PS [WINDOWS RESET_FLOPS [SCAN_DATA_ROWS]]")
         return 1
     check, report, known_before = sys.argv[1], sys.argv[2], sys.argv[3]
 
@@ -80,8 +97,8 @@ def main():
     except (OSError, ValueError) as error:
         print(f"CHECK {check} FAIL: cannot read the timing-check report {report}: {error}")
         return 1
-    windows, flops = {}, set()
-    if len(sys.argv) == 6:
+    windows, flops, scan_rows = {}, set(), set()
+    if len(sys.argv) >= 6:
         try:
             windows = read_windows(sys.argv[4])
         except (OSError, ValueError) as error:
@@ -92,11 +109,19 @@ def main():
         except (OSError, ValueError) as error:
             print(f"CHECK {check} FAIL: cannot read the list of flops reset from rst_n {sys.argv[5]}: {error}")
             return 1
+    if len(sys.argv) == 7:
+        try:
+            scan_rows = read_scan_rows(sys.argv[6])
+        except (OSError, ValueError) as error:
+            print(f"CHECK {check} FAIL: cannot read the list of scan data checks {sys.argv[6]}: {error}")
+            return 1
 
     known = [fields for fields in rows if int(fields[0]) < known_before]
     late = [fields for fields in rows if int(fields[0]) >= known_before]
     excused = [fields for fields in late if in_reset_window(fields, windows, flops)]
-    failed = [fields for fields in late if fields not in excused]
+    scan_data = [fields for fields in late if fields not in excused
+                 and (fields[1], fields[3], int(fields[6])) in scan_rows]
+    failed = [fields for fields in late if fields not in excused and fields not in scan_data]
 
     if known:
         print(f"{check}: {len(known)} timing violations before {known_before / 1000:g} ns, "
@@ -106,13 +131,22 @@ def main():
               f"inside that partition's reset window (known case)")
         for fields in excused[:NAMED]:
             print(f"{check}: excused {describe(fields)}")
+    if scan_data:
+        print(f"{check}: {len(scan_data)} timing violations later at scan data pins of flops whose scan enable "
+              f"is held low (known case)")
+        for fields in scan_data[:NAMED]:
+            print(f"{check}: excused {describe(fields)}")
     for fields in failed[:10]:
         print(f"{check}: {describe(fields)}")
     if failed:
         print(f"CHECK {check} FAIL: {len(failed)} timing violations after {known_before / 1000:g} ns "
-              f"outside the reset rule")
+              f"outside the reset and scan data rules")
         return 1
-    if len(sys.argv) == 6:
+    if len(sys.argv) == 7:
+        print(f"CHECK {check} PASS: no timing violation after {known_before / 1000:g} ns "
+              f"outside the partitions' reset windows ({sum(map(len, windows.values()))} windows recorded) "
+              f"and the scan data checks of flops whose scan enable is held low ({len(scan_rows)} listed)")
+    elif len(sys.argv) == 6:
         print(f"CHECK {check} PASS: no timing violation after {known_before / 1000:g} ns "
               f"outside the partitions' reset windows ({sum(map(len, windows.values()))} windows recorded)")
     else:
