@@ -79,6 +79,27 @@ $(RESET_FLOPS): $(BUILD)/dqm_port/final.v tests/sim/reset_tree.py
 	python3 tests/sim/reset_tree.py $< $@.part
 	mv $@.part $@
 
+# The kit's models check SCD against CLK with no scan-enable condition, and the
+# chains, stitched by place, may feed SCD from a flop of another clock. The
+# TAP and BIST runs hold scan_en low, so a row at the SCD check of a scan flop
+# whose SCE follows scan_en through buffers and inverter pairs cannot change
+# any value either, and passes. tests/sim/scan_data_rows.py lists those
+# checks by instance, kind and limit from the netlists and the corner's SDF,
+# leaving out any limit that a check at D or SCE of the same flop comes
+# within 1 ps of. On the build of 66096c2 this excused one setup event at
+# fast: SCD of u_regs/rsp_valid_reg, driven by u_apb/u_core_up_sync/stage2
+# (on pclk), rose 125 ps before the clk edge 31 ns after the end-of-BIST
+# reset, with SCE low (132 ps limit, the SDF's SCD setup).
+# $(call scan_rows_file,CORNER)
+scan_rows_file = $(TIMED_DIR)/scan_data_rows_$(1).txt
+
+$(TIMED_DIR)/scan_data_rows_%.txt: $(BUILD)/dqm_top/final.v $(BUILD)/dqm_top/sim_%.sdf $(BUILD)/dqm_port/final.v \
+  $(BUILD)/dqm_port/final_%.sdf tests/sim/scan_data_rows.py tests/sim/reset_tree.py
+	@mkdir -p $(@D)
+	python3 tests/sim/scan_data_rows.py tap_bist_tb.u_dut $(patsubst $*:%,%,$(filter $*:%,$(SDF_MTM))) \
+	  $(BUILD)/dqm_top/final.v $(BUILD)/dqm_top/sim_$*.sdf $(BUILD)/dqm_port/final.v $(BUILD)/dqm_port/final_$*.sdf $@.part
+	mv $@.part $@
+
 define timed_sim
 @mkdir -p $(TIMED_DIR)
 @if [ -z '$(call SIM_RUN_TIMED,x,y,max,z,r)' ]; then echo "CHECK $(1)_timed_$(3) FAIL: SIM_RUN_TIMED is not defined in tools/tools.mk"; exit 1; fi
@@ -117,16 +138,18 @@ check_scan_shift_timed_%: $(SIM_DIR)/chains.f sdf
 # The timed TAP run checks every instruction, and the boundary register's
 # order at every sixteenth cell and the last of each kind; the delay-free run
 # checks every cell.
-check_tap_netlist_timed_%: sdf $(BSDL_FACTS) $(RESET_FLOPS)
+check_tap_netlist_timed_%: sdf $(BSDL_FACTS) $(RESET_FLOPS) $(TIMED_DIR)/scan_data_rows_%.txt
 	$(call timed_sim,check_tap_netlist,tap_bist_tb,$*,$(TIMED_SOURCES) tests/sim/tap_bist_tb.sv +test=tap \
 	  +bsdl=$(BSDL_FACTS) +cell_stride=16 +reset_windows=$(TIMED_DIR)/check_tap_netlist_$*.windows,\
-	  $(TIMED_DIR)/check_tap_netlist_$*.windows $(RESET_FLOPS))
+	  $(TIMED_DIR)/check_tap_netlist_$*.windows $(RESET_FLOPS) $(call scan_rows_file,$*))
 
-check_bist_netlist_timed_%: sdf $(RESET_FLOPS)
+check_bist_netlist_timed_%: sdf $(RESET_FLOPS) $(TIMED_DIR)/scan_data_rows_%.txt
 	$(call timed_sim,check_bist_netlist,tap_bist_tb,$*,$(TIMED_SOURCES) tests/sim/tap_bist_tb.sv +test=bist \
-	  +reset_windows=$(TIMED_DIR)/check_bist_netlist_$*.windows,$(TIMED_DIR)/check_bist_netlist_$*.windows $(RESET_FLOPS))
+	  +reset_windows=$(TIMED_DIR)/check_bist_netlist_$*.windows,$(TIMED_DIR)/check_bist_netlist_$*.windows $(RESET_FLOPS) \
+	  $(call scan_rows_file,$*))
 
-# The verdict and the reset trace must fail on doctored reports, window
-# records and netlists, and pass on a good set
-check_timing_violations_selftest: tests/sim/timing_violations_selftest.sh tests/sim/reset_tree.py tools/timing_violations.py
+# The verdict, the reset trace and the scan data list must fail on doctored
+# reports, window records, netlists and SDF, and pass on a good set
+check_timing_violations_selftest: tests/sim/timing_violations_selftest.sh tests/sim/reset_tree.py tests/sim/scan_data_rows.py \
+  tools/timing_violations.py
 	bash tests/sim/timing_violations_selftest.sh $(TIMED_DIR)/selftest

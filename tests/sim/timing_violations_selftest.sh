@@ -10,6 +10,7 @@ cd "$work" || exit 1
 root=$OLDPWD
 verdict="python3 $root/tools/timing_violations.py"
 trace="python3 $root/tests/sim/reset_tree.py"
+scan_rows="python3 $root/tests/sim/scan_data_rows.py"
 failed=0
 cases=0
 
@@ -63,13 +64,13 @@ expect() {
   cases=$((cases + 1))
   output=$("$@" 2>&1)
   status=$?
-  line=$(grep -E '^(CHECK [a-z_]+|reset_tree) (PASS|FAIL)' <<< "$output" | tail -1)
+  line=$(grep -E '^(CHECK [a-z_]+ (PASS|FAIL)|reset_tree|scan_data_rows)' <<< "$output" | tail -1)
   [ -z "$line" ] && line=$(tail -1 <<< "$output")
   if [ "$wanted" = PASS ] && [ $status -eq 0 ] && grep -q '^CHECK selftest PASS' <<< "$output"; then
     echo "$check: $name passes as it must: $line"
-  elif [ "$wanted" = PASS ] && [ $status -eq 0 ] && [ "${line%%:*}" = reset_tree ]; then
+  elif [ "$wanted" = PASS ] && [ $status -eq 0 ] && [[ "${line%%:*}" =~ ^(reset_tree|scan_data_rows)$ ]]; then
     echo "$check: $name passes as it must: $line"
-  elif [ "$wanted" = FAIL ] && [ $status -ne 0 ] && grep -qE '^(CHECK selftest|reset_tree) FAIL' <<< "$output"; then
+  elif [ "$wanted" = FAIL ] && [ $status -ne 0 ] && grep -qE '^(CHECK selftest|reset_tree|scan_data_rows) FAIL' <<< "$output"; then
     echo "$check: $name fails as it must: $line"
   else
     echo "$check: $name gave status $status, wanted $wanted: $line"
@@ -100,6 +101,88 @@ expect "unparsable report" FAIL $verdict selftest unparsable.tchk 200000 windows
 expect "missing window record" FAIL $verdict selftest good.tchk 200000 missing.txt flops.txt
 expect "window record without its end" FAIL $verdict selftest good.tchk 200000 windows_cut.txt flops.txt
 expect "missing flop list" FAIL $verdict selftest good.tchk 200000 windows.txt missing.txt
+
+# Scan data checks: the top's u_regs/rsp_valid_reg takes SCE from scan_en
+# through a buffer and an inverter pair, u_regs/odd_reg through one inverter;
+# the partition's flop takes it through a delay cell, and the top drives
+# u_port0's scan_en through a buffer. u_regs/near_reg's SCD setup limit lies
+# within 1 ps of its D setup limit.
+cat > scan_top.v <<'EOF'
+module dqm_top (clk, scan_en, d);
+ input clk;
+ input scan_en;
+ input d;
+ wire e1, e2, e3, e4, q1, q2, q3, p1;
+ sg13g2_buf_1 input9 (.A(scan_en), .X(e1));
+ sg13g2_inv_2 rebuffer1 (.A(e1), .Y(e2));
+ sg13g2_inv_4 rebuffer2 (.A(e2), .Y(e3));
+ sg13g2_inv_1 rebuffer3 (.A(e1), .Y(e4));
+ sg13g2_sdfrbpq_1 \u_regs/rsp_valid_reg  (.Q(q1), .CLK(clk), .RESET_B(d), .SCD(q2), .D(d), .SCE(e3));
+ sg13g2_sdfrbpq_1 \u_regs/odd_reg  (.Q(q2), .CLK(clk), .RESET_B(d), .SCD(q1), .D(d), .SCE(e4));
+ sg13g2_sdfrbpq_1 \u_regs/near_reg  (.Q(q3), .CLK(clk), .RESET_B(d), .SCD(q1), .D(d), .SCE(e3));
+ sg13g2_buf_2 fanout4 (.A(e1), .X(p1));
+ dqm_port u_port0 (.clk(clk), .scan_en(p1), .d(d));
+endmodule
+EOF
+cat > scan_port.v <<'EOF'
+module dqm_port (clk, scan_en, d);
+ input clk;
+ input scan_en;
+ input d;
+ wire e1, q1;
+ sg13g2_dlygate4sd3_1 hold1 (.A(scan_en), .X(e1));
+ sg13g2_sdfrbpq_1 \u_cache/flow_0__0__reg  (.Q(q1), .CLK(clk), .RESET_B(d), .SCD(d), .D(q1), .SCE(e1));
+endmodule
+EOF
+# $1 instance, $2 D setup limit (min value)
+sdf_cell() {
+  printf ' (CELL\n  (CELLTYPE "sg13g2_sdfrbpq_1")\n  (INSTANCE %s)\n  (TIMINGCHECK\n' "$1"
+  printf '    (SETUP (posedge SCE) (posedge CLK) (0.1231:0.1231:0.1231))\n'
+  printf '    (SETUP (posedge SCD) (posedge CLK) (0.1318:0.1318:0.2000))\n'
+  printf '    (HOLD (posedge SCD) (posedge CLK) (-0.1035:-0.1035:-0.1035))\n'
+  printf '    (RECOVERY (posedge RESET_B) (posedge CLK) (0.0877:0.0877:0.0877))\n'
+  printf '    (SETUP (posedge D) (posedge CLK) (%s:0.1619:0.1619))\n' "$2"
+  printf '    (WIDTH (posedge CLK) (0.1007:0.1007:0.1007))\n  )\n )\n'
+}
+{ echo '(DELAYFILE'; sdf_cell 'u_regs\/rsp_valid_reg' 0.1619; sdf_cell 'u_regs\/odd_reg' 0.1619
+  sdf_cell 'u_regs\/near_reg' 0.1322; echo ')'; } > scan_top.sdf
+{ echo '(DELAYFILE'; sdf_cell 'u_cache\/flow_0__0__reg' 0.1619; echo ')'; } > scan_port.sdf
+sed 's/(SETUP (posedge SCE)/(SETUPX (posedge SCE)/' scan_top.sdf > scan_top_unreadable.sdf
+scope=tap_bist_tb.u_dut
+# $1 instance under the scope, $2 check, $3 limit
+scan_row() {
+  printf '%s\n%s\n1888670387\t%s.%s\tsg13g2_sdfrbpq_1\t%s\t1888670512\t1888670387\t%s\t7\n' \
+    "$header" "$early" "$scope" "$1" "$2" "$3"
+}
+scan_row u_regs/rsp_valid_reg '$setup' 132 > scan_good.tchk
+scan_row u_port0.u_cache/flow_0__0__reg '$setup' 132 > scan_port.tchk
+scan_row u_regs/odd_reg '$setup' 132 > scan_odd.tchk
+scan_row u_regs/rsp_valid_reg '$setup' 162 > scan_data_pin.tchk
+scan_row u_regs/near_reg '$setup' 132 > scan_near.tchk
+scan_row u_regs/rsp_valid_reg '$hold' 132 > scan_kind.tchk
+
+expect "scan data list of the doctored netlists" PASS $scan_rows $scope min scan_top.v scan_top.sdf scan_port.v scan_port.sdf scan_rows.txt
+listed=$(grep '^row ' scan_rows.txt 2>/dev/null | sort | tr '\n' ';')
+wanted="row $scope.u_port0.u_cache/flow_0__0__reg \$hold -104;row $scope.u_port0.u_cache/flow_0__0__reg \$setup 132;"
+wanted+="row $scope.u_regs/near_reg \$hold -104;row $scope.u_regs/rsp_valid_reg \$hold -104;"
+wanted+="row $scope.u_regs/rsp_valid_reg \$setup 132;"
+if [ "$listed" != "$wanted" ]; then
+  echo "$check: the scan data list holds $listed"
+  failed=1
+fi
+expect "scan data list from an SDF with an unreadable check" FAIL $scan_rows $scope min scan_top.v scan_top_unreadable.sdf scan_port.v scan_port.sdf unused.txt
+expect "scan data list from a missing netlist" FAIL $scan_rows $scope min missing.v scan_top.sdf scan_port.v scan_port.sdf unused.txt
+expect "scan data list of an unknown SDF value" FAIL $scan_rows $scope mid scan_top.v scan_top.sdf scan_port.v scan_port.sdf unused.txt
+grep -v '^end' scan_rows.txt > scan_rows_cut.txt
+expect "row at a top flop's scan data check" PASS $verdict selftest scan_good.tchk 200000 windows.txt flops.txt scan_rows.txt
+expect "row at a partition flop's scan data check" PASS $verdict selftest scan_port.tchk 200000 windows.txt flops.txt scan_rows.txt
+expect "scan data row without the list" FAIL $verdict selftest scan_good.tchk 200000 windows.txt flops.txt
+expect "scan data row at a flop whose SCE is inverted" FAIL $verdict selftest scan_odd.tchk 200000 windows.txt flops.txt scan_rows.txt
+expect "row with the limit of the D check" FAIL $verdict selftest scan_data_pin.tchk 200000 windows.txt flops.txt scan_rows.txt
+expect "row whose limit the D check comes near" FAIL $verdict selftest scan_near.tchk 200000 windows.txt flops.txt scan_rows.txt
+expect "hold row with a setup limit" FAIL $verdict selftest scan_kind.tchk 200000 windows.txt flops.txt scan_rows.txt
+expect "scan data list without its end" FAIL $verdict selftest scan_good.tchk 200000 windows.txt flops.txt scan_rows_cut.txt
+expect "missing scan data list" FAIL $verdict selftest scan_good.tchk 200000 windows.txt flops.txt missing.txt
 
 if [ $failed -ne 0 ]; then
   echo "CHECK $check FAIL: the verdict or the trace took a doctored input wrongly"
