@@ -10,19 +10,19 @@ dqm_port,bench_port1_cycles_per_enqueue,105
 dqm_port,bench_throughput_cycles_per_pair,105
 dqm_port,bench_workload_end_ns,148426
 dqm_port,bench_workload_start_ns,108106
-dqm_port,cell_area_um2,469989
+dqm_port,cell_area_um2,473522
 dqm_port,core_area_um2,985851
 dqm_port,die_area_um2,1.00979e+06
-dqm_port,excepted_endpoints,14760
+dqm_port,excepted_endpoints,14764
 dqm_port,exceptions,7
-dqm_port,hold_slack_ns,0.043665
+dqm_port,hold_slack_ns,0.036879
 dqm_port,max_delays_ns,6.56
 dqm_port,period_ns,6.4
-dqm_port,power_mw,34.1649
-dqm_port,setup_slack_ns,0.23222
-dqm_port,synth_cells,23420
-dqm_port,timed_endpoints,57252
-dqm_port,wire_length_um,1.53204e+06
+dqm_port,power_mw,34.27
+dqm_port,setup_slack_ns,0.168844
+dqm_port,synth_cells,23321
+dqm_port,timed_endpoints,57266
+dqm_port,wire_length_um,1.57652e+06
 dqm_top,bench_burst_cycles_per_pair,105
 dqm_top,bench_burst_phase_cycles_per_pair,105
 dqm_top,bench_cycles_per_pair,105
