@@ -34,16 +34,16 @@ dqm_top,bench_port1_cycles_per_enqueue,105
 dqm_top,bench_throughput_cycles_per_pair,105
 dqm_top,bench_workload_end_ns,148426
 dqm_top,bench_workload_start_ns,108106
-dqm_top,cell_area_um2,399159
+dqm_top,cell_area_um2,408066
 dqm_top,core_area_um2,5.2762e+06
 dqm_top,die_area_um2,5.32583e+06
-dqm_top,excepted_endpoints,5046
+dqm_top,excepted_endpoints,5058
 dqm_top,exceptions,27
-dqm_top,hold_slack_ns,0.035047
+dqm_top,hold_slack_ns,0.061338
 dqm_top,max_delays_ns,36.4
 dqm_top,period_ns,6.4
-dqm_top,power_mw,167.405
-dqm_top,setup_slack_ns,0.20007
-dqm_top,synth_cells,14688
-dqm_top,timed_endpoints,37040
-dqm_top,wire_length_um,1.60176e+06
+dqm_top,power_mw,168.765
+dqm_top,setup_slack_ns,0.124718
+dqm_top,synth_cells,14854
+dqm_top,timed_endpoints,37174
+dqm_top,wire_length_um,1.5535e+06
