@@ -6,10 +6,12 @@ dqm_port,bench_full_cycles_per_pair,105
 dqm_port,bench_full_phase_cycles_per_pair,105
 dqm_port,bench_head_depth,45
 dqm_port,bench_insert_cycles_at_tail_end,47
+dqm_port,bench_late_placements,0
 dqm_port,bench_port1_cycles_per_enqueue,105
 dqm_port,bench_throughput_cycles_per_pair,105
 dqm_port,bench_workload_end_ns,148426
 dqm_port,bench_workload_start_ns,108106
+dqm_port,bench_worst_placement_lateness,0
 dqm_port,cell_area_um2,473522
 dqm_port,core_area_um2,985851
 dqm_port,die_area_um2,1.00979e+06
@@ -30,10 +32,12 @@ dqm_top,bench_full_cycles_per_pair,105
 dqm_top,bench_full_phase_cycles_per_pair,105
 dqm_top,bench_head_depth,45
 dqm_top,bench_insert_cycles_at_tail_end,47
+dqm_top,bench_late_placements,0
 dqm_top,bench_port1_cycles_per_enqueue,105
 dqm_top,bench_throughput_cycles_per_pair,105
 dqm_top,bench_workload_end_ns,148426
 dqm_top,bench_workload_start_ns,108106
+dqm_top,bench_worst_placement_lateness,0
 dqm_top,cell_area_um2,408066
 dqm_top,core_area_um2,5.2762e+06
 dqm_top,die_area_um2,5.32583e+06
