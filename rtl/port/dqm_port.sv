@@ -323,6 +323,7 @@ module dqm_port #(
   logic        refill;
   logic        tail_idle;
   logic        renew_slot;
+  logic        renew_write_slot;
   logic        renew_read;
   logic [7:0]  renew_read_address;
   logic        renew_data_valid;
@@ -390,6 +391,7 @@ module dqm_port #(
     .pending_read_grant  (pending_read_grant),
     .pending_data_valid  (pending_data_valid),
     .renew_slot          (renew_slot),
+    .renew_write_slot    (renew_write_slot),
     .renew_read          (renew_read),
     .renew_read_address  (renew_read_address),
     .renew_data_valid    (renew_data_valid),
@@ -425,6 +427,7 @@ module dqm_port #(
     .refill          (refill),
     .refill_node     (front_node),
     .slot            (renew_slot),
+    .write_slot      (renew_write_slot),
     .read            (renew_read),
     .read_address    (renew_read_address),
     .read_data_valid (renew_data_valid),

@@ -6,7 +6,10 @@
 // When a node's word arrives in a free slot, the pass reads the next node
 // straight from the registered word and writes the skip word in the same
 // cycle, so it renews a node every two cycles between the walker's reads.
-// Without a slot it keeps the next node and the write in registers.
+// Without a slot it keeps the next node and the write in registers. A write
+// without a read (a held write, or a flush write at the tail's end) needs
+// only the skip SRAM free, so back-to-back dequeues, whose refills and
+// frees keep the link SRAM and the boundary busy, do not stall it.
 module dqm_port_renew (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,6 +24,7 @@ module dqm_port_renew (
   input  logic [7:0]  refill_node,
 
   input  logic        slot,
+  input  logic        write_slot,
   output logic        read,
   output logic [7:0]  read_address,
   input  logic        read_data_valid,
@@ -54,11 +58,14 @@ module dqm_port_renew (
   logic [47:0] held_data;
 
   // The pass stays off the SRAMs in a refill cycle, so the ring and a held
-  // write see the front leave before anything is issued against them
+  // write see the front leave before anything is issued against them.
+  // go_flush is the slot of a write without a read.
   logic go;
+  logic go_flush;
   logic arrived;
 
   assign go = enable && slot && !refill;
+  assign go_flush = enable && write_slot && !refill;
   assign arrived = (state == WAIT) && read_data_valid;
 
   assign read = go && ((state == READ) || (arrived && !lead_last));
@@ -71,13 +78,13 @@ module dqm_port_renew (
     write_address = held_address;
     write_data = held_data;
     if (held_write) begin
-      write = go;
+      write = go_flush;
     end else if (arrived && ring_count == 5'd16) begin
       write = go;
       write_address = ring[ring_head];
       write_data = {lead, 8'd16, read_deadline};
     end else if (state == FLUSH && ring_count != 5'd0) begin
-      write = go;
+      write = go_flush;
       write_address = ring[ring_head];
       write_data = {lead, 3'd0, ring_count, last_deadline};
     end

@@ -66,6 +66,7 @@ module dqm_port_tail (
 
   // Skip renewal
   output logic        renew_slot,
+  output logic        renew_write_slot,
   input  logic        renew_read,
   input  logic [7:0]  renew_read_address,
   output logic        renew_data_valid,
@@ -182,21 +183,25 @@ module dqm_port_tail (
 
   assign boundary_busy = insert_valid || write1_pending || write2_pending || refill_read_pending || refill_read_busy;
 
-  // Boundary arbiter: commit, then refill and a new insert in turn
+  // Boundary arbiter: commit, then refill, then a new insert, except that a
+  // waiting insert goes ahead of a third refill in a row
   logic walk_holds_front;
   logic refill_wanted;
-  logic refill_last;
+  logic [1:0] refill_run;
   logic decide_first;
 
   assign walk_holds_front = (walk_active || commit_pending) && (walk_previous == front_node);
   assign refill_wanted = front_valid && !cache_full && !walk_holds_front;
 
-  // After a refill grant a waiting insert goes first. Requests accepted
-  // every 5 cycles want a new refill as soon as the last one is done, and
-  // would otherwise keep every insert out while the tail holds nodes. The
-  // refill held back finds the cache one entry short, which the last
-  // refill had filled.
-  assign decide_first = refill_last && decide_request;
+  // refill_run counts the refills granted since the last insert or commit,
+  // up to two. Requests accepted every 5 cycles want a new refill as soon
+  // as the last one is done, and would otherwise keep every insert out
+  // while the tail holds nodes. Two refills still go ahead of an insert, so
+  // that after two dequeues the walk starts behind both refills and their
+  // SRAM accesses fall outside its reads, where they cost the renewal pass
+  // one slot each rather than two. The refill held back finds the cache at
+  // least HEAD_DEPTH - 1 full, since the two before it each filled an entry.
+  assign decide_first = (refill_run == 2'd2) && decide_request;
   assign commit_grant = enable && !boundary_busy && commit_pending;
   assign refill = enable && !boundary_busy && !commit_pending && refill_wanted && !decide_first;
   assign decide_grant = enable && !boundary_busy && !commit_pending && (!refill_wanted || decide_first) && decide_request;
@@ -338,10 +343,13 @@ module dqm_port_tail (
     end
   end
 
-  // The renewal pass gets a cycle that neither the walker nor the port
+  // The renewal pass reads in a cycle that neither the walker nor the port
   // registers use, and only while the boundary is quiet, so that it never
-  // reads a link word with a commit or refill write still due
+  // reads a link word with a commit or refill write still due. Its writes
+  // without a read (a held write and the flush) go to the skip SRAM alone
+  // and need only that SRAM free.
   assign renew_slot = !walk_read && !port_link_men && !port_skip_men && !boundary_busy;
+  assign renew_write_slot = !walk_read && !port_skip_men;
 
   // SRAM pins: the walker's and the renewal pass's addresses come from the
   // registered words; everything else comes from the port registers
@@ -441,7 +449,7 @@ module dqm_port_tail (
       commit_successor <= 8'd0;
       commit_successor_deadline <= 32'd0;
       commit_at_end <= 1'b0;
-      refill_last <= 1'b0;
+      refill_run <= 2'd0;
     end else begin
       logic        push_front;
       logic [31:0] push_deadline;
@@ -449,9 +457,9 @@ module dqm_port_tail (
       logic [7:0]  push_flow;
 
       if (refill) begin
-        refill_last <= 1'b1;
+        refill_run <= (refill_run == 2'd2) ? 2'd2 : refill_run + 2'd1;
       end else if (decide_grant || commit_grant) begin
-        refill_last <= 1'b0;
+        refill_run <= 2'd0;
       end
 
       // Cache insert port
@@ -614,7 +622,9 @@ module dqm_port_tail (
   tail_walk_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     walk_read |-> !port_link_men && !port_skip_men);
   tail_renew_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    (renew_read || renew_write) |-> renew_slot);
+    renew_read |-> renew_slot);
+  tail_renew_write_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    renew_write |-> renew_write_slot);
 `endif
 
 endmodule
