@@ -2651,6 +2651,9 @@
     while (model.port_live(0) < RENEWAL_LIST) @(posedge clk);
     wait_cycles(600 + $urandom % 1000);
 
+    // The passes that start from here on run under the markers' load
+    $display("renewal: markers from cycle %0d", cyc);
+
     // Pairs go out three ahead of the marker awaited, so the next late key
     // is already pending when a marker is placed, even after a short walk.
     // With the pending ones the partition then holds at most RENEWAL_LIST

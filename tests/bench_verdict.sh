@@ -11,6 +11,9 @@
 # probes, which print a line for each renewal pass. Its pass figures must be
 # there too, and a figure with a bound must stay within it, unless a row
 # 'bench KEY FIGURE' lists it as a miss.
+# A row whose fourth field is '<=N' bounds the miss it lists: the figure, or
+# the first number after PREFIX in each listed error, must stay at or below
+# N, so that a listed miss cannot grow unseen.
 set -uo pipefail
 
 test=${1:?usage: bench_verdict.sh TEST LOG [LABEL [KEY]]}
@@ -47,15 +50,23 @@ esac
 # so it is checked on the longest pass from a tail at least 90% full. The
 # burst run never fills a tail that far, and there the longest pass from
 # any tail is held to the bound, since a shorter tail takes less. The walk13
-# run takes slots from the pass and gets no bound.
+# run takes slots from the pass and gets no bound. The throughput run's
+# marker check (its last phase, from the line 'renewal: markers from cycle
+# N') loads the pass with two inserts and two dequeues a walk, and its
+# passes that start after that line are held to the bound on their own.
 bounds=""
 renew=""
 if [[ $key == *@* ]]; then
   depth=${key#*@}
   [[ $depth =~ ^[0-9]+$ ]] || fail "no HEAD_DEPTH in the key $key"
   renew=$(awk -v full=$((256 - depth)) '
+    $1 == "renewal:" && $2 == "markers" && $3 == "from" && $4 == "cycle" { markers = 1; marker_start = $5 }
     $1 == "renew:" && $2 == "port" && $4 == "pass" && $5 == "of" {
       port = $3; cycles = $6; tail = $12
+      if (markers && $19 - cycles >= marker_start && 10 * tail >= 9 * full) {
+        marker_passes++
+        if (cycles > marker_longest) marker_longest = cycles
+      }
       passes[port]++
       if (cycles > longest[port]) { longest[port] = cycles; longest_tail[port] = tail }
       if (cycles > any_longest) any_longest = cycles
@@ -84,6 +95,8 @@ if [[ $key == *@* ]]; then
         printf "renew_longest_full_pass_cycles %d\n", full_longest
         printf "renew_longest_full_pass_tail %d\n", full_tail
       }
+      if (markers) printf "renew_marker_passes %d\n", marker_passes
+      if (marker_passes) printf "renew_longest_marker_pass_cycles %d\n", marker_longest
       printf "renew_scaled_passes %d\n", scaled_passes
       if (scaled_passes) printf "renew_longest_scaled_cycles %d\n", scaled_longest
     }' "$log")
@@ -91,7 +104,11 @@ if [[ $key == *@* ]]; then
     figures="$figures renew_passes_port$port renew_aborts_port$port renew_longest_cycles_port$port renew_longest_tail_port$port"
   done
   case $test in
-    throughput|full)
+    throughput)
+      figures="$figures renew_full_passes renew_longest_full_pass_cycles renew_longest_full_pass_tail"
+      figures="$figures renew_marker_passes renew_longest_marker_pass_cycles"
+      bounds="renew_longest_full_pass_cycles:800 renew_longest_marker_pass_cycles:800" ;;
+    full)
       figures="$figures renew_full_passes renew_longest_full_pass_cycles renew_longest_full_pass_tail"
       bounds="renew_longest_full_pass_cycles:800" ;;
     burst)
@@ -107,6 +124,8 @@ for entry in $bounds; do
 done
 listed=$(awk -v key="$key" -v skip="$bound_names" \
   '$1 == "bench" && $2 == key && !index(skip, " " $3 " ") { print $3; exit }' "$misses")
+listed_limit=$(awk -v key="$key" -v skip="$bound_names" \
+  '$1 == "bench" && $2 == key && !index(skip, " " $3 " ") { print $4; exit }' "$misses")
 
 [ -s "$log" ] || fail "no log at $log"
 
@@ -145,7 +164,14 @@ for entry in $bounds; do
   row=$(awk -v key="$key" -v figure="$figure" '$1 == "bench" && $2 == key && $3 == figure { print; exit }' "$misses")
   if [ "$value" -gt "$bound" ]; then
     [ -n "$row" ] || fail "figure $figure is $value, over the bound of $bound"
-    over="$over, $figure $value over the bound of $bound"
+    limit=$(echo "$row" | awk '{ print $4 }')
+    if [[ $limit == "<="* ]]; then
+      [[ ${limit#<=} =~ ^[0-9]+$ ]] || fail "listed miss of $figure has a bound that is not a number: $limit"
+      [ "$value" -le "${limit#<=}" ] || fail "figure $figure is $value, over the ${limit#<=} that tests/listed_misses.txt allows it"
+      over="$over, $figure $value over the bound of $bound (listed, at most ${limit#<=})"
+    else
+      over="$over, $figure $value over the bound of $bound"
+    fi
   else
     [ -z "$row" ] || fail "figure $figure is listed as a miss in tests/listed_misses.txt, but it is $value, within the bound of $bound"
   fi
@@ -156,6 +182,14 @@ if [ -n "$listed" ]; then
   errors=$(grep -c 'BENCH ERROR' "$log")
   matching=$(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //' | grep -c "^$listed")
   [ "$errors" -gt 0 ] && [ "$errors" -eq "$matching" ] || fail "listed as a miss on '$listed' errors only, but it fails otherwise"
+  if [[ $listed_limit == "<="* ]]; then
+    [[ ${listed_limit#<=} =~ ^[0-9]+$ ]] || fail "listed miss on '$listed' has a bound that is not a number: $listed_limit"
+    while read -r message; do
+      number=$(echo "${message#"$listed"}" | grep -oE '[0-9]+' | head -n 1)
+      [ -n "$number" ] || fail "listed miss on '$listed' is bounded, but its error has no number: $message"
+      [ "$number" -le "${listed_limit#<=}" ] || fail "listed miss on '$listed' at $number, over the ${listed_limit#<=} that tests/listed_misses.txt allows: $message"
+    done < <(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //')
+  fi
   echo "bench $label: listed miss${shown:+ (${shown# })}, $(grep 'BENCH ERROR' "$log" | sed 's/^.*, cycle [0-9]*: //' | head -n 1)$over"
   exit 0
 fi

@@ -314,3 +314,18 @@
     $display("FIGURE renew_longest_hold_cycles %0d", renew_longest_hold);
     $display("FIGURE renew_longest_hold_port %0d", renew_longest_hold_port);
   end
+
+  // The boundary arbiter's turns (plan, Cache and tail boundary): when an
+  // insert is granted ahead of a refill that is wanted, the cache still
+  // holds at least HEAD_DEPTH - 1 entries
+`define TURN_PROBE(p) \
+  always @(negedge clk) \
+    if (dut.u_port``p``.u_tail.rst_n === 1'b1 && dut.u_port``p``.u_tail.decide_grant && dut.u_port``p``.u_tail.refill_wanted && \
+        $countones(dut.u_port``p``.cache_occupied) < HEAD_DEPTH - 1) \
+      fail($sformatf("arbiter: port %0d granted an insert ahead of a refill with %0d cache entries, at least %0d needed", \
+                     p, $countones(dut.u_port``p``.cache_occupied), HEAD_DEPTH - 1));
+  `TURN_PROBE(0)
+  `TURN_PROBE(1)
+  `TURN_PROBE(2)
+  `TURN_PROBE(3)
+`undef TURN_PROBE
