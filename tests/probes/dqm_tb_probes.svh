@@ -322,8 +322,9 @@
   always @(negedge clk) \
     if (dut.u_port``p``.u_tail.rst_n === 1'b1 && dut.u_port``p``.u_tail.decide_grant && dut.u_port``p``.u_tail.refill_wanted && \
         $countones(dut.u_port``p``.cache_occupied) < HEAD_DEPTH - 1) \
-      fail($sformatf("arbiter: port %0d granted an insert ahead of a refill with %0d cache entries, at least %0d needed", \
-                     p, $countones(dut.u_port``p``.cache_occupied), HEAD_DEPTH - 1));
+      fail($sformatf("arbiter: %0d cache entries short when port %0d granted an insert ahead of a refill (%0d entries, at least %0d needed)", \
+                     HEAD_DEPTH - 1 - $countones(dut.u_port``p``.cache_occupied), p, \
+                     $countones(dut.u_port``p``.cache_occupied), HEAD_DEPTH - 1));
   `TURN_PROBE(0)
   `TURN_PROBE(1)
   `TURN_PROBE(2)
