@@ -82,7 +82,12 @@ if [[ $key == *@* ]]; then
       }
     }
     $1 == "renew:" && $2 == "port" && $4 == "pass" && $5 == "aborted" { aborts[$3]++ }
+    $1 == "arbiter:" && $2 == "port" && $4 == "granted" && $13 == "cache" && $15 == "entries" && $16 == "short" {
+      if ($14 !~ /^[0-9]+$/) { print "unparsed " $0; exit 1 }
+      if ($14 > shortfall) shortfall = $14
+    }
     END {
+      printf "arbiter_cache_shortfall %d\n", shortfall
       for (port = 0; port < 4; port++) {
         printf "renew_passes_port%d %d\n", port, passes[port]
         printf "renew_aborts_port%d %d\n", port, aborts[port]
@@ -100,20 +105,23 @@ if [[ $key == *@* ]]; then
       printf "renew_scaled_passes %d\n", scaled_passes
       if (scaled_passes) printf "renew_longest_scaled_cycles %d\n", scaled_longest
     }' "$log")
+  [ $? -eq 0 ] && ! echo "$renew" | grep -q '^unparsed' || fail "probe line not understood: $(echo "$renew" | grep '^unparsed' | head -n 1)"
   for port in 0 1 2 3; do
     figures="$figures renew_passes_port$port renew_aborts_port$port renew_longest_cycles_port$port renew_longest_tail_port$port"
   done
+  figures="$figures arbiter_cache_shortfall"
+  bounds="arbiter_cache_shortfall:0"
   case $test in
     throughput)
       figures="$figures renew_full_passes renew_longest_full_pass_cycles renew_longest_full_pass_tail"
       figures="$figures renew_marker_passes renew_longest_marker_pass_cycles"
-      bounds="renew_longest_full_pass_cycles:800 renew_longest_marker_pass_cycles:800" ;;
+      bounds="$bounds renew_longest_full_pass_cycles:800 renew_longest_marker_pass_cycles:800" ;;
     full)
       figures="$figures renew_full_passes renew_longest_full_pass_cycles renew_longest_full_pass_tail"
-      bounds="renew_longest_full_pass_cycles:800" ;;
+      bounds="$bounds renew_longest_full_pass_cycles:800" ;;
     burst)
       figures="$figures renew_longest_pass_cycles"
-      bounds="renew_longest_pass_cycles:800" ;;
+      bounds="$bounds renew_longest_pass_cycles:800" ;;
     walk13) figures="$figures renew_longest_pass_cycles renew_scaled_passes renew_longest_scaled_cycles" ;;
   esac
 fi
@@ -131,7 +139,7 @@ listed_limit=$(awk -v key="$key" -v skip="$bound_names" \
 
 shown=""
 for figure in $figures; do
-  if [[ $figure == renew_* ]]; then
+  if [[ $figure == renew_* || $figure == arbiter_* ]]; then
     values=$(echo "$renew" | grep -E "^$figure " | cut -d' ' -f2-)
   else
     values=$(grep -E "^FIGURE $figure " "$log" | cut -d' ' -f3-)
@@ -140,7 +148,7 @@ for figure in $figures; do
   # The placement run holds two tests, each of which prints its figures
   # once; the larger value stands for the run
   printed=1
-  [ "$test" = placement ] && [[ $figure != renew_* ]] && printed=2
+  [ "$test" = placement ] && [[ $figure != renew_* && $figure != arbiter_* ]] && printed=2
   [ "$(echo "$values" | wc -l)" -eq $printed ] || fail "figure $figure printed $(echo "$values" | wc -l) times, expected $printed"
   for value in $values; do
     [[ $value =~ ^[0-9]+$ ]] || fail "figure $figure is not a number: $value"
