@@ -9,8 +9,9 @@ the architecture, rows S1 to S6 from a second reading of the specification
 floorplan (upright SRAMs in a narrower west region), and rows P1 to P11 from
 the review of the accept and place stages that fix S6, which was made on the
 written change before the RTL was changed. Row P12 was found after release
-1.1 by the renewal probe of ``make test``, and rows P13 to P15 after it
-against the interface's placement bound and its reset rules. The fixes are in the specification and,
+1.1 by the renewal probe of ``make test``, rows P13 to P15 after it
+against the interface's placement bound and its reset rules, and rows P16
+and P17 after P14's repair, by the renewal and arbiter probes. The fixes are in the specification and,
 where they show at the pins, in the Uelzen-DQM interface.
 
 The "covered by" column names what tests each case in the tree as it is now.
@@ -377,15 +378,15 @@ table.
      - medium
      - The plan gives the pending accesses and a walk of up to 82 cycles
        at ``HEAD_DEPTH`` 16 in that case, and 110 cycles a placement.
-     - ``walk13`` run of ``make test`` (probes): walks of at most 62
-       cycles at ``HEAD_DEPTH`` 16 and 60 at 45, placements of at most 72,
+     - ``walk13`` run of ``make test`` (probes): walks of at most 60
+       cycles at ``HEAD_DEPTH`` 16 and 56 at 45, placements of at most 72,
        with a list of 184 placed nodes, not a full tail. The renewal probe
-       of ``make test`` finds the pass over 800 cycles in five rate runs,
-       at ``HEAD_DEPTH`` 16 already under the plan's own load (814 to 849
-       cycles), all listed misses
+       of ``make test`` finds the pass over 800 cycles in two rate runs at
+       ``HEAD_DEPTH`` 16 (P16), and under the plan's own load at most 829
+       cycles at 16
      - open
    * - P6
-     - A placement from the pending list takes up to about 104 cycles, so a
+     - A placement from the pending list takes up to about 109 cycles, so a
        backlog at a port at its rate drains only slowly.
      - medium
      - None in this revision. Reading the next pending word during the walk
@@ -440,18 +441,13 @@ table.
        that slot never comes, and the pass ends only when the front has
        taken its ring nodes, with their words unwritten.
      - low
-     - None in this revision. The nodes whose words are lost leave the
-       tail anyway, and dequeues at the line rate leave free slots. A
-       trial build that lets the flush write in any cycle with the skip
-       SRAM free and no refill took the two long passes to 498 and 306
-       cycles, but the ``throughput`` run's marker check at
-       ``HEAD_DEPTH`` 45 then failed (995 cycles against 872) for a reason
-       not found, so the RTL is unchanged.
-     - renewal probe of ``make test``: ``full`` at 48 (1460 cycles, 1031
-       of them in the flush with nothing written), ``throughput`` at 16
-       (1779 and 1685 cycles, 1128 and 1161 in the flush) and ``burst`` at
-       45 (908 cycles, 618 in the flush), all listed misses
-     - open
+     - A held write and the flush's writes take any cycle with the skip
+       SRAM free and no refill (plan, Renewal pass).
+     - renewal probe of ``make test``: ``full`` at 16, 45 and 48 (at most
+       498 cycles) and ``burst`` at 45 and 48 (550 and 551 cycles) within
+       the plan's 800, and no pass of the ``throughput`` run stalls in its
+       flush
+     - fixed
    * - P13
      - With ``drop_ready`` low, the dispatcher's input register takes a
        descriptor while the one in the engine turns out policed, or
@@ -475,8 +471,8 @@ table.
        so no insert into the tail is granted while the tail holds nodes,
        and descriptors are overtaken long past their bound.
      - high
-     - After a refill grant a waiting insert goes ahead of the next refill
-       (plan, Cache and tail boundary).
+     - A waiting insert goes ahead of a third refill in a row (plan, Cache
+       and tail boundary, and P16).
      - ``backtoback`` test of the ``placement`` run at ``HEAD_DEPTH`` 45
        and 16
      - fixed
@@ -492,3 +488,40 @@ table.
        Clocks, resets and modes).
      - ``check_sram_enables`` on the synthesized and the routed top
      - fixed
+   * - P16
+     - With P14's repair a waiting insert went ahead of the refill that
+       follows any refill. Under two dequeues a walk (the ``throughput``
+       run's markers) the second refill then fell inside the walk, where
+       each of its SRAM accesses costs the renewal pass two slots rather
+       than one, so a pass over a full tail took 870 cycles at
+       ``HEAD_DEPTH`` 45 and 863 at 48 (804 and 809 in release 1.1), and
+       the marker check at 16 read 964 cycles between falls (884).
+     - medium
+     - A waiting insert goes ahead of a third refill in a row only, so
+       the walk starts behind both refills again (plan, Cache and tail
+       boundary), and P12's repair.
+     - ``throughput`` run of ``make test`` with the probes:
+       ``renew_longest_full_pass_cycles`` and
+       ``renew_longest_marker_pass_cycles`` 784 cycles at ``HEAD_DEPTH``
+       45 and 773 at 48, within 800; at 16 871 (release 1.1 870, listed)
+       and the marker check 872 cycles against 878. ``burst`` at 16 now
+       times a pass that starts before the drain and reads on through it,
+       983 cycles over 197 nodes (listed)
+     - open at ``HEAD_DEPTH`` 16
+   * - P17
+     - The plan says that the cache still has ``HEAD_DEPTH - 1`` entries
+       while the arbiter holds a refill. Under requests every 5 cycles a
+       refill takes as long as the gap between two requests, so the cache
+       does not catch up, and an insert granted ahead of a refill finds it
+       shorter, down to an empty cache. Found by the arbiter probe of
+       ``make test``.
+     - low
+     - None in this revision. A trial gate that let an insert ahead of a
+       refill only with ``HEAD_DEPTH - 1`` entries in the cache kept
+       inserts out again under P14's case (``backtoback`` failed at 16, 45
+       and 48).
+     - arbiter probe of ``make test``: up to 15 entries short at
+       ``HEAD_DEPTH`` 16 (an empty cache) in the ``backtoback`` test and in
+       the drains of the ``throughput`` and ``burst`` runs, 39 at 45 and
+       35 at 48 (listed); the RTL of P14's repair gave 15, 40 and 39
+     - open

@@ -122,19 +122,30 @@ on reaching a node it writes the skip word of the node 16 places behind
 no skip, until the pass reaches them. The pass reads the next node in the
 cycle a node's word arrives, so it visits a node every two cycles when the
 SRAMs are otherwise free, and a pass over a full tail of 240 nodes takes under
-800 cycles even while inserts walk back to back with a dequeue for each.
+800 cycles even while inserts walk back to back with a dequeue for each. A
+skip word written without a read (one held for want of a slot, and the
+last ones at the tail's end) needs only the skip SRAM free, so it does not
+wait for the link SRAM or a quiet boundary.
 Between two visits of the pass an insert can only lengthen the spans that
 cross it, so spans stay near 16. The bound is derived below.
 
 **Cache and tail boundary.** The first tail node's
 ``{node, deadline, flow, next}`` is held in front registers. Refill, spill and
 a walk's insert commit go through one boundary arbiter, one grant per cycle.
-A commit is granted first, and a refill and the next insert take turns, so
-requests accepted back to back cannot keep an insert out of the list. A
-refill waits while the walk's insert point is the front node. A spill that
-lands ahead of the insert point is seen at commit, so the new node links
-behind it. While the arbiter holds a refill the cache still has at least
-``HEAD_DEPTH - 1`` entries, so dequeues do not starve. RTL assertions check
+A commit is granted first, then refills, then the next insert, except that
+a waiting insert goes ahead of a third refill in a row, so requests
+accepted back to back cannot keep an insert out of the list. After two
+dequeues the walk therefore starts behind both refills, whose SRAM accesses
+then fall outside its reads, where each costs the renewal pass one slot
+rather than two. A refill waits while the walk's insert point is the front
+node. A spill that lands ahead of the insert point is seen at commit, so
+the new node links behind it. At a port's rate the cache still has at least
+``HEAD_DEPTH - 1`` entries while the arbiter holds a refill, so dequeues do
+not starve. Under requests every 5 cycles a refill takes as long as the gap
+between two of them, so the cache does not catch up, and the arbiter probe
+of ``make test`` finds inserts granted ahead of a refill with the cache
+up to 15 entries short at ``HEAD_DEPTH`` 16, where it is empty, and 39 at
+45 (listed misses). RTL assertions check
 that every allocated node is in exactly one of the cache, the tail and the
 free list.
 
@@ -656,10 +667,10 @@ frame, the table above holds.
 
 One placement from the pending list takes the pending read (up to 8 cycles
 with the SRAM's two cycles of latency behind the boundary's writes and a
-queued append), the boundary grant (up to 8, with one refill ahead of it),
-the walk (up to 82) and the commit grant (up to 6), about 104 cycles in the
-worst case. A dequeue or expiry meanwhile puts no second refill ahead, because
-the insert is granted next. The interface states 110 cycles a
+queued append), the boundary grant (up to 13, with two refills ahead of
+it), the walk (up to 82) and the commit grant (up to 6), about 109 cycles in
+the worst case. A dequeue or expiry meanwhile puts no third refill ahead,
+because the insert is granted next. The interface states 110 cycles a
 placement. A descriptor that finds nothing ahead of it also waits for the
 dispatcher (up to two engine operations of 13 cycles each), the enqueue
 chain (up to 5), the accept stage (up to 14 when its node comes from the
@@ -803,8 +814,10 @@ Open items
 * The walk bound while one port takes a descriptor every 13 cycles, and
   the slow drain of a backlog at a port at its rate (design review P5, P6).
 * The renewal pass's 800 cycles over a full tail. Timed inside the design,
-  a pass takes up to 849 cycles at ``HEAD_DEPTH`` 16 under the load stated
-  above, longer than the eight frames of 105 cycles (840) that the walk
-  bound assumes, so a span can reach 25 before it is renewed.
-* The renewal pass's flush, which waits for a link-SRAM slot to write skip
-  words. Under back-to-back dequeues it writes none (design review P12).
+  a pass takes up to 829 cycles at ``HEAD_DEPTH`` 16 under the load stated
+  above, within the eight frames of 105 cycles (840) that the walk bound
+  assumes, and 871 cycles under the heavier load of the ``throughput``
+  run's markers (design review P5, P16).
+* The cache's ``HEAD_DEPTH - 1`` entries while the arbiter holds a refill,
+  which requests every 5 cycles and drains do not keep (design review
+  P17).
