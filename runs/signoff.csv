@@ -46,7 +46,7 @@ dqm_top,exceptions,27
 dqm_top,hold_slack_ns,0.052827
 dqm_top,max_delays_ns,36.4
 dqm_top,period_ns,6.4
-dqm_top,power_mw,168.765
+dqm_top,power_mw,169.454
 dqm_top,setup_slack_ns,0.112194
 dqm_top,synth_cells,14854
 dqm_top,timed_endpoints,37174
