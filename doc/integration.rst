@@ -429,7 +429,7 @@ rewritten the configuration and opened ingress.
 Known limitations
 -----------------
 
-- The outline is 5.27:1 against 5:1, and the top's own area is 55.9% used
+- The outline is 5.27:1 against 5:1, and the top's own area is 55.38% used
   against 62% (``check_utilization`` fails, listed as a known miss). The die
   takes the die-area goal (5,325,826 of 5,340,000 um2) at the height that
   the partitions, corridor and strip need. A 5:1 outline within that area
