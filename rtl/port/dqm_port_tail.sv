@@ -199,8 +199,10 @@ module dqm_port_tail (
   // while the tail holds nodes. Two refills still go ahead of an insert, so
   // that after two dequeues the walk starts behind both refills and their
   // SRAM accesses fall outside its reads, where they cost the renewal pass
-  // one slot each rather than two. The refill held back finds the cache at
-  // least HEAD_DEPTH - 1 full, since the two before it each filled an entry.
+  // one slot each rather than two. At a port's rate the refill held back
+  // finds the cache at least HEAD_DEPTH - 1 full; under requests every 5
+  // cycles and in drains a refill takes as long as the gap between two
+  // requests, and the cache can be further behind.
   assign decide_first = (refill_run == 2'd2) && decide_request;
   assign commit_grant = enable && !boundary_busy && commit_pending;
   assign refill = enable && !boundary_busy && !commit_pending && refill_wanted && !decide_first;
