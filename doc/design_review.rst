@@ -78,8 +78,9 @@ table.
      - high
      - Utilization is cells and macros over each level's core, the outline
        is set at RTL freeze from measured areas.
-     - ``check_utilization`` after routing (dqm_port 65.9%, within 61.5 to 70%)
-       and the floorplan check at placement (64.7%)
+     - ``check_utilization`` after routing (dqm_port 67.65%, within 61.5 to
+       70%) and the floorplan check at placement (66.8%, over its 58 to 66%,
+       a listed miss)
      - fixed for dqm_port, see R3a
    * - R3a
      - Worked with the derived sizes, the macro rows give an outline near

@@ -442,25 +442,24 @@ Known limitations
   port). The other ports are not held by it.
 - Faults that survive the mutant runs, numbered as sign-off draws them on
   this RTL: in the partition #9 (the link SRAM's read enable held high),
-  #20, #31 and #105 (the renewal pass) and #33 (bit 8 of the tail count,
-  which a list of 256 nodes never sets, proved by ``make formal``). At the
-  top #94 (the pending list of one partition copy in a way that the runs of
-  that port do not reach), #23
-  and #24 (the shift group enables, which only the gate probe of ``make
-  test`` catches) and #111 (the TAP's test-mode flop without reset, which
-  ends test mode at the next falling ``tck`` edge instead of at the fall of
-  ``trst_n``, and no pin shows that while every clock is stopped during a
-  test-mode change, as required above).
+  #20 and #106 (the renewal pass's held write) and #32 (bit 8 of the tail
+  count where a new first node's span flag is set, which differs only with
+  256 nodes in the tail, a case that ``make formal`` excludes). At the top
+  #23 and #24 (the shift group enables, which only the gate probe of
+  ``make test`` catches), #28 (the reset mux's scan clock input) and #110
+  (the TAP's test-mode flop without reset, which ends test mode at the next
+  falling ``tck`` edge instead of at the fall of ``trst_n``, and no pin
+  shows that while every clock is stopped during a test-mode change, as
+  required above).
 - The timed netlist simulations take the cells' and the wires' delays from
   SDF at slow and fast, each partition copy annotated at its own scope, but
   not the top's wires into the partitions' pins (728 nets, up to 157 ps at
   slow), and no on-chip derate. The timed TAP run checks the boundary order
   at every sixteenth cell, the delay-free run at every cell. At slow, the
-  timed TAP and BIST runs each show one setup event 66 ps short at
-  ``u_port2/u_cache/flow_31__5__reg`` during the core reset at the end of
-  BIST. The clear of the partition's reset synchroniser moves the flop's
-  scan data just before a clock edge, and the flop is cleared from the same
-  ``rst_n`` 1.4 ns later, so the runs' verdict excuses it.
+  timed TAP and BIST runs each show six setup events, 17 to 97 ps short, at
+  partition flops during the core reset at the end of BIST, each inside its
+  flop's reset window, where the flop is cleared from ``rst_n`` whatever it
+  captured, so the runs' verdict excuses them.
 - The top's Liberty view cannot hold the latency-free bounds (see Views).
 - The netlists with supply pins have not been through LVS here, and the
   BSDL has not been read by an independent BSDL checker.

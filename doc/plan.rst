@@ -809,8 +809,8 @@ its flops at each corner and checks the gaps over the round. A chain of
 Open items
 ----------
 
-* The outline ratio (5.27:1) and the top's utilization (55%), as derived
-  above.
+* The outline ratio (5.27:1) and the top's utilization (55.38% after
+  routing), as derived above.
 * The walk bound while one port takes a descriptor every 13 cycles, and
   the slow drain of a backlog at a port at its rate (design review P5, P6).
 * The renewal pass's 800 cycles over a full tail. Timed inside the design,
